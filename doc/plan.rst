@@ -1,0 +1,198 @@
+Sheathbill-TSR design plan
+==========================
+
+Sheathbill-TSR is the trapping-set rescue engine that sits beside the LDPC
+decoder of an SSD controller. When layered min-sum stalls, the decoder hands
+over the syndrome of the codeword. The engine finds variables whose
+unsatisfied checks look like a known trapping set, looks them up in a
+dictionary of 2,048 entries, keeps the 16 heaviest matches and returns
+per-column flip masks. It is built in ASAP7 with a core clock of 943.4 ps
+(1.06 GHz) at SS, 0.63 V, 100 C.
+
+This note is the specification. The function seen at the ports, the
+register map and the ordering rules are in the interface note
+(``doc/interface.rst``), which this note does not repeat.
+
+Function
+--------
+
+The code is quasi-cyclic with 256-bit circulants, 16 block rows and 144
+columns of weight 4. The column table holds, for each column, its four block
+rows and four shifts. The engine works in five steps.
+
+* Intake admits a codeword and writes each of its 16 block rows into every
+  slice.
+* The column sequencer reads the column table and issues each column to the
+  slice that owns it (column ``c`` goes to slice ``c mod 4``).
+* Each slice scans its columns for anchors and probes each anchor against
+  its quarter of the dictionary.
+* The ranker keeps the 16 heaviest matches of the codeword in order.
+* The flip-mask builder ORs the listed variables into one mask per column
+  and streams the nonzero masks in ascending column order.
+
+Anchor rule
+   A scan of column ``c`` reads the column's four rows and rotates row
+   ``k`` by its shift ``s_k``, so that bit ``j`` of every rotated row is a
+   check of variable ``(c, j)``. Each bit position counts its ones, and a
+   count of at least ``T`` marks an anchor.
+
+Probe and fold
+   A probe of anchor ``(c, j)`` reads the same four rows and rotates row
+   ``k`` by ``(s_k + j) mod 256``, so the anchor's four checks land on bit
+   0. Each rotated row is XOR-folded to 14 bits. The signature is the column
+   index above the four folds, so an entry can only match anchors of its
+   own column.
+
+Hash and lookup
+   A 7-bit XOR fold of the signature selects one of 128 sets of four ways.
+   The ways' tags are compared with the signature, the lowest matching way
+   wins, and the hit's variable list is read and shifted to the anchor's
+   offset.
+
+Ranking order
+   Weight descending, then anchor column, then anchor offset, both
+   ascending. Every anchor is probed at most once per codeword, so the
+   order is total.
+
+Mask building
+   Each variable list is sorted by column. The builder merges the 16 lists
+   by column, one variable per cycle, and emits a column's mask when the
+   next variable belongs to a higher column.
+
+Units and memories
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Memories
+     - Job
+   * - Intake
+     - top
+     -
+     - Admission, beat count, row broadcast on the write bus
+   * - Column sequencer
+     - top
+     - 1 x ``fakeram_256x64``
+     - One walk pointer per slice, credit-based issue, prefetch
+   * - Rescue slice
+     - block, 4 instances
+     - R x ``fakeram7_64x256``, 4 x ``fakeram7_128x64``, 2 x
+       ``fakeram_256x128``
+     - Syndrome copy per rotator, scan, probe, lookup
+   * - Ranker
+     - top
+     -
+     - Four matches per cycle into a sorted list of 16
+   * - Flip-mask builder
+     - top
+     - 2 x ``fakeram7_256x256``
+     - Ping-pong buffers, merge and stream
+   * - Register port
+     - top
+     -
+     - ``reg_clk`` front end, crossing, configuration, status, commands
+
+With R = 4 the block holds 4 x (4 + 4 + 2) + 3 = 43 SRAM macros.
+
+Memory formats
+   * Syndrome SRAM (64 x 256, one per rotator): address ``{0, slot, row}``.
+     The codeword being probed occupies one slot of 16 words. The other 32
+     words are unused.
+   * Way SRAM (128 x 64, one per way): address set, data tag.
+   * Variable-list SRAM (256 x 128, two): SRAM ``way[1]``, address
+     ``{way[0], set}``, data as the variable-list format of the interface
+     note.
+   * Column table (256 x 64): address column, bits 31:0 shifts, bits 47:32
+     rows. Entries 144 to 255 are unused.
+   * Flip-mask buffer (256 x 256, two): address column, data mask.
+
+Codeword flow
+-------------
+
+Admission
+   A codeword is admitted only when every slice has issued the previous
+   codeword's last probe, the ranker's list is free, the column prefetch is
+   complete and no register command is pending. Exactly one codeword probes
+   at a time, the ranker never holds matches of two codewords, and mask
+   backpressure stops intake instead of losing matches.
+
+Syndrome slots
+   Codewords alternate between the two slots of the syndrome SRAMs. A
+   slice marks a slot full when row 15 of that slot is written, and empty
+   when the slice has issued the last probe of the codeword in that slot.
+   A slice scans a queued column only when the column's slot is full, so no
+   scan or probe shares a syndrome SRAM cycle with an intake write, however
+   the decoder spaces its beats.
+
+Column walk
+   Each slice has an 8-entry column queue. The sequencer keeps one credit
+   count and one walk pointer per slice, and each cycle reads the next
+   column of one slice that has credit, in turn. A slow slice therefore
+   holds back only its own columns. Once a slice's walk ends, the sequencer
+   goes on into the next codeword's columns for that slice until its queue
+   is full (the prefetch). Prefetched columns wait in the queue until their
+   slot is full.
+
+Slice processing
+   The rotators are shared by scans and probes. A slice scans queued
+   columns ahead into a small anchor-vector queue, so that the scan latency
+   is hidden behind the probes of earlier columns. Columns with no anchor
+   take a scan slot and nothing else. Probes take anchors in ascending
+   offset, column by column. The slice counts all anchors of the codeword
+   and stops probing after ``L``; the difference is the dropped count,
+   reported with ``match_end``.
+
+Close
+   When a slice has issued its last probe of the codeword it sends an end
+   token down the probe pipeline, which leaves the slice as ``match_end``
+   with the dropped count. The ranker closes the codeword when it has the
+   end of all four slices and the matches before them. The probe pipeline
+   never stalls, so the close follows the last probe issue by a fixed
+   number of cycles, which must be at most 14.
+
+Commands
+   Dictionary writes, dictionary clears, column-table writes and ``CTRL``
+   writes wait until no codeword is in progress and block admission until
+   they have taken effect. A column-table write then sends ``col_flush`` to
+   every slice, in order with the column issue, resets the walk pointers
+   and refills the prefetch.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Use
+   * - ``clk``
+     - 943.4 ps
+     - 10 ns
+     - Core, every slice
+   * - ``reg_clk``
+     - 8 ns
+     - 10 ns
+     - Register front end, asynchronous to ``clk``
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes. The modes
+are ``func`` and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1).
+
+Each reset is asserted asynchronously into a two-flop synchronizer of its
+own domain. Its output drives two further flops without reset, and those
+drive the synchronous reset of every other flop of the domain. All ordinary
+flops thus see a reset that changes only at a clock edge and is timed like
+any other path, so a reset that asserts close to an edge cannot load half
+of a write-bus transfer. The handshake outputs (``synd_ready``,
+``mask_valid``, ``reg_ack``) are ANDed with both the synchronizer output and
+the delayed reset, so no transfer completes at an edge where the logic
+behind the port is about to reset. In ``test_mode`` the synchronizer is
+bypassed and the reset port drives the delayed flops directly.
+
+The register front end crosses to the core with a four-phase level
+handshake through two-flop synchronizers. Address, write data and read data
+are held stable while the level that qualifies them is high.
