@@ -151,9 +151,10 @@ beats and does not rely on ``synd_last``. If ``synd_last`` is low on the
 sixteenth beat or high on any other, ``STATUS.frame_error`` is set and the
 beat count still decides where the codeword ends.
 
-``synd_ready`` is low between codewords until the next codeword is
-admitted. A codeword is admitted, and its first beat taken, only when all of
-the following hold:
+Between codewords ``synd_ready`` is high only while the next codeword can
+be admitted, and it may fall again without a transfer when a register
+command arrives first. A codeword is admitted when its first beat is taken,
+which happens only when all of the following hold:
 
 * every slice has issued the last probe of the previous codeword,
 * the ranker's list is free, which needs a free flip-mask buffer,
@@ -455,8 +456,9 @@ low as soon as the reset asserts.
      - Effect alone
    * - ``rst_n``
      - 8 ``clk`` cycles, with ``clk`` running
-     - ``synd_ready`` may rise 5 ``clk`` cycles after ``rst_n`` rises; a
-       register access is served from then
+     - A register access is served from the 5th ``clk`` edge after
+       ``rst_n`` rises. ``synd_ready`` rises 38 cycles after ``rst_n``
+       rises, once the column prefetch is complete
      - Discards every codeword, empties queues and buffers, returns
        ``CTRL`` and the status registers to reset values. The register
        domain keeps running and its pending access waits.

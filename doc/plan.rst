@@ -196,3 +196,43 @@ bypassed and the reset port drives the delayed flops directly.
 The register front end crosses to the core with a four-phase level
 handshake through two-flop synchronizers. Address, write data and read data
 are held stable while the level that qualifies them is high.
+
+Scan
+----
+
+Every flop except the reset synchronizers is a scan flop, and chains are
+at most 400 flops long, each in one clock domain. The slice has 12 chains
+on its own ``scan_in`` and ``scan_out`` pins, and the top has 12 of its
+own. The top passes each slice's 12 chains straight to its ports, so the
+top has 60 chains in all.
+
+ASAP7 has no working scan replacement, so the flow swaps each plain flop
+for the ``SDFH`` scan flop by script before placement and stitches the
+chains by location after global placement. ``SDFH`` has only an inverted
+output, so the chains invert, and the shift simulation allows for it. Clock
+gates are ``ICG`` cells behind the ``tsr_clock_gate`` wrapper with their
+test enable on ``scan_en``.
+
+The synchronizer flops of ``tsr_reset_sync`` have an asynchronous reset and
+no scan twin, so they are left out of the chains. In ``test_mode`` the
+reset port drives the delayed reset flops directly, so scan controls the
+reset of every other flop. No chain ends on the first stage of a
+``tsr_sync2``, because that flop feeds nothing but the second stage.
+
+Power grid
+----------
+
+VDD and VSS bumps alternate in a checkerboard on a 50 um grid over the
+whole block, so each rail's bumps are 70.7 um apart on the diagonal. Each
+bump is a 16 um pad on the top straps, and the power sources of the
+analysis are points on the M9 straps under each pad.
+
+The static drop limit is 3% per rail at 1.25 times peak power, shared
+between the levels because their drops add. The sign-off judges drop at
+1.0 times the workload's power, so the limits are 1.9% at the top and 0.5%
+in the slice (2.375% and 0.625% at 1.25 times). The slice grid runs M1 and
+M2 rails, M5 straps (also across the SRAMs, whose supply pins are on M4)
+and M6 straps, which are its supply pins. The top adds M7, M8 and M9. M8
+and M9 carry power only, and their strap pitch is tied to the bump pitch so
+that every bump lands on a strap. The slice pitch at the top is a multiple
+of 50 um, so all four instances see the same bump alignment.

@@ -1,0 +1,165 @@
+// Syndrome intake: admission, beat count and the row handed to the write bus.
+module tsr_intake
+  import tsr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic rst_async_n,
+  input  logic rst_sync_n,
+  input  logic scan_en,
+
+  // SYNDROME STREAM
+  input  logic synd_valid,
+  output logic synd_ready,
+  input  logic [255:0] synd_data,
+  input  logic synd_last,
+
+  // ADMISSION CONDITIONS
+  input  logic [SLICES-1:0] match_end,    // registered at the top
+  input  logic list_free,
+  input  logic prefetch_done,
+  input  logic command_busy,
+  input  logic command_arriving,
+  input  logic close_pulse,
+
+  // CODEWORD STATE
+  output logic offer,
+  output logic admit,
+  output logic open_codeword,
+  output logic in_progress,
+  output logic next_slot,
+  output logic frame_error_set,
+
+  // ROW TO THE WRITE BUS
+  output logic [SLICES-1:0] row_valid,   // one copy per slice bus
+  output logic row_slot,
+  output logic [3:0] row_index,
+  output logic [255:0] row_data
+);
+
+  logic receiving;                    // admitted, beats 1 to 15 to come
+  logic open;
+  logic transfer;
+  logic [3:0] beat;
+  logic slot;
+  logic [SLICES-1:0] slice_done;
+  logic admissible;
+  logic beat_clk;
+
+  // PORT HANDSHAKE
+  // Ready falls with the reset port, two cycles before the logic is reset,
+  // and the transfer is qualified the same way so no beat is half taken.
+  assign open = (offer | receiving) & rst_async_n & rst_sync_n;
+  assign synd_ready = open;
+  assign transfer = synd_valid & open;
+  assign admit = transfer & ~receiving;
+
+  // ADMISSION
+  assign admissible = (&slice_done) & list_free & prefetch_done & ~command_busy & ~command_arriving & ~in_progress;
+
+  // The offer is withdrawn without a beat taken when a command arrives, so
+  // an idle port never keeps a command waiting.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer <= 1'b0;
+    end else begin
+      offer <= admissible & ~admit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      receiving <= 1'b0;
+    end else if (transfer & (beat == 4'd15)) begin
+      receiving <= 1'b0;
+    end else if (admit) begin
+      receiving <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat <= 4'd0;
+    end else if (transfer) begin
+      beat <= beat + 4'd1;
+    end
+  end
+
+  // CODEWORD STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_progress <= 1'b0;
+    end else if (admit) begin
+      in_progress <= 1'b1;
+    end else if (close_pulse) begin
+      in_progress <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_codeword <= 1'b0;
+    end else begin
+      open_codeword <= admit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slice_done <= '1;
+    end else if (admit) begin
+      slice_done <= '0;
+    end else begin
+      slice_done <= slice_done | match_end;
+    end
+  end
+
+  // SLOTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_slot <= 1'b0;
+      slot <= 1'b0;
+    end else if (admit) begin
+      next_slot <= ~next_slot;
+      slot <= next_slot;
+    end
+  end
+
+  // FRAME CHECK
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_error_set <= 1'b0;
+    end else begin
+      frame_error_set <= transfer & (synd_last != (beat == 4'd15));
+    end
+  end
+
+  // BEAT REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_valid <= '0;
+    end else begin
+      row_valid <= {SLICES{transfer}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      row_index <= beat;
+      row_slot <= admit ? next_slot : slot;
+    end
+  end
+
+  // The row data loads only on a transfer, so it has its own clock gate.
+  tsr_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    row_data <= synd_data;
+  end
+
+endmodule

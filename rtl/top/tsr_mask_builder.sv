@@ -1,0 +1,429 @@
+// Merges the ranked variable lists into column masks and streams them in order.
+module tsr_mask_builder (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic list_valid,
+  output logic list_ready,
+  input  logic [15:0] list_used,
+  input  logic [15:0][2:0] list_count,
+  input  logic [15:0][95:0] list_vars,
+  output logic mask_valid,
+  input  logic mask_ready,
+  output logic [255:0] mask_data,
+  output logic [7:0] mask_column,
+  output logic mask_last
+);
+
+  import tsr_pkg::*;
+
+  localparam int LISTS = RANK_DEPTH;
+  localparam int BITMAP_NODES = 256;
+
+  // BUFFER STATE
+  logic [1:0] buffer_busy;                     // holds a codeword not yet streamed out
+  logic [1:0] buffer_done;                     // merge of that codeword finished
+  logic [1:0] buffer_empty;                    // owes the empty beat
+  logic [1:0][7:0] buffer_last_column;
+  logic [1:0][COLUMNS-1:0] buffer_bitmap;      // masks written and not yet streamed
+  logic head_buffer;                           // buffer of the codeword now streaming
+  logic merge_buffer;                          // buffer of the codeword now merging
+
+  logic merging;
+  logic take;
+
+  assign list_ready = !merging && !buffer_busy[merge_buffer];
+  assign take = list_valid && list_ready;
+
+  // LIST COPY
+  logic copy_clk;
+  logic [LISTS-1:0][MAX_VARS-1:0][15:0] copy_vars;
+  logic [LISTS-1:0][2:0] copy_length;
+
+  tsr_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_vars <= list_vars;
+    for (int i = 0; i < LISTS; i++) begin
+      if (!list_used[i]) begin
+        copy_length[i] <= 3'd0;
+      end else if (list_count[i] > 3'(MAX_VARS)) begin
+        copy_length[i] <= 3'(MAX_VARS);
+      end else begin
+        copy_length[i] <= list_count[i];
+      end
+    end
+  end
+
+  // LIST HEADS
+  logic [LISTS-1:0][2:0] head_position;
+  logic [LISTS-1:0][7:0] head_column;
+  logic [LISTS-1:0][7:0] head_offset;
+  logic [LISTS-1:0] head_active;
+
+  // Lists are sorted by column, so the first variable at column 144 or
+  // above ends its list.
+  always_comb begin
+    for (int i = 0; i < LISTS; i++) begin
+      head_column[i] = '0;
+      head_offset[i] = '0;
+      for (int v = 0; v < MAX_VARS; v++) begin
+        if (head_position[i] == 3'(v)) begin
+          head_column[i] = copy_vars[i][v][15:8];
+          head_offset[i] = copy_vars[i][v][7:0];
+        end
+      end
+      head_active[i] = merging && head_position[i] < copy_length[i] && head_column[i] < 8'(COLUMNS);
+    end
+  end
+
+  // SMALLEST HEAD
+  logic [LISTS-1:0][LISTS-1:0] head_before;    // [a][b]: head a goes before head b
+  logic [LISTS-1:0] head_winner;
+  logic [7:0] winner_column;
+  logic [7:0] winner_offset;
+
+  always_comb begin
+    head_before = '0;
+    for (int a = 0; a < LISTS; a++) begin
+      for (int b = a + 1; b < LISTS; b++) begin
+        head_before[a][b] = head_column[a] <= head_column[b];
+        head_before[b][a] = !head_before[a][b];
+      end
+    end
+  end
+
+  always_comb begin
+    winner_column = '0;
+    winner_offset = '0;
+    for (int a = 0; a < LISTS; a++) begin
+      head_winner[a] = head_active[a];
+      for (int b = 0; b < LISTS; b++) begin
+        if (b != a && head_active[b] && head_before[b][a]) begin
+          head_winner[a] = 1'b0;
+        end
+      end
+      if (head_winner[a]) begin
+        winner_column = winner_column | head_column[a];
+        winner_offset = winner_offset | head_offset[a];
+      end
+    end
+  end
+
+  // VARIABLE REGISTER
+  logic select_variable;
+  logic select_end;
+  logic end_sent;
+  logic variable_valid;
+  logic variable_end;
+  logic [7:0] variable_column;
+  logic [7:0] variable_offset;
+  logic variable_taken;
+  logic variable_load;
+
+  assign select_variable = |head_active;
+  assign select_end = merging && !end_sent && !select_variable;
+  assign variable_load = !variable_valid || variable_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      variable_valid <= 1'b0;
+      variable_end <= 1'b0;
+      end_sent <= 1'b0;
+    end else begin
+      if (variable_load) begin
+        variable_valid <= select_variable || select_end;
+        variable_end <= select_end;
+      end
+      if (take) begin
+        end_sent <= 1'b0;
+      end else if (variable_load && select_end) begin
+        end_sent <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (variable_load) begin
+      variable_column <= winner_column;
+      variable_offset <= winner_offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LISTS; i++) begin
+      if (take) begin
+        head_position[i] <= '0;
+      end else if (variable_load && head_winner[i]) begin
+        head_position[i] <= head_position[i] + 3'd1;
+      end
+    end
+  end
+
+  // ACCUMULATOR
+  logic accumulator_valid;
+  logic [7:0] accumulator_column;
+  logic [255:0] accumulator_mask;
+  logic same_column;
+  logic flush_needed;
+  logic flush_direct;
+  logic flush_write;
+  logic empty_end;
+  logic direct_open;
+  logic port_free;
+
+  // A finished mask goes straight to the output when its codeword is at the
+  // head of the stream and nothing of it waits in the buffer, otherwise it
+  // is written to the buffer. The write waits while a replay read holds the
+  // port.
+  assign same_column = accumulator_valid && variable_column == accumulator_column;
+  assign flush_needed = variable_valid && accumulator_valid && (variable_end || !same_column);
+  assign flush_direct = flush_needed && direct_open;
+  assign flush_write = flush_needed && !direct_open && port_free;
+  assign empty_end = variable_valid && variable_end && !accumulator_valid;
+  assign variable_taken = variable_valid && (!flush_needed || flush_direct || flush_write);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accumulator_valid <= 1'b0;
+    end else if (variable_taken) begin
+      accumulator_valid <= !variable_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (variable_taken && !variable_end) begin
+      accumulator_column <= variable_column;
+      for (int b = 0; b < 256; b++) begin
+        accumulator_mask[b] <= (same_column && accumulator_mask[b]) || variable_offset == 8'(b);
+      end
+    end
+  end
+
+  // MERGE STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merging <= 1'b0;
+      merge_buffer <= 1'b0;
+    end else if (take) begin
+      merging <= 1'b1;
+    end else if (variable_taken && variable_end) begin
+      merging <= 1'b0;
+      merge_buffer <= !merge_buffer;
+    end
+  end
+
+  // REPLAY SELECT
+  logic [BITMAP_NODES-1:0] node_any;
+  logic [BITMAP_NODES-1:0][7:0] node_column;
+  logic head_pending;
+  logic [7:0] replay_column;
+  logic replay_issue;
+
+  // Lowest pending column of the head buffer by a binary tree, each node
+  // keeping the lower half when it has a pending column.
+  always_comb begin
+    node_any = BITMAP_NODES'(buffer_bitmap[head_buffer]);
+    node_column = '0;
+    for (int level = 0; level < 8; level++) begin
+      for (int n = 0; n < (BITMAP_NODES >> (level + 1)); n++) begin
+        if (node_any[2*n]) begin
+          node_column[n] = node_column[2*n];
+        end else begin
+          node_column[n] = node_column[2*n+1] | 8'(1 << level);
+        end
+        node_any[n] = node_any[2*n] || node_any[2*n+1];
+      end
+    end
+  end
+
+  assign head_pending = node_any[0];
+  assign replay_column = node_column[0];
+
+  logic skid_valid;
+  logic replay_inflight;
+  logic replay_buffer;
+  logic [7:0] replay_inflight_column;
+  logic replay_last;
+  logic replay_accept;
+  logic replay_restore;
+
+  // A read is only started while the skid register is free. Its data is
+  // dropped when the skid register has filled in the meantime, and the
+  // column is marked pending again. The drop ignores mask_ready, which
+  // keeps the late port input off the bitmap.
+  assign replay_issue = head_pending && !skid_valid;
+  assign direct_open = head_buffer == merge_buffer && !head_pending && !skid_valid && !replay_inflight;
+  assign port_free = !(replay_issue && head_buffer == merge_buffer);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_inflight <= 1'b0;
+    end else begin
+      replay_inflight <= replay_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_issue) begin
+      replay_buffer <= head_buffer;
+      replay_inflight_column <= replay_column;
+      replay_last <= buffer_done[head_buffer] && replay_column == buffer_last_column[head_buffer];
+    end
+  end
+
+  // MASK BUFFERS
+  logic [1:0] sram_enable;
+  logic [1:0] sram_write;
+  logic [1:0][7:0] sram_address;
+  logic [1:0][255:0] sram_read_data;
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic reading;
+    logic writing;
+
+    assign reading = replay_issue && head_buffer == 1'(b);
+    assign writing = flush_write && merge_buffer == 1'(b);
+    assign sram_enable[b] = reading || writing;
+    assign sram_write[b] = writing;
+    assign sram_address[b] = reading ? replay_column : accumulator_column;
+
+    tsr_sram_mask u_sram (
+      .clk        (clk),
+      .enable     (sram_enable[b]),
+      .write      (sram_write[b]),
+      .address    (sram_address[b]),
+      .write_data (accumulator_mask),
+      .read_data  (sram_read_data[b])
+    );
+  end
+
+  // OUTPUT REGISTERS
+  logic pop;
+  logic out_load;
+  logic push_valid;
+  logic [255:0] push_data;
+  logic [7:0] push_column;
+  logic push_last;
+  logic direct_push;
+  logic empty_push;
+  logic [255:0] skid_data;
+  logic [7:0] skid_column;
+  logic skid_last;
+
+  assign pop = mask_valid && mask_ready;
+  assign out_load = !mask_valid || pop;
+  assign replay_accept = replay_inflight && !skid_valid;
+  assign replay_restore = replay_inflight && !replay_accept;
+  assign direct_push = flush_direct || (empty_end && direct_open);
+  assign empty_push = buffer_empty[head_buffer] && !skid_valid && !replay_inflight;
+  assign push_valid = replay_accept || direct_push || empty_push;
+
+  always_comb begin
+    if (replay_inflight) begin
+      push_data = sram_read_data[replay_buffer];
+      push_column = replay_inflight_column;
+      push_last = replay_last;
+    end else if (flush_direct) begin
+      push_data = accumulator_mask;
+      push_column = accumulator_column;
+      push_last = variable_end;
+    end else begin
+      push_data = '0;
+      push_column = EMPTY_COLUMN;
+      push_last = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mask_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_load) begin
+      mask_valid <= skid_valid || push_valid;
+      skid_valid <= skid_valid && push_valid;
+    end else begin
+      skid_valid <= skid_valid || push_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      if (skid_valid) begin
+        mask_data <= skid_data;
+        mask_column <= skid_column;
+        mask_last <= skid_last;
+      end else begin
+        mask_data <= push_data;
+        mask_column <= push_column;
+        mask_last <= push_last;
+      end
+    end
+    if (push_valid && (skid_valid || !out_load)) begin
+      skid_data <= push_data;
+      skid_column <= push_column;
+      skid_last <= push_last;
+    end
+  end
+
+  // BUFFER BOOKKEEPING
+  logic stream_done;
+
+  assign stream_done = pop && mask_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_busy <= '0;
+      buffer_done <= '0;
+      buffer_empty <= '0;
+      buffer_bitmap <= '0;
+      head_buffer <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (take && merge_buffer == 1'(b)) begin
+          buffer_busy[b] <= 1'b1;
+        end else if (stream_done && head_buffer == 1'(b)) begin
+          buffer_busy[b] <= 1'b0;
+        end
+
+        if (variable_taken && variable_end && merge_buffer == 1'(b)) begin
+          buffer_done[b] <= 1'b1;
+        end else if (stream_done && head_buffer == 1'(b)) begin
+          buffer_done[b] <= 1'b0;
+        end
+
+        if (variable_taken && variable_end && merge_buffer == 1'(b)) begin
+          buffer_empty[b] <= empty_end && !direct_open;
+        end else if (empty_push && head_buffer == 1'(b)) begin
+          buffer_empty[b] <= 1'b0;
+        end
+
+        for (int c = 0; c < COLUMNS; c++) begin
+          if (replay_issue && head_buffer == 1'(b) && replay_column == 8'(c)) begin
+            buffer_bitmap[b][c] <= 1'b0;
+          end else if (flush_write && merge_buffer == 1'(b) && accumulator_column == 8'(c)) begin
+            buffer_bitmap[b][c] <= 1'b1;
+          end else if (replay_restore && replay_buffer == 1'(b) && replay_inflight_column == 8'(c)) begin
+            buffer_bitmap[b][c] <= 1'b1;
+          end
+        end
+      end
+
+      if (stream_done) begin
+        head_buffer <= !head_buffer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (variable_taken && variable_end) begin
+      buffer_last_column[merge_buffer] <= accumulator_valid ? accumulator_column : EMPTY_COLUMN;
+    end
+  end
+
+endmodule
