@@ -295,8 +295,8 @@ domain holds no configuration.
    * - 0x00
      - ``ID``
      - R
-     - 0x5453_0004
-     - 31:16 0x5453, 7:0 rotators per slice
+     - 0x5453_0002
+     - 31:16 0x5453, 7:0 rotators per slice (R)
    * - 0x01
      - ``CTRL``
      - RW, command
@@ -544,11 +544,13 @@ drives and samples them from its own flops.
    * - ``match_end``
      - out
      - 1
-     - The slice has finished the codeword
+     - The slice has finished the codeword. One pulse per codeword, after
+       every match of it and never with ``match_valid``
    * - ``match_dropped``
      - out
      - 14
-     - Anchors dropped in the codeword, valid with ``match_end``
+     - Anchors dropped in the codeword, valid with ``match_end``, zero
+       otherwise. All match fields are zero while ``match_valid`` is low
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 12, 12

@@ -95,7 +95,9 @@ Units and memories
      -
      - ``reg_clk`` front end, crossing, configuration, status, commands
 
-With R = 4 the block holds 4 x (4 + 4 + 2) + 3 = 43 SRAM macros.
+R is the parameter ``ROTATORS`` (2 or 4, set in ``tsr_pkg``). Any other
+value stops elaboration. With R = 2 the block holds 4 x (2 + 4 + 2) + 3 =
+35 SRAM macros, and with R = 4 it holds 43.
 
 Memory formats
    * Syndrome SRAM (64 x 256, one per rotator): address ``{0, slot, row}``.
@@ -236,3 +238,123 @@ and M6 straps, which are its supply pins. The top adds M7, M8 and M9. M8
 and M9 carry power only, and their strap pitch is tied to the bump pitch so
 that every bump lands on a strap. The slice pitch at the top is a multiple
 of 50 um, so all four instances see the same bump alignment.
+
+Size and the choice of R
+------------------------
+
+R was set at the first synthesis to come nearest 113,000 placed cells in
+all. Yosys with the delay-driven ABC script at 943.4 ps gave the counts
+below (plain flops, SRAMs as black boxes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - R = 4
+     - R = 2
+   * - Slice, each
+     - 26,755 cells, 3,754 flops
+     - about 20,650 cells, 3,623 flops
+   * - Four slices
+     - 107,000
+     - 82,600
+   * - Top
+     - 42,010 cells, 8,189 flops
+     - 42,010
+   * - All levels, synthesized
+     - 149,000
+     - 124,600
+
+Placement adds buffers and the clock tree, so R = 4 would have placed near
+165,000 cells and R = 2 near 135,000. We build R = 2. The top's count is
+dominated by the ranker, whose sorted list first carried every match's
+payload. The plan's estimate (24,000 per slice and 17,000 at the top) is
+replaced by these figures, and they are updated from the placed design in
+the run records.
+
+Slice pipeline
+--------------
+
+A scan, a probe and an end token each hold the rotators for 4/R cycles. The
+issue edge loads the rotate amounts and the syndrome addresses, and the
+cycles count from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle (R = 4)
+     - Work
+   * - 0
+     - Issue: lowest anchor found and cleared, rotate amounts registered in
+       four copies per select bit (one per 64 multiplexers)
+   * - 1
+     - Syndrome SRAM read, first five rotator levels
+   * - 2
+     - Last three rotator levels, fold to the signature (probe) or anchor
+       test (scan)
+   * - 3
+     - Hash, way SRAM address
+   * - 4
+     - Way tags, four 64-bit compares, lowest-way select, variable-list
+       SRAM address
+   * - 5
+     - Variable list, offset add
+   * - 6
+     - Slice output register (``match_valid``, ``match_end``)
+
+At R = 2 the second pair of rows adds one cycle, so a match leaves 7 cycles
+after issue. The anchor vector of a scan is stored 3 cycles after issue (4
+at R = 2), and the first probe of that column can issue 5 cycles after the
+scan (6 at R = 2). The slice keeps two scanned anchor vectors besides the
+active column, so scans of later columns overlap the probes of earlier ones
+and a column with no anchor costs only its scan. A column's queue entry is
+freed, and ``col_credit`` pulses, in the cycle after its scan issues.
+
+The top samples the slice outputs one cycle later, and the ranker closes
+the codeword 3 cycles after the last ``match_end`` reaches its input flops.
+The close therefore follows the last probe issue by 6 + 1 + 2 + 3 = 12
+cycles at R = 4 and 13 at R = 2 (end token one rotator slot after the last
+probe), within the 14 cycles that the ranker allows.
+
+Clear time
+----------
+
+The worst codeword of the throughput run has 64 anchors in the last column
+of one slice (L = 64), 16 matches of six variables in 96 distinct columns,
+its 16 beats on consecutive cycles and ``mask_ready`` high. Cycle 0 is the
+edge that takes the first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - R = 4
+     - R = 2
+   * - Row 15 reaches the slices' SRAMs (2 register stages), slot full
+     - 19
+     - 19
+   * - Last column read: 112 columns after the 32 prefetched, one per
+       cycle, paced by credits
+     - 132
+     - 132
+   * - SRAM read, issue register and slice input register
+     - 135
+     - 135
+   * - Scan issued, first probe 5 (6) cycles later
+     - 141
+     - 142
+   * - 64 probes, one per 4/R cycles
+     - 204
+     - 268
+   * - End token, match leaves the slice and reaches the top, close
+     - 215
+     - 281
+   * - List taken a cycle later, 96 masks merged and streamed in 99
+     - 315
+     - 381
+
+Every boundary register between the sequencer, the slices, the ranker and
+the builder is counted above. The R = 2 figure leaves 19 cycles against the
+400-cycle requirement, so a register added on the column, match or mask
+path at layout must be entered here. The throughput run measures the figure
+at the built R and prints it as ``FIGURE clear_cycles``.

@@ -15,7 +15,7 @@ package tsr_pkg;
 
   // ENGINE
   localparam int SLICES = 4;
-  localparam int ROTATORS = 4;        // 2 or 4 per slice
+  localparam int ROTATORS = 2;        // 2 or 4 per slice
   localparam int QUEUE_DEPTH = 8;     // column queue entries per slice
   localparam int RANK_DEPTH = 16;
 
