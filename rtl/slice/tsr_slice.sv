@@ -143,9 +143,11 @@ module tsr_slice #(
   end
 
   // WRITE DECODE
-  assign row_write = wr_valid_q && wr_kind_q == WR_ROW;
-  assign entry_write = wr_valid_q && wr_kind_q == WR_ENTRY && wr_addr_q[10:9] == slice_id_q;
-  assign clear_write = wr_valid_q && wr_kind_q == WR_CLEAR;
+  // Writes are dropped during reset, so a row never lands in a slot whose
+  // full flag is being cleared.
+  assign row_write = wr_valid_q && !rst_q && wr_kind_q == WR_ROW;
+  assign entry_write = wr_valid_q && !rst_q && wr_kind_q == WR_ENTRY && wr_addr_q[10:9] == slice_id_q;
+  assign clear_write = wr_valid_q && !rst_q && wr_kind_q == WR_CLEAR;
 
   for (genvar w = 0; w < 4; w++) begin : g_way_write
     assign way_write[w] = clear_write || (entry_write && wr_addr_q[8:7] == 2'(w));
