@@ -1,0 +1,46 @@
+# UNCERTAINTY
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical Liberty view, so they take twice the derate.
+foreach macro {fakeram7_64x256 fakeram7_128x64 fakeram_256x128} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# DRIVERS AND LOADS
+# Timing views are written with port_driver set to 0, because write_timing_model
+# would count the driving cell into every arc of the view.
+if {![info exists ::port_driver]} {
+  set ::port_driver 1
+}
+if {$::port_driver} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# Each output drives the top's wire up to its first buffer.
+set_load 10 [all_outputs]
+
+# PORT REFERENCE
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk]
+
+# TOP INTERFACE
+# The top launches and captures every port in its own flops, so the budgets
+# leave room for its flop, wire, buffers and the skew between the levels.
+set input_max 350
+set input_min -25
+set output_max 305
+set output_min -65
+set top_inputs [get_ports {rst cfg_* wr_* col_valid col_index* col_rows* col_shifts* col_slot col_last col_flush}]
+set top_outputs [get_ports {col_credit match_*}]
+set_input_delay {*}$core_reference -max $input_max $top_inputs
+set_input_delay {*}$core_reference -min $input_min $top_inputs
+set_output_delay {*}$core_reference -max $output_max $top_outputs
+set_output_delay {*}$core_reference -min $output_min $top_outputs

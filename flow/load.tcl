@@ -1,0 +1,88 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL).tcl
+
+set level_dir $::env(LEVEL_DIR)
+set report_dir $level_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+proc read_libraries { } {
+  global tech_lef cell_lefs lef_dir lib_dir macro_masters block_modules corners corner_files
+
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach macro $macro_masters {
+    read_lef $lef_dir/$macro.lef
+  }
+  foreach block $block_modules {
+    read_lef $::env(BLOCK_VIEWS)/$block.lef
+  }
+
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [cell_libraries [dict get $corner_files $corner]] {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro $macro_masters {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    foreach block $block_modules {
+      read_liberty -corner $corner $::env(BLOCK_VIEWS)/${block}_$corner.lib
+    }
+  }
+}
+
+# CONSTRAINTS
+# Any message while the SDC is read (a pattern that matches nothing, an
+# unknown command) stops the run, so a stale constraint is never ignored.
+# The flow times the func SDC with the test pins free, so that shift paths
+# get hold repair and the scan enable is buffered like any other net. A
+# free test pin, scan inputs included, switches at a core clock edge of the
+# tester. Its paths into another clock domain are cut, because in the func
+# SDC the clocks share no period, and in shift they run in phase and are
+# timed by the shift SDC.
+proc read_constraints { } {
+  global platform_dir free_test_ports test_clock
+
+  tee -variable sdc_messages -quiet [list read_sdc $::env(SDC_FILE)]
+  if { [regexp -line {^.*(Warning|Error|WARNING|ERROR).*$} $sdc_messages line] } {
+    puts $sdc_messages
+    error "the SDC raised a message: $line"
+  }
+  foreach port $free_test_ports {
+    unset_case_analysis [get_ports $port]
+    set_input_delay 0 -clock $test_clock [get_ports $port]
+    foreach clock [all_clocks] {
+      if { [get_name $clock] != $test_clock } {
+        set_false_path -from [get_ports $port] -to $clock
+      }
+    }
+  }
+
+  source $platform_dir/setRC.tcl
+}
+
+# Messages that the kit's libraries raise on every read.
+suppress_message STA 1111
+suppress_message STA 1212
+suppress_message STA 1140
+
+proc load_stage { stage } {
+  global level_dir
+  read_libraries
+  read_db $level_dir/$stage.odb
+  read_constraints
+}
+
+proc save_stage { stage } {
+  global level_dir
+  write_db $level_dir/$stage.odb.tmp
+  file rename -force $level_dir/$stage.odb.tmp $level_dir/$stage.odb
+}
+
+proc block_of { } {
+  return [ord::get_db_block]
+}

@@ -1,0 +1,157 @@
+# Macro columns from the outer (west) edge to the port edge, at four rotators:
+#   syndrome A (MY) | rotator strip | syndrome B (R0) | D1 (MY) | compare | D2 (R0) | ports
+# At two rotators syndrome A holds both SRAMs and faces the rotator strip
+# alone, with the back of D1 across it. D1 holds ways 0 and 1 above variable
+# list 0, D2 variable list 1 above ways 2 and 3, so every way faces a
+# variable list across the compare strip.
+
+proc macro_size { master } {
+  set db [ord::get_db]
+  set m [$db findMaster $master]
+  return [list [expr { [$m getWidth] / 1e3 }] [expr { [$m getHeight] / 1e3 }]]
+}
+
+proc sorted_macros { master } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == $master } {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Lower-left corners of the macros for a given core width, in core coordinates.
+proc slice_macro_plan { core_width core_height } {
+  global macro_halo compare_strip port_strip
+  lassign [macro_size fakeram7_64x256] syndrome_width syndrome_height
+  lassign [macro_size fakeram7_128x64] way_width way_height
+  lassign [macro_size fakeram_256x128] list_width list_height
+
+  set syndromes [sorted_macros fakeram7_64x256]
+  set ways [sorted_macros fakeram7_128x64]
+  set lists [sorted_macros fakeram_256x128]
+
+  # East part, placed from the port edge inward.
+  set d2_x [expr { $core_width - $port_strip - $list_width }]
+  set d1_x [expr { $d2_x - $compare_strip - $way_width }]
+
+  # The backs of syndrome B and D1 share one halo gap.
+  set syndrome_b_x [expr { $d1_x - 2 * $macro_halo - $syndrome_width }]
+
+  # A column of two SRAMs stands flush with the core's north and south edges.
+  set plan {}
+  set columns [list [list MY 0 [lrange $syndromes 0 1]]]
+  if { [llength $syndromes] == 4 } {
+    lappend columns [list R0 $syndrome_b_x [lrange $syndromes 2 3]]
+  }
+  foreach column $columns {
+    lassign $column orient x members
+    lappend plan [list [lindex $members 0] $orient $x 0]
+    lappend plan [list [lindex $members 1] $orient $x [expr { $core_height - $syndrome_height }]]
+  }
+
+  lappend plan [list [lindex $ways 0] MY $d1_x [expr { $core_height - $way_height }]]
+  lappend plan [list [lindex $ways 1] MY $d1_x [expr { $core_height - 2 * $way_height }]]
+  lappend plan [list [lindex $lists 0] MY $d1_x 0]
+
+  lappend plan [list [lindex $lists 1] R0 $d2_x [expr { $core_height - $list_height }]]
+  lappend plan [list [lindex $ways 2] R0 $d2_x $way_height]
+  lappend plan [list [lindex $ways 3] R0 $d2_x 0]
+  return $plan
+}
+
+# Area that the macros and their halos take from the core.
+proc plan_blocked_area { plan core_width core_height } {
+  global macro_halo
+  set boxes {}
+  foreach entry $plan {
+    lassign $entry name orient x y
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    lassign [macro_size [$master getName]] width height
+    lappend boxes [list \
+      [expr { max(0.0, $x - $macro_halo) }] [expr { max(0.0, $y - $macro_halo) }] \
+      [expr { min($core_width, $x + $width + $macro_halo) }] \
+      [expr { min($core_height, $y + $height + $macro_halo) }]]
+  }
+  return [union_area $boxes]
+}
+
+# Width of the rows between the syndrome SRAM pins and the next column.
+proc rotator_strip { plan } {
+  global macro_halo
+  lassign [macro_size fakeram7_64x256] syndrome_width
+  set edges {}
+  foreach entry $plan {
+    lappend edges [lindex $entry 2]
+  }
+  set columns [lsort -real -unique $edges]
+  return [expr { [lindex $columns 1] - $syndrome_width - 2 * $macro_halo }]
+}
+
+proc level_outline { logic_area } {
+  global die_height core_margin site min_rotator_strip
+  set core_height [expr { $die_height - 2 * $core_margin }]
+  set trial_width 200.0
+  set trial_plan [slice_macro_plan $trial_width $core_height]
+  set blocked [plan_blocked_area $trial_plan $trial_width $core_height]
+  set core_width [expr { ($logic_area + $blocked) / $core_height }]
+  set min_width [expr { $trial_width + $min_rotator_strip - [rotator_strip $trial_plan] }]
+  if { $core_width < $min_width } {
+    puts [format "core width %.2f um raised to %.2f um for the rotator strip" $core_width $min_width]
+    set core_width $min_width
+  }
+  set site_width 0.054
+  set die_width [expr { ceil(($core_width + 2 * $core_margin) / (4 * $site_width)) * 4 * $site_width }]
+  return [list $die_width $die_height]
+}
+
+# Macro corners lie on the M4 and M5 track pitch, so the SRAM pins sit on tracks.
+proc snap { value } {
+  set pitch 0.048
+  return [format %.3f [expr { floor($value / $pitch + 1e-6) * $pitch }]]
+}
+
+proc place_level_macros { } {
+  global core_margin
+  set core [[block_of] getCoreArea]
+  set core_width [expr { [$core dx] / 1e3 }]
+  set core_height [expr { [$core dy] / 1e3 }]
+  foreach entry [slice_macro_plan $core_width $core_height] {
+    lassign $entry name orient x y
+    place_macro -macro_name $name -orientation $orient -exact \
+      -location [list [snap [expr { $x + $core_margin }]] [snap [expr { $y + $core_margin }]]]
+  }
+}
+
+# Every signal pin lies on the port edge, which faces the spine at the top.
+proc place_level_pins { } {
+  global pin_edge pin_layer
+  set edges {left right top bottom}
+  set excluded {}
+  foreach edge $edges {
+    if { $edge != $pin_edge } {
+      lappend excluded -exclude $edge:*
+    }
+  }
+  place_pins -hor_layers $pin_layer -ver_layers M5 -corner_avoidance 2 -min_distance 0.192 {*}$excluded
+}
+
+# CHECKS
+proc expected_pin_edge { name } {
+  global pin_edge
+  return $pin_edge
+}
+
+# Two slices and their channel must fit the slice pitch at the top.
+proc check_level_floorplan { } {
+  global slice_pitch max_channel
+  set height [expr { [[[block_of] getDieArea] dy] / 1e3 }]
+  set channel [expr { $slice_pitch - $height }]
+  set text [format "slice height %.2f um leaves a %.2f um channel in the %.0f um pitch" $height $channel $slice_pitch]
+  if { $channel < 0 || $channel > $max_channel } {
+    fault $text
+  } else {
+    pass $text
+  }
+}

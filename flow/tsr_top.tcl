@@ -1,0 +1,46 @@
+set design_name tsr_top
+set block_modules {tsr_slice}
+set macro_masters {fakeram_256x64 fakeram7_256x256}
+
+# FLOORPLAN
+# Two slices on each side of a central spine, the east pair mirrored, with
+# a plain channel between north and south. The spine width follows the
+# top's own area.
+set target_utilization 0.52
+set utilization_tolerance 0.03
+set repair_allowance 1.08
+set core_margin 2.16
+set macro_halo 2.0
+set slice_pitch 150.0
+set max_channel 12.0
+set stream_space 30.24
+
+# Stream ports on the south edge, west to east along the spine. This order
+# is frozen with the outline.
+proc bus { name width } {
+  set bits {}
+  for { set i 0 } { $i < $width } { incr i } {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+set south_pins [concat synd_valid synd_ready synd_last [bus synd_data 256] clk rst_n \
+  mask_valid mask_ready mask_last [bus mask_column 8] [bus mask_data 256]]
+set west_pins [concat reg_clk reg_rst_n reg_req reg_we [bus reg_addr 8] [bus reg_wdata 32] \
+  reg_ack [bus reg_rdata 32] test_mode scan_en [bus scan_in 60] [bus scan_out 60]]
+
+# ROUTING
+set max_route_layer M7
+set max_supply_layer M9
+
+# SCAN
+# The top's own chains, per clock port: port, count, first scan_in index.
+set scan_domains {{clk 11 0} {reg_clk 1 11}}
+set scan_from_east 0
+
+# CONSTRAINTS
+set free_test_ports {scan_en test_mode scan_in*}
+set test_clock clk
+
+# CHECKS
+set macro_orientations {R0 MY}

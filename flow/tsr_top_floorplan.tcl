@@ -1,0 +1,199 @@
+# West slices R0 and east slices MY, so that one abstract serves all four
+# with its ports toward the spine. The spine holds the top logic and its
+# SRAMs: the two flip-mask buffers stacked above the stream logic at the
+# south end, the column table at the north end.
+
+proc snap { value } {
+  set pitch 0.048
+  return [format %.3f [expr { floor($value / $pitch + 1e-6) * $pitch }]]
+}
+
+proc master_size { name } {
+  set master [[ord::get_db] findMaster $name]
+  return [list [expr { [$master getWidth] / 1e3 }] [expr { [$master getHeight] / 1e3 }]]
+}
+
+proc instances_of { master } {
+  set names {}
+  foreach inst [[block_of] getInsts] {
+    if { [[$inst getMaster] getName] == $master } {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# The spine lies between the slices' halos. Before the slices are placed its
+# width is the one that level_outline found.
+proc spine_geometry { } {
+  global spine_width core_margin macro_halo
+  lassign [master_size tsr_slice] slice_width slice_height
+  set x0 [expr { $core_margin + $slice_width + $macro_halo }]
+  if { [info exists spine_width] } {
+    return [list $x0 [expr { $x0 + $spine_width }] $slice_width $slice_height]
+  }
+  set x1 1e9
+  foreach inst [[block_of] getInsts] {
+    if { [[$inst getMaster] getName] == "tsr_slice" && [$inst getOrient] == "MY" } {
+      set x1 [expr { min($x1, [[$inst getBBox] xMin] / 1e3 - $macro_halo) }]
+    }
+  }
+  return [list $x0 $x1 $slice_width $slice_height]
+}
+
+proc level_outline { logic_area } {
+  global spine_width core_margin macro_halo slice_pitch
+  lassign [master_size tsr_slice] slice_width slice_height
+  lassign [master_size fakeram7_256x256] mask_width mask_height
+  lassign [master_size fakeram_256x64] table_width table_height
+  set core_height [expr { $slice_pitch + $slice_height }]
+
+  set sram_area [expr { 2 * ($mask_width + 2 * $macro_halo) * ($mask_height + 2 * $macro_halo) \
+    + ($table_width + 2 * $macro_halo) * ($table_height + 2 * $macro_halo) }]
+  set spine_width [expr { ($logic_area + $sram_area) / $core_height }]
+  set spine_width [expr { ceil($spine_width / 0.432) * 0.432 }]
+
+  set die_width [expr { 2 * $core_margin + 2 * $slice_width + 2 * $macro_halo + $spine_width }]
+  set die_width [expr { ceil($die_width / 0.432) * 0.432 }]
+  set spine_width [expr { $die_width - 2 * $core_margin - 2 * $slice_width - 2 * $macro_halo }]
+  set die_height [expr { ceil($core_height / 0.27 - 1e-6) * 0.27 + 2 * $core_margin }]
+  return [list $die_width $die_height]
+}
+
+proc place_level_macros { } {
+  global core_margin macro_halo slice_pitch stream_space
+  lassign [spine_geometry] spine_x0 spine_x1 slice_width slice_height
+  set core [[block_of] getCoreArea]
+  set core_top [expr { [$core yMax] / 1e3 }]
+
+  # SLICES
+  set slices [instances_of tsr_slice]
+  set east_x [expr { $spine_x1 + $macro_halo }]
+  set places [list \
+    [list $core_margin $core_margin R0] \
+    [list $core_margin [expr { $core_margin + $slice_pitch }] R0] \
+    [list $east_x $core_margin MY] \
+    [list $east_x [expr { $core_margin + $slice_pitch }] MY]]
+  foreach slice $slices place $places {
+    lassign $place x y orient
+    place_macro -macro_name $slice -orientation $orient -exact -location [list [snap $x] [snap $y]]
+  }
+
+  # SPINE SRAMS
+  lassign [master_size fakeram7_256x256] mask_width mask_height
+  lassign [master_size fakeram_256x64] table_width table_height
+  set centre [expr { ($spine_x0 + $spine_x1) / 2 }]
+  set y [expr { $core_margin + $stream_space }]
+  foreach mask [instances_of fakeram7_256x256] {
+    place_macro -macro_name $mask -orientation R0 -exact \
+      -location [list [snap [expr { $centre - $mask_width / 2 }]] [snap $y]]
+    set y [expr { $y + $mask_height + 2 * $macro_halo }]
+  }
+  set table [lindex [instances_of fakeram_256x64] 0]
+  place_macro -macro_name $table -orientation MY -exact \
+    -location [list [snap [expr { $centre - $table_width / 2 }]] [snap [expr { $core_top - $table_height }]]]
+
+  # SPINE ROWS
+  # Rows exist only in the spine, so the channels stay plain.
+  set block [block_of]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x0 [expr { int(ceil($spine_x0 * 1e3 / $site_width)) * $site_width }]
+  set x1 [expr { int(floor($spine_x1 * 1e3 / $site_width)) * $site_width }]
+  set sites [expr { ($x1 - $x0) / $site_width }]
+  foreach row [$block getRows] {
+    set site [$row getSite]
+    set y [lindex [$row getOrigin] 1]
+    set orient [$row getOrient]
+    set name [$row getName]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL $sites $site_width
+  }
+}
+
+# PINS
+# Streams on M5 along the spine's south edge in the frozen order, register
+# and test ports on M4 and M6 in the west channel.
+proc place_level_pins { } {
+  global south_pins west_pins core_margin slice_pitch macro_halo
+  lassign [spine_geometry] spine_x0 spine_x1 slice_width slice_height
+  set tech [[ord::get_db] getTech]
+
+  set pitch 0.096
+  set span [expr { ([llength $south_pins] - 1) * $pitch }]
+  set x [expr { round((($spine_x0 + $spine_x1) / 2 - $span / 2 - 0.012) / 0.048) * 0.048 + 0.012 }]
+  foreach pin $south_pins {
+    place_pin -pin_name $pin -layer M5 -location [list $x 0.1] -pin_size {0.024 0.2} -force_to_die_boundary
+    set x [expr { $x + $pitch }]
+  }
+
+  set channel_bottom [expr { $core_margin + $slice_height + 0.3 }]
+  set channel_top [expr { $core_margin + $slice_pitch - 0.3 }]
+  set slots {}
+  foreach {layer offset pitch height} {M4 0.012 0.096 0.024 M6 0.016 0.128 0.032} {
+    set y [expr { ceil(($channel_bottom - $offset) / $pitch) * $pitch + $offset }]
+    while { $y < $channel_top } {
+      lappend slots [list $y $layer $height]
+      set y [expr { $y + $pitch }]
+    }
+  }
+  set slots [lsort -real -index 0 $slots]
+  if { [llength $slots] < [llength $west_pins] } {
+    error "the west channel holds [llength $slots] pins, [llength $west_pins] needed"
+  }
+  foreach pin $west_pins slot [lrange $slots 0 [expr { [llength $west_pins] - 1 }]] {
+    lassign $slot y layer height
+    place_pin -pin_name $pin -layer $layer -location [list 0.1 $y] -pin_size [list 0.2 $height] -force_to_die_boundary
+  }
+}
+
+# CHECKS
+proc expected_pin_edge { name } {
+  global south_pins
+  if { [lsearch -exact $south_pins $name] >= 0 } {
+    return bottom
+  }
+  return left
+}
+
+# Slices: east pair mirrored, a plain channel of at most the limit between
+# north and south, and a vertical pitch on the bump grid.
+proc check_level_floorplan { } {
+  global max_channel slice_pitch
+  set slices {}
+  foreach inst [[block_of] getInsts] {
+    if { [[$inst getMaster] getName] == "tsr_slice" } {
+      lappend slices $inst
+    }
+  }
+  set die_centre [expr { [[[block_of] getDieArea] xCenter] }]
+  set faults 0
+  foreach slice $slices {
+    set box [$slice getBBox]
+    set expected [expr { [$box xCenter] < $die_centre ? "R0" : "MY" }]
+    if { [$slice getOrient] != $expected } {
+      fault "[$slice getName] is [$slice getOrient], expected $expected"
+      incr faults
+    }
+    foreach other $slices {
+      set other_box [$other getBBox]
+      if { $other == $slice || [$other_box xMin] != [$box xMin] || [$other_box yMin] <= [$box yMin] } {
+        continue
+      }
+      set channel [expr { ([$other_box yMin] - [$box yMax]) / 1e3 }]
+      set pitch [expr { ([$other_box yMin] - [$box yMin]) / 1e3 }]
+      if { $channel > $max_channel } {
+        fault [format "channel above %s is %.2f um" [$slice getName] $channel]
+        incr faults
+      }
+      if { abs($pitch - $slice_pitch) > 0.001 || fmod($pitch, 50.0) > 0.001 } {
+        fault [format "slice pitch above %s is %.3f um" [$slice getName] $pitch]
+        incr faults
+      }
+    }
+  }
+  if { [llength $slices] != 4 } {
+    fault "[llength $slices] slices placed"
+  } elseif { $faults == 0 } {
+    pass [format "4 slices, east pair mirrored, channels at most %.0f um, pitch %.0f um" $max_channel $slice_pitch]
+  }
+}

@@ -1,0 +1,894 @@
+// TEST HELPERS
+
+function automatic logic [5:0][15:0] no_vars();
+  return '0;
+endfunction
+
+function automatic logic [127:0] single(int weight, int column, int offset);
+  logic [5:0][15:0] vars;
+  vars = '0;
+  vars[0] = variable(column, offset);
+  return make_vars(weight, 1, vars);
+endfunction
+
+// Six variables in distinct ascending columns, from the random generator
+function automatic logic [127:0] random_list(int weight);
+  logic [5:0][15:0] vars;
+  int column;
+  column = random_below(20);
+  for (int v = 0; v < LISTED; v++) begin
+    vars[v] = variable(column, random_below(CIRCULANT));
+    column += 1 + random_below(22);
+    if (column > COLUMNS - 1)
+      column = COLUMNS - 1;
+  end
+  return make_vars(weight, 6, vars);
+endfunction
+
+function automatic syndrome_t random_syndrome();
+  syndrome_t rows;
+  for (int r = 0; r < BLOCK_ROWS; r++)
+    rows[r] = random_row();
+  return rows;
+endfunction
+
+// The n-th anchor that slice s probes under the shadow's T
+function automatic bit nth_anchor(syndrome_t rows, int slice, int n, output int column, output int offset);
+  int seen;
+  seen = 0;
+  for (int c = slice; c < COLUMNS; c += SLICES) begin
+    row_t anchors;
+    anchors = anchor_vector(rows, shadow.columns[c], shadow.threshold);
+    for (int j = 0; j < CIRCULANT; j++) begin
+      if (!anchors[j])
+        continue;
+      if (seen == n) begin
+        column = c;
+        offset = j;
+        return 1;
+      end
+      seen++;
+    end
+  end
+  return 0;
+endfunction
+
+// Entry that the probe of anchor (column, offset) hits
+task automatic hit(syndrome_t rows, int column, int offset, logic [127:0] vars);
+  logic [63:0] sig;
+  sig = sig_of(rows, column, offset);
+  void'(post_entry(free_index(sig, column), sig, vars));
+endtask
+
+function automatic int index_at(logic [63:0] sig, int slice, int way);
+  int index;
+  index = entry_index(slice, way, int'(hash(sig)));
+  if (way_used.exists(index))
+    fail($sformatf("testbench: entry %0d is already in use", index));
+  way_used[index] = 1;
+  return index;
+endfunction
+
+task automatic wait_started(int number);
+  while (!(reg_busy && reg_current.number == number))
+    @(posedge clk);
+endtask
+
+task automatic settle(int cycles);
+  repeat (cycles) @(posedge clk);
+endtask
+
+task automatic wait_admitted(int count, int cycles, string what);
+  int start;
+  start = 0;
+  while (admitted < count && start < cycles) begin
+    @(posedge clk);
+    start++;
+  end
+  if (admitted < count)
+    fail($sformatf("%s: no codeword admitted within %0d cycles", what, cycles));
+endtask
+
+// Two small codewords with hits, used while something else is being tested
+syndrome_t pattern_p;
+syndrome_t pattern_q;
+
+task automatic load_patterns();
+  int p_anchors [4][2];
+  int q_anchors [4][2];
+  p_anchors = '{'{4, 10}, '{37, 99}, '{66, 3}, '{111, 240}};
+  q_anchors = '{'{7, 50}, '{20, 199}, '{93, 128}, '{130, 77}};
+  pattern_p = '0;
+  pattern_q = '0;
+  for (int i = 0; i < 4; i++) begin
+    set_checks(pattern_p, shadow.columns[p_anchors[i][0]], p_anchors[i][1]);
+    set_checks(pattern_q, shadow.columns[q_anchors[i][0]], q_anchors[i][1]);
+  end
+  for (int i = 0; i < 4; i++) begin
+    hit(pattern_p, p_anchors[i][0], p_anchors[i][1], random_list(300 + 10 * i));
+    hit(pattern_q, q_anchors[i][0], q_anchors[i][1], random_list(200 + 10 * i));
+  end
+  reg_wait(reg_posted - 1);
+endtask
+
+function automatic syndrome_t pick_pattern(int which);
+  case (which % 3)
+    0: return pattern_p;
+    1: return pattern_q;
+    default: return '0;
+  endcase
+endfunction
+
+function automatic string pattern_name(int which);
+  case (which % 3)
+    0: return "P";
+    1: return "Q";
+    default: return "zero";
+  endcase
+endfunction
+
+// SMOKE
+task automatic test_smoke();
+  syndrome_t rows;
+  logic [63:0] sig;
+  logic [5:0][15:0] vars;
+  watchdog_ns = 80000.0;
+  start_up();
+  load_all();
+
+  rows = '0;
+  set_checks(rows, shadow.columns[5], 17);
+  set_checks(rows, shadow.columns[70], 200);
+  vars = '0;
+  vars[0] = variable(5, 0);
+  vars[1] = variable(9, 3);
+  vars[2] = variable(130, 250);
+  sig = sig_of(rows, 5, 17);
+  write_entry(free_index(sig, 5), sig, make_vars(100, 3, vars));
+  show_result("smoke hit", shadow.evaluate(rows));
+
+  void'(send("hit", rows));
+  void'(send("zero", '0));
+  wait_quiet();
+  check_counters("smoke");
+endtask
+
+// DICTIONARY CASES
+task automatic test_dictionary();
+  syndrome_t ranking;
+  syndrome_t ways;
+  syndrome_t misses;
+  int top [20][3];
+  logic [63:0] sig;
+  logic [5:0][15:0] vars;
+  int index;
+  watchdog_ns = 120000.0;
+  start_up();
+  load_all();
+
+  // Equal weights: ranked by column, then offset
+  top = '{'{6, 40, 4095},
+          '{10, 5, 500}, '{10, 9, 500}, '{21, 100, 500}, '{33, 0, 500}, '{47, 255, 500},
+          '{58, 128, 500}, '{64, 64, 500}, '{77, 3, 500}, '{99, 200, 500}, '{143, 17, 500},
+          '{3, 200, 200}, '{8, 30, 200}, '{15, 60, 200}, '{15, 61, 200}, '{40, 7, 200},
+          '{40, 250, 200}, '{41, 3, 200}, '{90, 90, 200}, '{120, 1, 200}};
+  ranking = '0;
+  foreach (top[i])
+    set_checks(ranking, shadow.columns[top[i][0]], top[i][1]);
+  hit(ranking, top[0][0], top[0][1], make_vars(top[0][2], 0, no_vars()));
+  for (int i = 1; i < 20; i++)
+    hit(ranking, top[i][0], top[i][1], single(top[i][2], 20 + 6 * i, 11 * i));
+  reg_wait(reg_posted - 1);
+  show_result("ranking", shadow.evaluate(ranking));
+
+  ways = '0;
+  set_checks(ways, shadow.columns[9], 11);
+  set_checks(ways, shadow.columns[26], 77);
+  set_checks(ways, shadow.columns[0], 33);
+  set_checks(ways, shadow.columns[13], 140);
+  set_checks(ways, shadow.columns[30], 99);
+  set_checks(ways, shadow.columns[45], 10);
+  set_checks(ways, shadow.columns[82], 250);
+  set_checks(ways, shadow.columns[101], 5);
+  set_checks(ways, shadow.columns[143], 255);
+
+  // Same tag in ways 1 and 3, and in ways 0 and 2: the lower way wins
+  sig = sig_of(ways, 9, 11);
+  void'(post_entry(index_at(sig, 1, 0), sig ^ 64'h1, single(900, 140, 0)));
+  void'(post_entry(index_at(sig, 1, 1), sig, single(40, 50, 0)));
+  void'(post_entry(index_at(sig, 1, 2), sig ^ 64'h0000_0100_0000_0000, single(900, 141, 0)));
+  void'(post_entry(index_at(sig, 1, 3), sig, single(40, 51, 0)));
+  sig = sig_of(ways, 26, 77);
+  void'(post_entry(index_at(sig, 2, 0), sig, single(41, 52, 1)));
+  void'(post_entry(index_at(sig, 2, 1), {8'd27, sig[55:0]}, single(900, 142, 0)));
+  void'(post_entry(index_at(sig, 2, 2), sig, single(41, 53, 1)));
+
+  // Column 0 anchor against column 4 entries whose folds differ only in low bits that a
+  // column XOR would cancel, a misplaced column 4 tag and an empty tag with equal folds
+  sig = sig_of(ways, 0, 33);
+  if (hash({8'd4, sig[55:3], ~sig[2], sig[1:0]}) != hash(sig))
+    fail("testbench: column 4 tag does not share the set of the column 0 anchor");
+  void'(post_entry(index_at(sig, 0, 0), {8'd4, sig[55:3], ~sig[2], sig[1:0]}, single(900, 140, 1)));
+  void'(post_entry(index_at(sig, 0, 1), {8'd4, sig[55:0]}, single(900, 141, 1)));
+  void'(post_entry(index_at(sig, 0, 2), {8'd255, sig[55:0]}, single(900, 142, 1)));
+  void'(post_entry(index_at(sig, 0, 3), sig, single(42, 54, 2)));
+
+  // Entry stored in another slice never matches
+  sig = sig_of(ways, 13, 140);
+  void'(post_entry(index_at(sig, 2, 0), sig, single(900, 55, 3)));
+
+  // Count 2 with more variables listed
+  vars = '0;
+  for (int v = 0; v < LISTED; v++)
+    vars[v] = variable(56 + v, 4 + v);
+  hit(ways, 30, 99, make_vars(43, 2, vars));
+
+  // Count 7, repeated variables, columns 144 and above
+  vars[0] = variable(10, 5);
+  vars[1] = variable(10, 5);
+  vars[2] = variable(10, 6);
+  vars[3] = variable(143, 0);
+  vars[4] = variable(144, 1);
+  vars[5] = variable(255, 2);
+  hit(ways, 45, 10, make_vars(9, 7, vars));
+
+  // Offsets wrap, and one bit repeats a bit of the match above
+  vars = '0;
+  vars[0] = variable(10, 21);
+  vars[1] = variable(10, 30);
+  hit(ways, 82, 250, make_vars(44, 2, vars));
+  hit(ways, 101, 5, make_vars(7, 0, no_vars()));
+  hit(ways, 143, 255, single(4095, 143, 255));
+  reg_wait(reg_posted - 1);
+  show_result("ways", shadow.evaluate(ways));
+
+  // Anchors with no entry, and a syndrome with no anchor
+  misses = '0;
+  set_checks(misses, shadow.columns[2], 2);
+  set_checks(misses, shadow.columns[71], 171);
+  set_checks(misses, shadow.columns[135], 35);
+  show_result("misses", shadow.evaluate(misses));
+
+  void'(send("ranking", ranking));
+  void'(send("ways", ways));
+  void'(send("misses", misses));
+  void'(send("zero", '0));
+  void'(send("ranking again", ranking));
+  wait_quiet();
+  check_counters("dictionary");
+endtask
+
+// THROUGHPUT
+// 64 offsets out of the column's window of 96, so that signatures do not repeat along the window
+typedef int offset_list_t [64];
+offset_list_t window_offsets [int];
+
+function automatic void choose_offsets(int column, int start);
+  bit [95:0] taken;
+  int n;
+  taken = '0;
+  for (int placed = 0; placed < 64; ) begin
+    int at;
+    at = random_below(96);
+    if (!taken[at]) begin
+      taken[at] = 1'b1;
+      placed++;
+    end
+  end
+  n = 0;
+  for (int at = 0; at < 96; at++)
+    if (taken[at])
+      window_offsets[column][n++] = (start + at) % CIRCULANT;
+endfunction
+
+function automatic syndrome_t build_windows(int columns [4]);
+  syndrome_t rows;
+  rows = '0;
+  foreach (columns[i])
+    for (int j = 0; j < 64; j++)
+      set_checks(rows, shadow.columns[columns[i]], window_offsets[columns[i]][j]);
+  return rows;
+endfunction
+
+task automatic test_throughput();
+  int first [4];
+  int last [4];
+  int mixed [4];
+  int picks [4];
+  syndrome_t variant [3];
+  string names [3];
+  int order [6];
+  tsr_result result;
+  watchdog_ns = 150000.0;
+  start_up();
+  load_all();
+  reg_write(ADDR_CTRL, 32'h0000_4004);
+
+  for (int i = 0; i < 8; i++)
+    choose_offsets(int'(window_file[i][15:8]), int'(window_file[i][7:0]));
+  first = '{0, 1, 2, 3};
+  last = '{140, 141, 142, 143};
+  mixed = '{0, 1, 142, 143};
+  picks = '{3, 17, 38, 60};
+  names = '{"first columns", "last columns", "slices 0 and 1 first, 2 and 3 last"};
+  variant[0] = build_windows(first);
+  variant[1] = build_windows(last);
+  variant[2] = build_windows(mixed);
+
+  // Entries for the first and the last columns share their variable lists, so the
+  // mixed codeword also has 16 matches in 96 columns.
+  for (int e = 0; e < 16; e++) begin
+    logic [5:0][15:0] vars;
+    for (int v = 0; v < LISTED; v++)
+      vars[v] = variable(e + 16 * v, (7 * e + 29 * v) % CIRCULANT);
+    hit(variant[0], first[e / 4], window_offsets[first[e / 4]][picks[e % 4]], make_vars(100 + e, 6, vars));
+    hit(variant[1], last[e / 4], window_offsets[last[e / 4]][picks[e % 4]], make_vars(100 + e, 6, vars));
+  end
+  reg_wait(reg_posted - 1);
+
+  foreach (variant[v]) begin
+    result = shadow.evaluate(variant[v]);
+    show_result(names[v], result);
+    for (int s = 0; s < SLICES; s++)
+      if (result.anchors[s] != 64)
+        fail($sformatf("testbench: %s has %0d anchors in slice %0d, not 64", names[v], result.anchors[s], s));
+    if (result.kept.size() != 16 || result.beats.size() != 96)
+      fail($sformatf("testbench: %s has %0d matches and %0d masks, not 16 and 96", names[v], result.kept.size(), result.beats.size()));
+  end
+
+  order = '{0, 1, 2, 1, 2, 0};
+  foreach (order[i])
+    void'(send(names[order[i]], variant[order[i]]));
+  show_clear = 1;
+  wait_quiet();
+  $display("FIGURE clear_cycles %0d", worst_clear);
+  check_counters("throughput");
+endtask
+
+// BACKPRESSURE
+task automatic test_backpressure();
+  int admitted_then;
+  int stalled;
+  watchdog_ns = 150000.0;
+  start_up();
+  load_all();
+  load_patterns();
+
+  // Random mask_ready
+  ready_mode = 1;
+  ready_percent = 40;
+  for (int i = 0; i < 8; i++)
+    void'(send({"random ready ", pattern_name(i)}, pick_pattern(i)));
+  wait_quiet();
+
+  // mask_ready low across several codewords: admission must stop, nothing is lost
+  ready_mode = 2;
+  for (int i = 0; i < 6; i++)
+    void'(send({"held ready ", pattern_name(i)}, pick_pattern(i)));
+  settle(1500);
+  admitted_then = admitted;
+  stalled = admitted - delivered;
+  settle(1000);
+  if (admitted != admitted_then)
+    fail($sformatf("codewords still admitted after 2500 cycles of mask_ready low (%0d)", admitted - admitted_then));
+  if (stalled > 3)
+    fail($sformatf("%0d codewords admitted while no mask was taken; two buffers and the ranker hold three", stalled));
+  if (synd_ready)
+    fail("synd_ready high while both mask buffers are full");
+  $display("mask_ready low: %0d codewords admitted and held, %0d waiting", stalled, send_queue.size() + send_active);
+
+  // Release in short bursts, then hold again
+  ready_mode = 1;
+  ready_percent = 10;
+  settle(400);
+  ready_mode = 2;
+  settle(300);
+  ready_mode = 1;
+  ready_percent = 70;
+  for (int i = 0; i < 4; i++)
+    void'(send({"late ", pattern_name(i + 1)}, pick_pattern(i + 1)));
+  wait_quiet();
+  check_counters("backpressure");
+endtask
+
+// REGISTER LOADS DURING TRAFFIC
+task automatic test_register_traffic();
+  syndrome_t random_rows;
+  column_entry_t changed;
+  int anchor_column;
+  int anchor_offset;
+  logic [63:0] sig;
+  int way;
+  bit unknown;
+  watchdog_ns = 200000.0;
+  start_up();
+  load_all();
+  load_patterns();
+  random_rows = random_syndrome();
+  ready_mode = 1;
+  ready_percent = 85;
+
+  fork
+    for (int i = 0; i < 36; i++) begin
+      if (i % 6 == 5)
+        void'(send("random", random_rows));
+      else
+        void'(send({"traffic ", pattern_name(i)}, pick_pattern(i)));
+      if (send_queue.size() > 2)
+        while (send_queue.size() > 2)
+          @(posedge clk);
+    end
+    begin
+      settle(200 + random_below(200));
+
+      // Staging writes, then a dictionary write that changes a hit of P
+      void'(nth_anchor(pattern_p, 1, 0, anchor_column, anchor_offset));
+      sig = sig_of(pattern_p, anchor_column, anchor_offset);
+      way = shadow.lookup(sig, anchor_column, unknown);
+      if (way < 0)
+        fail("testbench: pattern P has no hit in slice 1");
+      reg_wait(post_entry(entry_index(anchor_column % SLICES, way, int'(hash(sig))), sig, random_list(999)));
+      settle(random_below(300));
+
+      // Threshold and limit
+      reg_write(ADDR_CTRL, 32'h0000_4002);
+      settle(random_below(300));
+      reg_write(ADDR_CTRL, 32'h0000_0103);
+      settle(random_below(300));
+      reg_write(ADDR_CTRL, 32'h0000_4003);
+      settle(random_below(300));
+
+      // A column of Q with repeated rows and new shifts, then the original again
+      changed.rows = {base_table[20].rows[15:12], base_table[20].rows[11:8], base_table[20].rows[3:0], base_table[20].rows[3:0]};
+      changed.shifts = base_table[20].shifts ^ 32'h0513_2A07;
+      reg_wait(post_column(20, changed.rows, changed.shifts));
+      settle(random_below(400));
+      reg_wait(post_column(20, base_table[20].rows, base_table[20].shifts));
+      settle(random_below(300));
+
+      // Dictionary clear, then the entries again
+      clear_dictionary();
+      settle(random_below(300));
+      load_patterns();
+    end
+  join
+  wait_quiet();
+  $display("register traffic: %0d codewords met a command in flight, %0d of them saw it", ambiguous, took_new);
+  check_counters("register traffic");
+endtask
+
+// CORE RESET
+task automatic core_reset_checked(real phase, real low_ns, string what);
+  #(phase * clk_period);
+  rst_n = 1'b0;
+  #0.001;
+  if (synd_ready !== 1'b0 || mask_valid !== 1'b0)
+    fail($sformatf("%s: synd_ready %0d mask_valid %0d just after rst_n fell", what, synd_ready, mask_valid));
+  #(low_ns - 0.001);
+  rst_n = 1'b1;
+endtask
+
+task automatic test_core_reset();
+  logic [31:0] value;
+  int number;
+  int start;
+  real released;
+  int index;
+  logic [63:0] sig;
+  watchdog_ns = 200000.0;
+  start_up();
+  load_all();
+  load_patterns();
+
+  // During a syndrome transfer, then a syndrome and a register access in the first cycle after
+  reg_write(ADDR_CTRL, 32'h0000_2002);
+  void'(send("reset in intake", pattern_p));
+  void'(send("after reset", pattern_q));
+  while (beats_taken < 5)
+    @(posedge clk);
+  wait (synd_valid && synd_ready);
+  core_reset_checked(0.37, RESET_CYCLES * clk_period, "syndrome transfer");
+  number = reg_post(0, ADDR_CTRL, '0);
+  start = admitted;
+  wait_admitted(start + 1, 300, "syndrome offered in the first cycle after rst_n");
+  reg_wait(number);
+  if (reg_results[number] !== CTRL_RESET)
+    fail($sformatf("CTRL reads 0x%08h after a core reset", reg_results[number]));
+  wait_quiet();
+  check_counters("after a reset in intake");
+
+  // During a mask transfer
+  ready_mode = 0;
+  void'(send("reset in masks", pattern_p));
+  while (!(expect_queue.size() > 0 && expect_queue[0].label == "reset in masks" && expect_queue[0].beat >= 3))
+    @(posedge clk);
+  wait (mask_valid && mask_ready);
+  core_reset_checked(0.61, RESET_CYCLES * clk_period, "mask transfer");
+  void'(send("after mask reset", pattern_p));
+  wait_quiet();
+  check_counters("after a reset in the masks");
+
+  // Register accesses held across a core reset, then performed on the reset state
+  fork
+    core_reset_checked(0.2, 60 * clk_period, "register access");
+    begin
+      #(5.0);
+      number = reg_post(1, ADDR_CTRL, 32'h0000_2A02);
+      void'(reg_post(0, ADDR_CTRL, '0));
+      void'(reg_post(0, ADDR_STATUS, '0));
+    end
+  join
+  released = $realtime;
+  reg_wait(number + 2);
+  if (reg_ack_time[number] < released + RELEASE_EDGES * clk_period)
+    fail("a register write finished while the core was in reset");
+  if (reg_results[number + 1] !== 32'h0000_2A02)
+    fail($sformatf("CTRL reads 0x%08h, the write held across the reset was 0x00002a02", reg_results[number + 1]));
+  if (reg_results[number + 2][2] !== 1'b0)
+    fail("STATUS.clear_done is still set after a core reset");
+  reg_write(ADDR_CTRL, CTRL_RESET);
+  void'(send("dictionary kept", pattern_p));
+  wait_quiet();
+
+  // A dictionary clear cut by a core reset starts again afterwards
+  number = reg_post(1, ADDR_CMD, 32'h1);
+  wait_started(number);
+  #(3 * reg_period + 40.0);
+  core_reset_checked(0.5, RESET_CYCLES * clk_period, "dictionary clear");
+  reg_wait(number);
+  way_used.delete();
+  void'(send("cleared", pattern_p));
+  wait_quiet();
+  check_counters("after a clear cut by a reset");
+
+  // A dictionary write cut by a core reset is performed again from the reset staging.
+  // T = 0 makes every variable of column 0 an anchor whose signature is zero.
+  reg_write(ADDR_CTRL, 32'h0000_4000);
+  sig = '0;
+  index = index_at(sig, 0, 1);
+  write_entry(index, sig, single(5, 10, 0));
+  void'(send("zero tag in way 1", '0));
+  wait_quiet();
+  for (int i = 0; i < 6; i++)
+    void'(reg_post(1, ADDR_DICT_DATA0 + 8'(i), 32'h1234_5670 + 32'(i)));
+  number = reg_post(1, ADDR_DICT_INDEX, 32'(entry_index(0, 0, 0)));
+  wait_started(number);
+  core_reset_checked(0.3, RESET_CYCLES * clk_period, "dictionary write");
+  reg_wait(number);
+  reg_write(ADDR_CTRL, 32'h0000_4000);
+  void'(send("zero entry in way 0", '0));
+  wait_quiet();
+  reg_write(ADDR_CTRL, CTRL_RESET);
+
+  // Both resets together from a random start, during traffic with random mask_ready
+  load_patterns();
+  ready_mode = 1;
+  ready_percent = 60;
+  for (int round = 0; round < 3; round++) begin
+    for (int i = 0; i < 5; i++)
+      void'(send({"both ", pattern_name(i + round)}, pick_pattern(i + round)));
+    #(random_below(1500) * 1.0 + random_below(1000) * 0.001);
+    fork
+      core_reset_checked(0.0, RESET_CYCLES * reg_period + random_below(20), "both resets");
+      begin
+        #(random_below(3000) * 0.001);
+        reg_rst_n = 1'b0;
+        #0.001;
+        if (reg_ack !== 1'b0)
+          fail("reg_ack high just after reg_rst_n fell");
+        #(RESET_CYCLES * reg_period + random_below(30));
+        reg_rst_n = 1'b1;
+      end
+    join
+    number = reg_post(0, ADDR_DICT_DATA0, '0);
+    void'(reg_post(0, ADDR_CTRL, '0));
+    reg_wait(number + 1);
+    if (reg_results[number] !== 32'h0 || reg_results[number + 1] !== CTRL_RESET)
+      fail($sformatf("after both resets DICT_DATA0 reads 0x%08h and CTRL 0x%08h", reg_results[number], reg_results[number + 1]));
+    wait_quiet();
+    check_counters("after both resets");
+  end
+endtask
+
+// REGISTER RESET
+task automatic reg_reset_checked(real phase, string what);
+  #(phase * reg_period);
+  reg_rst_n = 1'b0;
+  #0.001;
+  if (reg_ack !== 1'b0)
+    fail($sformatf("%s: reg_ack high just after reg_rst_n fell", what));
+  #(RESET_CYCLES * reg_period - 0.001);
+  reg_rst_n = 1'b1;
+endtask
+
+task automatic test_reg_reset();
+  int number;
+  int latency;
+  int kind;
+  logic [31:0] value;
+  watchdog_ns = 200000.0;
+  start_up();
+  load_all();
+  load_patterns();
+  reg_write(ADDR_CTRL, 32'h0000_4002);
+  ready_mode = 1;
+  ready_percent = 70;
+
+  fork
+    for (int i = 0; i < 40; i++) begin
+      void'(send({"traffic ", pattern_name(i)}, pick_pattern(i)));
+      if (send_queue.size() > 2)
+        while (send_queue.size() > 2)
+          @(posedge clk);
+    end
+    begin
+      // Latency of one access
+      number = reg_post(1, ADDR_DICT_DATA0 + 8'd5, 32'h0F0F_0F0F);
+      reg_wait(number);
+      latency = reg_latency[number];
+      $display("register write took %0d reg_clk cycles", latency);
+
+      // A reset in each cycle of a transfer, then the access again in the first cycle after
+      for (int n = 0; n <= latency + 1; n++) begin
+        kind = n % 3;
+        case (kind)
+          0: number = reg_post(1, ADDR_DICT_DATA0, 32'hA000_0000 + 32'(n));
+          1: number = reg_post(0, ADDR_ID, '0);
+          default: number = reg_post(1, ADDR_CTRL, 32'h0000_4002);
+        endcase
+        wait_started(number);
+        while (reg_edges < reg_start_edge + n)
+          @(posedge reg_clk);
+        reg_reset_checked(0.37, $sformatf("reset %0d cycles into an access", n));
+        case (kind)
+          0: begin
+            reg_write(ADDR_DICT_DATA0, 32'hA000_0000 + 32'(n));
+            reg_expect(ADDR_DICT_DATA0, 32'hA000_0000 + 32'(n), '1, "staging write repeated after reg_rst_n");
+          end
+          1: reg_expect(ADDR_ID, ID_VALUE, '1, "ID read after reg_rst_n");
+          default: reg_write(ADDR_CTRL, 32'h0000_4002);
+        endcase
+      end
+
+      // A reset in the cycle where reg_ack is high takes no transfer
+      for (int n = 0; n < 3; n++) begin
+        case (n)
+          0: number = reg_post(0, ADDR_CTRL, '0);
+          1: number = reg_post(1, ADDR_DICT_DATA0 + 8'd1, 32'h5555_AAAA);
+          default: number = reg_post(1, ADDR_CTRL, 32'h0000_4002);
+        endcase
+        wait_started(number);
+        wait (reg_ack);
+        reg_reset_checked(0.41, "reset while reg_ack is high");
+        reg_wait(number);
+        if (!reg_aborted[number])
+          fail("an access completed at the edge after reg_rst_n fell");
+        if (n == 1)
+          reg_write(ADDR_DICT_DATA0 + 8'd1, 32'h5555_AAAA);
+        if (n == 2)
+          reg_write(ADDR_CTRL, 32'h0000_4002);
+      end
+      reg_expect(ADDR_CTRL, 32'h0000_4002, 32'h0000_FF07, "CTRL after register resets");
+    end
+  join
+  wait_quiet();
+  check_counters("register reset");
+endtask
+
+// SYNDROME GAPS
+task automatic test_gaps();
+  syndrome_t rows;
+  send_item item;
+  int high [$];
+  int number;
+  logic [31:0] status;
+  watchdog_ns = 120000.0;
+  start_up();
+  load_all();
+
+  // Probes whose four rows all arrive after the gap
+  for (int c = 0; c < COLUMNS; c++) begin
+    bit upper;
+    upper = 1;
+    for (int k = 0; k < 4; k++)
+      if (row_of(shadow.columns[c], k) < 8)
+        upper = 0;
+    if (upper)
+      high.push_back(c);
+  end
+  $display("columns on rows 8 to 15 only: %p", high);
+  rows = '0;
+  for (int i = 0; i < 6 && i < high.size(); i++)
+    set_checks(rows, shadow.columns[high[i]], 40 * i + 7);
+  set_checks(rows, shadow.columns[17], 123);
+  for (int i = 0; i < 6 && i < high.size(); i++)
+    hit(rows, high[i], 40 * i + 7, random_list(60 + i));
+  hit(rows, 17, 123, random_list(50));
+  reg_wait(reg_posted - 1);
+  show_result("gaps", shadow.evaluate(rows));
+
+  item = new("gap of 20 after row 7", rows);
+  item.gap[8] = 20;
+  send_item_now(item);
+  item = new("random gaps", rows);
+  for (int b = 0; b < BLOCK_ROWS; b++)
+    item.gap[b] = random_below(4);
+  send_item_now(item);
+  wait_quiet();
+
+  // busy while a codeword waits for its rows
+  item = new("gap of 400 after row 7", rows);
+  item.gap[8] = 400;
+  send_item_now(item);
+  while (beats_taken != 8)
+    @(posedge clk);
+  reg_read(ADDR_STATUS, status);
+  if (status[0] !== 1'b1)
+    fail("STATUS.busy is clear while a codeword is in intake");
+  wait_quiet();
+  check_counters("gaps");
+
+  // synd_last on the wrong beats: the count still decides
+  item = new("synd_last on row 3", rows);
+  item.last_flag[3] = 1;
+  item.last_flag[15] = 0;
+  send_item_now(item);
+  frame_error = 1;
+  wait_quiet();
+  check_counters("frame error");
+  reg_write(ADDR_CMD, 32'h2);
+  check_counters("frame error cleared");
+  void'(send("after frame error", rows));
+  wait_quiet();
+  check_counters("gaps end");
+endtask
+
+// LIMITS
+task automatic test_limits();
+  syndrome_t rows;
+  int settings [12][2];
+  int depths [5];
+  int column;
+  int offset;
+  watchdog_ns = 150000.0;
+  start_up();
+  load_all();
+
+  // Entries for anchors at several depths of each slice's walk
+  rows = random_syndrome();
+  depths = '{0, 1, 63, 64, 200};
+  for (int s = 0; s < SLICES; s++)
+    foreach (depths[d])
+      if (nth_anchor(rows, s, depths[d], column, offset))
+        hit(rows, column, offset, random_list(1 + random_below(4000)));
+  reg_wait(reg_posted - 1);
+
+  settings = '{'{3, 64}, '{3, 255}, '{3, 1}, '{3, 0}, '{0, 255}, '{0, 1}, '{1, 64}, '{2, 64}, '{4, 64}, '{4, 255}, '{5, 64}, '{7, 64}};
+  foreach (settings[i]) begin
+    reg_write(ADDR_CTRL, 32'(settings[i][0]) | (32'(settings[i][1]) << 8));
+    show_result($sformatf("T %0d L %0d", settings[i][0], settings[i][1]), shadow.evaluate(rows));
+    void'(send($sformatf("T %0d L %0d", settings[i][0], settings[i][1]), rows));
+    wait_quiet();
+    check_counters($sformatf("T %0d L %0d", settings[i][0], settings[i][1]));
+  end
+endtask
+
+// WORKLOAD
+task automatic test_workload();
+  syndrome_t rows [4];
+  int column;
+  int offset;
+  watchdog_ns = 120000.0;
+  start_up();
+  load_all();
+  reg_write(ADDR_CTRL, 32'h0000_FF03);
+
+  foreach (rows[i]) begin
+    rows[i] = random_syndrome();
+    for (int s = 0; s < SLICES; s++)
+      if (nth_anchor(rows[i], s, 30 + 60 * ((s + i) % 4), column, offset))
+        hit(rows[i], column, offset, random_list(100 + random_below(3000)));
+  end
+  reg_wait(reg_posted - 1);
+  foreach (rows[i])
+    show_result($sformatf("workload %0d", i), shadow.evaluate(rows[i]));
+
+  $display("FIGURE workload_start_ns %0.1f", $realtime);
+  for (int i = 0; i < 6; i++)
+    void'(send($sformatf("workload %0d", i % 4), rows[i % 4]));
+  wait_quiet();
+  $display("FIGURE workload_end_ns %0.1f", $realtime);
+  check_counters("workload");
+endtask
+
+// REGISTER MAP
+task automatic test_register_map();
+  logic [7:0] unmapped [8];
+  logic [31:0] pattern;
+  watchdog_ns = 40000.0;
+  start_up();
+
+  // Reset values
+  reg_expect(ADDR_ID, ID_VALUE, '1, "ID");
+  reg_expect(ADDR_CTRL, CTRL_RESET, 32'h0000_FF07, "CTRL reset");
+  reg_expect(ADDR_STATUS, 32'h0, 32'h7, "STATUS reset");
+  for (int i = 0; i < 6; i++)
+    reg_expect(ADDR_DICT_DATA0 + 8'(i), 32'h0, '1, $sformatf("DICT_DATA%0d reset", i));
+  reg_expect(ADDR_COL_SHIFTS, 32'h0, '1, "COL_SHIFTS reset");
+  reg_expect(ADDR_COL_ROWS, 32'h0, 32'h0000_FFFF, "COL_ROWS reset");
+  for (int s = 0; s < SLICES; s++)
+    reg_expect(ADDR_DROPPED0 + 8'(s), 32'h0, 32'h0000_3FFF, $sformatf("DROPPED%0d reset", s));
+  reg_expect(ADDR_DROPPED_TOTAL, 32'h0, 32'h0000_FFFF, "DROPPED_TOTAL reset");
+  reg_expect(ADDR_CODEWORDS, 32'h0, '1, "CODEWORDS reset");
+
+  // Staging read-back
+  for (int i = 0; i < 6; i++) begin
+    pattern = random32();
+    reg_write(ADDR_DICT_DATA0 + 8'(i), pattern);
+    reg_expect(ADDR_DICT_DATA0 + 8'(i), pattern, '1, $sformatf("DICT_DATA%0d read-back", i));
+  end
+  reg_write(ADDR_COL_SHIFTS, 32'hC3A5_5A3C);
+  reg_write(ADDR_COL_ROWS, 32'h9E37_F00D);
+  reg_expect(ADDR_COL_SHIFTS, 32'hC3A5_5A3C, '1, "COL_SHIFTS read-back");
+  reg_expect(ADDR_COL_ROWS, 32'h0000_F00D, 32'h0000_FFFF, "COL_ROWS read-back");
+  reg_write(ADDR_CTRL, 32'h0000_2A05);
+  reg_expect(ADDR_CTRL, 32'h0000_2A05, 32'h0000_FF07, "CTRL read-back");
+  reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
+  reg_expect(ADDR_CTRL, 32'h0000_FF07, 32'h0000_FF07, "CTRL all ones");
+
+  // Read-only registers keep their value
+  reg_write(ADDR_ID, 32'h0);
+  reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+  reg_write(ADDR_DROPPED0, 32'hFFFF_FFFF);
+  reg_write(ADDR_CODEWORDS, 32'hFFFF_FFFF);
+  reg_expect(ADDR_ID, ID_VALUE, '1, "ID after a write");
+  reg_expect(ADDR_STATUS, 32'h0, 32'h7, "STATUS after a write");
+  reg_expect(ADDR_DROPPED0, 32'h0, 32'h0000_3FFF, "DROPPED0 after a write");
+  reg_expect(ADDR_CODEWORDS, 32'h0, '1, "CODEWORDS after a write");
+
+  // Unmapped addresses read zero and ignore writes
+  unmapped = '{8'h0E, 8'h0F, 8'h16, 8'h17, 8'h1F, 8'h40, 8'h80, 8'hFF};
+  foreach (unmapped[i]) begin
+    reg_write(unmapped[i], 32'hFFFF_FFFF);
+    reg_expect(unmapped[i], 32'h0, '1, $sformatf("unmapped 0x%02h", unmapped[i]));
+  end
+  reg_expect(ADDR_COL_SHIFTS, 32'hC3A5_5A3C, '1, "COL_SHIFTS after unmapped writes");
+  reg_expect(ADDR_CTRL, 32'h0000_FF07, 32'h0000_FF07, "CTRL after unmapped writes");
+
+  // Commands and status
+  reg_write(ADDR_CMD, 32'h1);
+  reg_expect(ADDR_STATUS, 32'h4, 32'h7, "STATUS after a dictionary clear");
+  reg_write(ADDR_CMD, 32'h2);
+  reg_expect(ADDR_STATUS, 32'h4, 32'h7, "STATUS after clearing frame_error");
+
+  // The register domain holds no configuration
+  reg_reset_checked(0.5, "idle register reset");
+  reg_expect(ADDR_COL_SHIFTS, 32'hC3A5_5A3C, '1, "COL_SHIFTS after reg_rst_n");
+  reg_expect(ADDR_CTRL, 32'h0000_FF07, 32'h0000_FF07, "CTRL after reg_rst_n");
+  reg_expect(ADDR_STATUS, 32'h4, 32'h7, "STATUS after reg_rst_n");
+
+  // A core reset returns the registers to their reset values
+  core_reset_checked(0.5, RESET_CYCLES * clk_period, "idle core reset");
+  reg_expect(ADDR_CTRL, CTRL_RESET, 32'h0000_FF07, "CTRL after rst_n");
+  reg_expect(ADDR_COL_SHIFTS, 32'h0, '1, "COL_SHIFTS after rst_n");
+  reg_expect(ADDR_DICT_DATA0 + 8'd5, 32'h0, '1, "DICT_DATA5 after rst_n");
+  reg_expect(ADDR_STATUS, 32'h0, 32'h7, "STATUS after rst_n");
+endtask
+
+// DISPATCH
+task automatic run_test();
+  case (test_name)
+    "smoke": test_smoke();
+    "dictionary": test_dictionary();
+    "throughput": test_throughput();
+    "backpressure": test_backpressure();
+    "register_traffic": test_register_traffic();
+    "core_reset": test_core_reset();
+    "reg_reset": test_reg_reset();
+    "gaps": test_gaps();
+    "limits": test_limits();
+    "workload": test_workload();
+    "register_map": test_register_map();
+    default: fail({"no test named ", test_name});
+  endcase
+endtask
