@@ -123,3 +123,5 @@ check-floorplan-bad: $(BUILD)/tsr_slice/4_place.odb
 
 .PRECIOUS: $(BUILD)/%/stamps/synth $(BUILD)/%/stamps/floorplan $(BUILD)/%/stamps/pdn $(BUILD)/%/stamps/place
 .PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_place.odb
+
+include ci.mk

@@ -34,7 +34,7 @@
   },
   "bench": {
     "top": "tsr_tb",
-    "instance": "dut.g_slice[0].u_slice",
+    "instance": "dut.u_slice0",
     "files": [
       "rtl/top/tsr_intake.sv",
       "rtl/top/tsr_mask_builder.sv",

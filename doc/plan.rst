@@ -358,3 +358,74 @@ the builder is counted above. The R = 2 figure leaves 19 cycles against the
 400-cycle requirement, so a register added on the column, match or mask
 path at layout must be entered here. The throughput run measures the figure
 at the built R and prints it as ``FIGURE clear_cycles``.
+
+Slice port budgets
+------------------
+
+Every slice port is registered inside the slice, and the top drives and
+samples it from flops in the spine. A boundary path therefore runs from a top
+flop, through the top's wire and buffers, into the slice's input register, or
+back the other way. We split each such path so that the top keeps its flop,
+its wire and the skew between the levels, and the slice keeps the rest. The
+slice budgets below are what the slice's constraints give as input and output
+delays, counted from the mean clock arrival at the slice's registers.
+
+The figures come from the ASAP7 RVT Liberty read in OpenSTA, with the 5%
+derates applied (late at SS, early at FF). They rest on short test netlists,
+not on a placed top, so they are estimates until the flat timing run checks
+them.
+
+* Top flop clock-to-output: 86 ps for an SDFHx2 at SS, so 90 ps derated. At
+  FF it is 38.5 ps, so 37 ps derated.
+* Top wire and buffers: we allow 200 um of route in two BUFx4 stages, each
+  driving 100 um of M5 (17 fF) with 18 ps of wire delay. That gives 190 ps
+  at SS, so 200 ps derated. The shortest route is taken as zero.
+* Top flop setup and hold: 41 ps setup at SS, and at most 1 ps hold at FF.
+* Skew between the levels: 60 ps. Sign-off holds the registers on port
+  paths within 30 ps of their level's mean arrival, at the top and in the
+  slice. The top's tree must bring the slice's mean arrival onto its own, and
+  the flat timing run checks what remains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Sum
+     - Value
+   * - Input, max
+     - 90 + 200 + 60
+     - 350 ps
+   * - Input, min
+     - 37 + 0 - 60
+     - -25 ps
+   * - Output, max
+     - 200 + 41 + 60
+     - 305 ps
+   * - Output, min
+     - 0 - 1 - 60
+     - -65 ps
+   * - Scan in and out, max (shift)
+     - 2,000 + 400 + 60
+     - 2,500 ps
+   * - Scan in and out, min (shift)
+     - 0 + 0 - 60
+     - -60 ps
+
+The scan ports of the slices are wired straight to the top's scan ports on
+the west edge. Their budget adds to the top's 2 ns scan budget a route of up
+to 400 um in four buffered stages to the far slice, about 400 ps at SS.
+
+The slice thus keeps 943.4 - 350 - 28 = 565 ps for its input buffer, wire and
+setup, and 943.4 - 305 - 28 = 610 ps for its clock-to-output and output
+buffer. Both are several times what one boundary register and one buffer
+need. Hold is the tighter side. An input must take at least 25 + 8 = 33 ps
+(plus the flop's hold time) inside the slice at FF, which its input buffer
+nearly gives. An output must arrive at least 65 + 8 = 73 ps after the clock,
+so the slice adds about 10 ps to a clock-to-output of 37 ps and an output
+buffer of 25 ps.
+
+Each input is driven by a BUFx4, the strength of the top's buffers. Each
+output is loaded with 10 fF, the top's wire up to its first buffer (about
+50 um at 0.17 fF/um) and that buffer's input. In func the scan ports are
+static, so the slice bounds them like asynchronous pins and keeps no hold
+check on them.

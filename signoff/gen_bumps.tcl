@@ -1,5 +1,5 @@
 # DATABASE
-set database build/tsr_top/2_floorplan.odb
+set database build/tsr_top/3_pdn.odb
 if {[info exists ::env(BUMP_DB)]} {
   set database $::env(BUMP_DB)
 }

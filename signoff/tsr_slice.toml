@@ -16,8 +16,8 @@ name = "shift"
 sdc = ["constraints/tsr_slice_shift.sdc"]
 
 # PORT BUDGETS
-# The top drives and samples every port from its own flops. The budgets are
-# derived in the plan's slice port budgets.
+# The top drives and samples every port from its own flops, so the budgets
+# leave it room for its flop, wire, buffers and the skew between the levels.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"

@@ -147,7 +147,14 @@ module tsr_reg_core
   // A request withdrawn by a register reset gets no acknowledge.
   assign finish = request_seen;
 
-  assign core_ack = (state == ACK);
+  // The acknowledge level crosses to reg_clk, so it comes straight from a flop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_ack <= 1'b0;
+    end else begin
+      core_ack <= (state == ACK);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | (state != CLEAR)) begin
