@@ -128,17 +128,17 @@ port is sampled on the rising edge of ``reg_clk``.
      - Bypasses the reset synchronizers for test
    * - ``scan_in``
      - in
-     - 60
+     - 72
      -
-     - Scan chain inputs, 12 chains of the top and 12 of each slice
+     - Scan chain inputs, 24 chains of the top and 12 of each slice
    * - ``scan_out``
      - out
-     - 60
+     - 72
      -
      - Scan chain outputs, in the same order
 
-Scan chains ``scan_in[11:0]`` are the top's own. Chains
-``scan_in[12*(s+1)+11:12*(s+1)]`` belong to slice ``u_slice<s>``. The RTL
+Scan chains ``scan_in[23:0]`` are the top's own. Chains
+``scan_in[24+12*s+11:24+12*s]`` belong to slice ``u_slice<s>``. The RTL
 ties every ``scan_out`` low; chains are stitched after placement.
 
 Syndrome stream

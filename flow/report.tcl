@@ -228,7 +228,9 @@ proc read_file { path } {
 }
 
 # LAYOUT PICTURE
+# The supply nets are left out, since the grid would hide the cells.
 proc stage_image { stage } {
   global report_dir
-  save_image -width 900 $report_dir/$stage.png
+  save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $report_dir/$stage.png
 }

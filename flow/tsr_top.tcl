@@ -27,7 +27,7 @@ proc bus { name width } {
 set south_pins [concat synd_valid synd_ready synd_last [bus synd_data 256] clk rst_n \
   mask_valid mask_ready mask_last [bus mask_column 8] [bus mask_data 256]]
 set west_pins [concat reg_clk reg_rst_n reg_req reg_we [bus reg_addr 8] [bus reg_wdata 32] \
-  reg_ack [bus reg_rdata 32] test_mode scan_en [bus scan_in 60] [bus scan_out 60]]
+  reg_ack [bus reg_rdata 32] test_mode scan_en [bus scan_in 72] [bus scan_out 72]]
 
 # ROUTING
 set max_route_layer M7
@@ -35,7 +35,7 @@ set max_supply_layer M9
 
 # SCAN
 # The top's own chains, per clock port: port, count, first scan_in index.
-set scan_domains {{clk 11 0} {reg_clk 1 11}}
+set scan_domains {{clk 23 0} {reg_clk 1 23}}
 set scan_from_east 0
 
 # CONSTRAINTS

@@ -21,7 +21,7 @@ package tsr_pkg;
 
   // SCAN
   localparam int SLICE_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 24;
   localparam int SCAN_PORTS = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
 
   // WRITE BUS KINDS
