@@ -45,6 +45,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
+
+# HOLD
+# Both corners are loaded, so hold is repaired where the fast corner binds.
+# Every SRAM input needs 50 ps of hold at every corner.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 

@@ -3,16 +3,17 @@ set block_modules {}
 set macro_masters {fakeram7_64x256 fakeram7_128x64 fakeram_256x128}
 
 # FLOORPLAN
-# The height fits two slices and a channel in a 150 um pitch at the top.
+# The outline is wider than tall, so that four slices and the spine make a
+# top of about 1.3:1. Two slices and their channel fit the north-south pitch.
 set target_utilization 0.53
-set utilization_tolerance 0.03
-set repair_allowance 1.08
-set die_height 138.24
+set utilization_tolerance 0.01
+set repair_allowance 1.14
+set die_height 124.2
 set core_margin 2.16
 set macro_halo 2.0
 set compare_strip 12.0
-set port_strip 14.0
-set min_rotator_strip 20.0
+set port_strip 10.0
+set min_rotator_strip 16.0
 set pin_edge right
 set pin_layer M4
 
@@ -31,5 +32,5 @@ set test_clock clk
 
 # CHECKS
 set macro_orientations {R0 MY}
-set slice_pitch 150.0
+set slice_pitch 135.0
 set max_channel 12.0

@@ -1,9 +1,12 @@
-# Macro columns from the outer (west) edge to the port edge, at four rotators:
-#   syndrome A (MY) | rotator strip | syndrome B (R0) | D1 (MY) | compare | D2 (R0) | ports
-# At two rotators syndrome A holds both SRAMs and faces the rotator strip
-# alone, with the back of D1 across it. D1 holds ways 0 and 1 above variable
-# list 0, D2 variable list 1 above ways 2 and 3, so every way faces a
-# variable list across the compare strip.
+# Macro columns from the outer (west) edge to the port edge:
+#   syndromes (MY) | rotator strip | ways (MY) | compare | list 0 (R0), list 1 (MY) | ports
+# The syndrome SRAMs stand flush with the north and south edges and face the
+# rotator strip. The four ways are stacked from the north edge and face the
+# compare strip, as does variable list 0. Variable list 1 stands back to back
+# with list 0 and faces the port strip. Both lists stand flush with the north
+# edge, so the band below them joins the compare and port strips.
+# At four rotators a second syndrome column stands back to back with the
+# ways and faces the rotator strip from the east.
 
 proc macro_size { master } {
   set db [ord::get_db]
@@ -21,7 +24,7 @@ proc sorted_macros { master } {
   return [lsort -dictionary $names]
 }
 
-# Lower-left corners of the macros for a given core width, in core coordinates.
+# Lower-left corners of the macros for a given core size, in core coordinates.
 proc slice_macro_plan { core_width core_height } {
   global macro_halo compare_strip port_strip
   lassign [macro_size fakeram7_64x256] syndrome_width syndrome_height
@@ -33,17 +36,15 @@ proc slice_macro_plan { core_width core_height } {
   set lists [sorted_macros fakeram_256x128]
 
   # East part, placed from the port edge inward.
-  set d2_x [expr { $core_width - $port_strip - $list_width }]
-  set d1_x [expr { $d2_x - $compare_strip - $way_width }]
+  set list1_x [expr { $core_width - $port_strip - $list_width }]
+  set list0_x [expr { $list1_x - 2 * $macro_halo - $list_width }]
+  set way_x [expr { $list0_x - $compare_strip - $way_width }]
+  set list_y [expr { $core_height - $list_height }]
 
-  # The backs of syndrome B and D1 share one halo gap.
-  set syndrome_b_x [expr { $d1_x - 2 * $macro_halo - $syndrome_width }]
-
-  # A column of two SRAMs stands flush with the core's north and south edges.
   set plan {}
   set columns [list [list MY 0 [lrange $syndromes 0 1]]]
   if { [llength $syndromes] == 4 } {
-    lappend columns [list R0 $syndrome_b_x [lrange $syndromes 2 3]]
+    lappend columns [list R0 [expr { $way_x - 2 * $macro_halo - $syndrome_width }] [lrange $syndromes 2 3]]
   }
   foreach column $columns {
     lassign $column orient x members
@@ -51,13 +52,14 @@ proc slice_macro_plan { core_width core_height } {
     lappend plan [list [lindex $members 1] $orient $x [expr { $core_height - $syndrome_height }]]
   }
 
-  lappend plan [list [lindex $ways 0] MY $d1_x [expr { $core_height - $way_height }]]
-  lappend plan [list [lindex $ways 1] MY $d1_x [expr { $core_height - 2 * $way_height }]]
-  lappend plan [list [lindex $lists 0] MY $d1_x 0]
+  set y [expr { $core_height - $way_height }]
+  foreach way $ways {
+    lappend plan [list $way MY $way_x $y]
+    set y [expr { $y - $way_height - 2 * $macro_halo }]
+  }
 
-  lappend plan [list [lindex $lists 1] R0 $d2_x [expr { $core_height - $list_height }]]
-  lappend plan [list [lindex $ways 2] R0 $d2_x $way_height]
-  lappend plan [list [lindex $ways 3] R0 $d2_x 0]
+  lappend plan [list [lindex $lists 0] R0 $list0_x $list_y]
+  lappend plan [list [lindex $lists 1] MY $list1_x $list_y]
   return $plan
 }
 

@@ -7,11 +7,11 @@ set macro_masters {fakeram_256x64 fakeram7_256x256}
 # a plain channel between north and south. The spine width follows the
 # top's own area.
 set target_utilization 0.52
-set utilization_tolerance 0.03
-set repair_allowance 1.08
+set utilization_tolerance 0.01
+set repair_allowance 1.12
 set core_margin 2.16
 set macro_halo 2.0
-set slice_pitch 150.0
+set slice_pitch 135.0
 set max_channel 12.0
 set stream_space 30.24
 

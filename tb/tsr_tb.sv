@@ -20,6 +20,7 @@ module tsr_tb;
   localparam logic [31:0] CTRL_RESET = 32'h0000_4003;
   localparam int RESET_CYCLES = 8;
   localparam int RELEASE_EDGES = 5;   // edges after a reset rises with no transfer
+  localparam int PREFETCH_EDGES = 38; // synd_ready rises after the column prefetch
 
   // CLOCKS AND RESETS
   real clk_period = 0.9434;
@@ -225,6 +226,7 @@ module tsr_tb;
   int reg_edges = 0;
   int reg_start_edge = 0;
   int reg_since_release = 1000;
+  bit reg_checks_on = 0;         // outputs are judged once reset has acted
   bit reg_ack_before = 0;
   int reg_reset_count = 0;
   int reg_reset_seen = 0;
@@ -244,11 +246,13 @@ module tsr_tb;
       reg_since_release = 0;
     else if (reg_since_release < 1000)
       reg_since_release++;
-    if (reg_ack && !reg_req)
+    if (reg_rst_n)
+      reg_checks_on = 1;
+    if (reg_checks_on && reg_ack && !reg_req)
       fail("reg_ack high without reg_req");
-    if (reg_ack && reg_ack_before)
+    if (reg_checks_on && reg_ack && reg_ack_before)
       fail("reg_ack high for more than one cycle");
-    if (reg_ack && (!reg_rst_n || reg_since_release <= RELEASE_EDGES))
+    if (reg_checks_on && reg_ack && (!reg_rst_n || reg_since_release <= RELEASE_EDGES))
       fail($sformatf("reg_ack high %0d reg_clk edges after reg_rst_n rose", reg_since_release));
     reg_ack_before = reg_ack;
 
@@ -257,6 +261,7 @@ module tsr_tb;
       if (reg_busy) begin
         // The access ends without effect, except that a write may have reached the core.
         reg_aborted[reg_current.number] = 1;
+        reg_aborts++;
         reg_results[reg_current.number] = 'x;
         if (reg_current.we) begin
           if (reg_current.addr >= ADDR_DICT_DATA0 && reg_current.addr < ADDR_DICT_DATA0 + 6) begin
@@ -348,18 +353,22 @@ module tsr_tb;
       fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h (bits 0x%08h)", what, addr, data, expected, care));
   endtask
 
-  // Post the staging writes that differ, then the index
+  // Post the staging writes that differ, then the index unless it is negative
   function automatic int post_entry(int index, logic [63:0] tag, logic [127:0] vars);
     logic [31:0] words [6];
+    int last;
     words[0] = tag[31:0];
     words[1] = tag[63:32];
     words[2] = vars[31:0];
     words[3] = vars[63:32];
     words[4] = vars[95:64];
     words[5] = vars[127:96];
+    last = reg_posted - 1;
     for (int i = 0; i < 6; i++)
       if (!dict_plan_known[i] || dict_plan[i] !== words[i])
-        void'(reg_post(1, ADDR_DICT_DATA0 + 8'(i), words[i]));
+        last = reg_post(1, ADDR_DICT_DATA0 + 8'(i), words[i]);
+    if (index < 0)
+      return last;
     return reg_post(1, ADDR_DICT_INDEX, 32'(index));
   endfunction
 
@@ -405,6 +414,7 @@ module tsr_tb;
     bit primary_ok;
     bit alternate_ok;
     bit failed;
+    int command;                 // register access whose effect this codeword may see, or -1
   endclass
 
   send_item send_queue[$];
@@ -419,6 +429,8 @@ module tsr_tb;
   longint cycle = 0;
   int beats_taken = 0;
   int core_since_release = 1000;
+  int first_ready_edge = 0;      // edge after the last rst_n rise where synd_ready was first seen high
+  bit core_checks_on = 0;
   int core_reset_count = 0;
   int core_reset_seen = 0;
   int admitted = 0;
@@ -427,6 +439,8 @@ module tsr_tb;
   int lost = 0;
   int ambiguous = 0;
   int took_new = 0;
+  int new_seen_for = -1;         // command that a codeword has been seen to use
+  int reg_aborts = 0;
   int worst_clear = 0;
   int last_clear = 0;
   tsr_result last_closed;
@@ -492,8 +506,10 @@ module tsr_tb;
       other = shadow.copy();
       apply_write(other, command_op.addr, command_op.data, 0);
       entry.alternate = other.evaluate(item.rows);
+      entry.command = command_op.number;
       ambiguous++;
-    end
+    end else
+      entry.command = -1;
     if (entry.primary.unknown)
       fail($sformatf("testbench: codeword %0d (%s) reads unwritten state: %s", item.number, item.label, entry.primary.unknown_reason));
     entry.first_cycle = cycle;
@@ -555,8 +571,12 @@ module tsr_tb;
       if (show_clear)
         $display("codeword %0d (%s): %0d masks, %0d cycles from first beat to last mask", head.number, head.label, head.beat, last_clear);
       if (head.alternate != null) begin
-        if (head.alternate_ok && !head.primary_ok)
+        if (head.alternate_ok && !head.primary_ok) begin
           took_new++;
+          new_seen_for = head.command;
+        end
+        if (head.primary_ok && !head.alternate_ok && new_seen_for == head.command)
+          fail($sformatf("codeword %0d (%s) used the state before a command that an earlier codeword already saw", head.number, head.label));
         last_closed_known = head.primary_ok != head.alternate_ok || same_dropped(head.primary, head.alternate);
         last_closed = head.primary_ok ? head.primary : head.alternate;
       end else begin
@@ -573,11 +593,16 @@ module tsr_tb;
     cycle++;
 
     // Port rules
-    if (!rst_n)
+    if (!rst_n) begin
       core_since_release = 0;
-    else if (core_since_release < 1000)
+      first_ready_edge = 0;
+    end else if (core_since_release < 1000)
       core_since_release++;
-    if ((synd_ready || mask_valid) && (!rst_n || core_since_release <= RELEASE_EDGES))
+    if (rst_n && synd_ready && first_ready_edge == 0)
+      first_ready_edge = core_since_release;
+    if (rst_n)
+      core_checks_on = 1;
+    if (core_checks_on && (synd_ready || mask_valid) && (!rst_n || core_since_release <= RELEASE_EDGES))
       fail($sformatf("synd_ready %0d mask_valid %0d, %0d clk edges after rst_n rose", synd_ready, mask_valid, core_since_release));
     if (rst_n && core_reset_count == core_reset_seen) begin
       if (prev_mask_wait && !mask_valid)
@@ -810,8 +835,9 @@ module tsr_tb;
       begin
         run_test();
         wait_quiet();
-        $display("test %s: %0d codewords sent, %0d checked, %0d lost to resets, %0d met a command in flight", test_name,
-                 sent_total, delivered, lost, ambiguous);
+        $display("test %s: %0d codewords sent, %0d checked, %0d lost to resets, %0d met a command in flight, %0d used it",
+                 test_name, sent_total, delivered, lost, ambiguous, took_new);
+        $display("test %s: %0d register accesses, %0d ended by reg_rst_n", test_name, reg_posted, reg_aborts);
         finish_bench();
       end
       begin

@@ -74,6 +74,18 @@ task automatic wait_started(int number);
     @(posedge clk);
 endtask
 
+// Commands are posted while a codeword is in intake, so that they must wait for its close
+task automatic wait_intake();
+  while (!(beats_taken > 0 && beats_taken < 12))
+    @(posedge clk);
+endtask
+
+task automatic stage_entry(logic [63:0] tag, logic [127:0] vars);
+  int last;
+  last = post_entry(-1, tag, vars);
+  reg_wait(last);
+endtask
+
 task automatic settle(int cycles);
   repeat (cycles) @(posedge clk);
 endtask
@@ -427,26 +439,36 @@ task automatic test_register_traffic();
       way = shadow.lookup(sig, anchor_column, unknown);
       if (way < 0)
         fail("testbench: pattern P has no hit in slice 1");
-      reg_wait(post_entry(entry_index(anchor_column % SLICES, way, int'(hash(sig))), sig, random_list(999)));
+      stage_entry(sig, random_list(999));
+      wait_intake();
+      reg_write(ADDR_DICT_INDEX, 32'(entry_index(anchor_column % SLICES, way, int'(hash(sig)))));
       settle(random_below(300));
 
       // Threshold and limit
+      wait_intake();
       reg_write(ADDR_CTRL, 32'h0000_4002);
       settle(random_below(300));
+      wait_intake();
       reg_write(ADDR_CTRL, 32'h0000_0103);
       settle(random_below(300));
+      wait_intake();
       reg_write(ADDR_CTRL, 32'h0000_4003);
       settle(random_below(300));
 
       // A column of Q with repeated rows and new shifts, then the original again
       changed.rows = {base_table[20].rows[15:12], base_table[20].rows[11:8], base_table[20].rows[3:0], base_table[20].rows[3:0]};
       changed.shifts = base_table[20].shifts ^ 32'h0513_2A07;
-      reg_wait(post_column(20, changed.rows, changed.shifts));
+      reg_write(ADDR_COL_SHIFTS, changed.shifts);
+      reg_write(ADDR_COL_ROWS, {16'd0, changed.rows});
+      wait_intake();
+      reg_write(ADDR_COL_INDEX, 32'd20);
       settle(random_below(400));
+      wait_intake();
       reg_wait(post_column(20, base_table[20].rows, base_table[20].shifts));
       settle(random_below(300));
 
       // Dictionary clear, then the entries again
+      wait_intake();
       clear_dictionary();
       settle(random_below(300));
       load_patterns();
@@ -491,6 +513,9 @@ task automatic test_core_reset();
   number = reg_post(0, ADDR_CTRL, '0);
   start = admitted;
   wait_admitted(start + 1, 300, "syndrome offered in the first cycle after rst_n");
+  $display("synd_ready first seen high at clk edge %0d after rst_n rose", first_ready_edge);
+  if (first_ready_edge < PREFETCH_EDGES || first_ready_edge > PREFETCH_EDGES + 1)
+    fail($sformatf("synd_ready first high %0d clk edges after rst_n rose, the prefetch takes %0d cycles", first_ready_edge, PREFETCH_EDGES));
   reg_wait(number);
   if (reg_results[number] !== CTRL_RESET)
     fail($sformatf("CTRL reads 0x%08h after a core reset", reg_results[number]));
