@@ -66,7 +66,16 @@
     "seconds": null,
     "plusargs": [
       "+test=smoke",
-      "+test=workload"
+      "+test=dictionary",
+      "+test=throughput",
+      "+test=backpressure +seed=2",
+      "+test=register_traffic +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=reg_reset +seed=5",
+      "+test=gaps +seed=6",
+      "+test=limits +seed=7",
+      "+test=workload",
+      "+test=register_map"
     ]
   },
   "spec": "doc/plan.rst",
