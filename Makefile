@@ -57,7 +57,8 @@ $(BUILD)/%/stamps/pdn: $$(PDN_INPUTS) FORCE
 	$(update_stamp)
 $(BUILD)/%/stamps/place: $$(PLACE_INPUTS) FORCE
 	$(update_stamp)
-$(BUILD)/%/stamps/views: STAMP_NOTE = views from $(SLICE_VIEWS_FROM)
+# The note is private, so the stamps of the stages below the views keep their own content.
+$(BUILD)/%/stamps/views: private STAMP_NOTE = views from $(SLICE_VIEWS_FROM)
 $(BUILD)/%/stamps/views: $$(VIEWS_INPUTS) FORCE
 	$(update_stamp)
 
