@@ -126,3 +126,10 @@ check-floorplan-bad: $(BUILD)/tsr_slice/4_place.odb
 .PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_place.odb
 
 include ci.mk
+
+# PEAK POWER ESTIMATE
+# Same activity on every net of the placed level, for sizing the grid.
+power-estimate: $(BUILD)/$(LEVEL)/4_place.odb
+	$(call level_env,$(LEVEL)) openroad -no_init -no_splash -threads $(THREADS) -exit flow/power_estimate.tcl \
+	  > $(BUILD)/$(LEVEL)/logs/power_estimate.log 2>&1
+	@cat $(BUILD)/$(LEVEL)/reports/power_estimate.txt

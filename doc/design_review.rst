@@ -67,8 +67,8 @@ are named as ``tsr_tb`` takes them (``+test=NAME``).
      - ``synd_ready``, ``mask_valid`` and ``reg_ack`` are ANDed with the
        reset synchronizer output, which falls with the reset, and the path
        is constrained as asynchronous.
-     - ``reset`` runs (reset asserted part-way through an offered
-       transfer)
+     - ``core_reset`` and ``reg_reset`` (each reset asserted part-way
+       through a cycle in which a transfer is offered)
    * - R7
      - XORing the column into the signature's low byte lets an anchor of
        column 0 hit an entry of column 4 in the same slice.
@@ -102,7 +102,7 @@ are named as ``tsr_tb`` takes them (``+test=NAME``).
      - Every command (dictionary write, clear, column-table write,
        ``CTRL`` write) waits until no codeword is in progress, blocks
        admission while pending and is acknowledged once applied.
-     - ``regtraffic``; write-bus assertions in the RTL
+     - ``register_traffic``; write-bus assertions in the RTL
    * - R11
      - A column-table write cannot empty the prefetched columns that sit in
        the slices without losing the current codeword's last columns.
@@ -111,7 +111,7 @@ are named as ``tsr_tb`` takes them (``+test=NAME``).
        slice has a ``col_flush`` input, registered in order with
        ``col_valid``, and the prefetch is refilled before the next
        admission.
-     - ``regtraffic`` (column-table writes during traffic)
+     - ``register_traffic`` (column-table writes during traffic)
    * - R12
      - The reset synchronizer output asserts asynchronously into
        synchronous reset logic, so one write-bus transfer can be loaded in
@@ -120,7 +120,8 @@ are named as ``tsr_tb`` takes them (``+test=NAME``).
      - Two further flops without reset follow the synchronizer and drive
        every ordinary flop's synchronous reset. The port handshakes are
        gated by both signals.
-     - ``reset`` runs; the reset path is timed as an ordinary path
+     - ``core_reset`` and ``reg_reset``; the delayed reset is timed as an
+       ordinary path
    * - R13
      - An 8-bit dropped count wraps: 320 anchors with L = 64 report none
        dropped.

@@ -430,3 +430,35 @@ output is loaded with 10 fF, the top's wire up to its first buffer (about
 50 um at 0.17 fF/um) and that buffer's input. In func the scan ports are
 static, so the slice bounds them like asynchronous pins and keeps no hold
 check on them.
+
+Peak power estimate
+-------------------
+
+The grid is sized from an estimate made on the placed slice
+(``make power-estimate LEVEL=tsr_slice``), with every net toggling at half
+the clock rate, as a half-density random syndrome with the probe pipeline
+busy every cycle gives, at the typical corner and before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Slice (mW)
+   * - Flops
+     - 9.6
+   * - Logic
+     - 15.5
+   * - Clock (no tree yet)
+     - 0.4
+   * - SRAMs, charged 3 mW each
+     - 24.0
+   * - Total
+     - 49.5
+
+Four slices therefore draw about 200 mW. With the top's three SRAMs (13 mW)
+and its logic, peak power is about 260 mW on a die of 0.096 mm2, or about
+2.7 W/mm2. This is above the 1.6 W/mm2 at which the kit's measured top drop
+was 1.3% with pad-footprint sources, so M8 and M9 are given to power almost
+entirely and the drop must be checked at both levels before the straps are
+fixed. The figure is an estimate: the activity is uniform, the SRAM share
+rests on the specification's charge, and the clock tree is not yet built.
