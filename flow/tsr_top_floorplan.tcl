@@ -171,11 +171,12 @@ proc check_level_floorplan { } {
       lappend slices $inst
     }
   }
-  set die_centre [expr { [[[block_of] getDieArea] xCenter] }]
+  set die [[block_of] getDieArea]
+  set die_centre [expr { ([$die xMin] + [$die xMax]) / 2 }]
   set faults 0
   foreach slice $slices {
     set box [$slice getBBox]
-    set expected [expr { [$box xCenter] < $die_centre ? "R0" : "MY" }]
+    set expected [expr { ([$box xMin] + [$box xMax]) / 2 < $die_centre ? "R0" : "MY" }]
     if { [$slice getOrient] != $expected } {
       fault "[$slice getName] is [$slice getOrient], expected $expected"
       incr faults
