@@ -141,6 +141,19 @@ Scan chains ``scan_in[23:0]`` are the top's own. Chains
 ``scan_in[24+12*s+11:24+12*s]`` belong to slice ``u_slice<s>``. The RTL
 ties every ``scan_out`` low; chains are stitched after placement.
 
+Pin order
+---------
+
+Both streams and the core clock and reset are on the south edge, on M5,
+in this order from west to east: ``synd_valid``, ``synd_ready``,
+``synd_last``, ``synd_data[0]`` to ``synd_data[255]``, ``clk``, ``rst_n``,
+``mask_valid``, ``mask_ready``, ``mask_last``, ``mask_column[0]`` to
+``mask_column[7]``, ``mask_data[0]`` to ``mask_data[255]``. The register
+port and test pins are on the west edge, from south to north: ``reg_clk``,
+``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``,
+``reg_ack``, ``reg_rdata``, ``test_mode``, ``scan_en``, ``scan_in``,
+``scan_out``. The order is not yet frozen.
+
 Syndrome stream
 ---------------
 

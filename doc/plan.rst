@@ -237,8 +237,11 @@ in the slice (2.375% and 0.625% at 1.25 times). The slice grid runs M1 and
 M2 rails, M5 straps (also across the SRAMs, whose supply pins are on M4)
 and M6 straps, which are its supply pins. The top adds M7, M8 and M9. M8
 and M9 carry power only, and their strap pitch is tied to the bump pitch so
-that every bump lands on a strap. The slice pitch at the top is a multiple
-of 50 um, so all four instances see the same bump alignment.
+that every bump lands on a strap. The east pair of slices is mirrored about
+the bump column on the die's centre line, so an east slice sees the same
+alignment and polarity as its west twin. The slice pitch is not a multiple
+of 50 um in either direction (see Floorplan), so the north and south pairs
+see bump rows 35 um apart, and the drop must be judged at both alignments.
 
 Size and the choice of R
 ------------------------
@@ -462,3 +465,48 @@ was 1.3% with pad-footprint sources, so M8 and M9 are given to power almost
 entirely and the drop must be checked at both levels before the straps are
 fixed. The figure is an estimate: the activity is uniform, the SRAM share
 rests on the specification's charge, and the clock tree is not yet built.
+
+Floorplan
+---------
+
+The top is a central spine with two slices on each side. The spine holds
+all top logic and the three top SRAMs. The west slices are placed R0 and
+the east slices MY, so one abstract with every signal pin on its east edge
+serves all four. The streams enter and leave at the south end of the spine,
+and the register port and test pins use the plain channel on the west side.
+
+The slice is wider than tall, so that the top comes out near 1.3:1 at its
+52% utilization. From west to east the slice holds both syndrome SRAMs
+(flush with the north and south edges), a 22.3 um rotator strip, the four
+way SRAMs stacked from the north, a 12 um compare strip, the two
+variable-list SRAMs back to back, and a 10 um port strip. Every SRAM faces
+rows of logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slice
+     - Top
+   * - Die
+     - 136.08 x 124.2 um
+     - 365.9 x 263.5 um (1.39:1)
+   * - Macro area with halos and cut rows
+     - 9,106 um2
+     - four slices, three SRAMs
+   * - Cell area after placement
+     - 3,570 um2
+     - 7,559 um2
+   * - Utilization (cells and taps over free rows)
+     - 53.4%
+     - 51.7%
+   * - Slice pitch
+     -
+     - 134.976 um north-south (10.8 um channel), 225.5 um west-east
+
+The spine width follows from the top's cells at floorplan (6,735 um2), a
+12% allowance for repair and 52% utilization, plus the spine SRAMs with
+their halos (7,509 um2), over the 259.2 um core height: 85.4 um. The
+north-south pitch is put on the M4 track grid so that the slice pins lie on
+the top's tracks. A 50 um multiple is not reached: a west-east offset of
+200 um would fill the spine to 83%, and 250 um would leave it at 34%.
