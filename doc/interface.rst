@@ -414,9 +414,11 @@ Where requests meet
    * - Requests
      - Outcome
    * - Dictionary write and a probe of the same entry
-     - The write waits until no codeword is in progress. Codewords admitted
-       before its acknowledge use the old entry, those admitted after use
-       the new one.
+     - The write waits until no codeword is in progress. A codeword
+       admitted before ``reg_req`` rises uses the old entry, and one
+       admitted after ``reg_ack`` uses the new one. A codeword admitted in
+       between uses either, as a whole, and once one codeword has used the
+       new entry every later one does too.
    * - Dictionary clear and traffic
      - As a dictionary write. Admission is blocked for the 128 cycles of
        the clear.
@@ -431,8 +433,11 @@ Where requests meet
      - Held until the core reset ends, then performed on the reset state.
    * - Command interrupted by a core reset
      - The core drops it and performs it again after the reset, because the
-       request is still pending. Every command is idempotent. A dictionary
-       clear restarts from set 0.
+       request is still pending. A dictionary clear restarts from set 0. The
+       staging registers are reset too, so a dictionary or column-table write
+       that is repeated this way writes zeros (for a dictionary entry, tag 0
+       of column 0, which can match). Software stages the entry again and
+       repeats the write after a core reset.
    * - Core reset during a syndrome transfer
      - ``synd_ready`` falls as soon as ``rst_n`` falls, so no beat is taken
        at or after that edge. The partial codeword is discarded, and the

@@ -28,6 +28,21 @@ not been done, so every layout, timing and decks check of the sign-off is
 still open. The RTL is not frozen. The slice's mutant score (25 of 30, bar
 26) stands in `signoff/pending`.
 
+Known weaknesses, not yet mended:
+
+- The sequencer's `credit_bound` assertion is disabled only by a reset flop
+  that has no reset itself, so an RTL simulation from a random or all-ones
+  start fails it at time 0. Runs from zeros and gate-level runs are not
+  affected.
+- Mutants that survive the bench: five in the slice (the column-last input
+  register, a clock-gate clock pin, two bits of the issue search, the
+  anchor test at T = 4 and the way-write decode) and six at the top (mask
+  replay, read-data capture on writes, a staging-register load, two
+  slice search bits).
+- The bench does not exercise `test_mode` or `scan_en`, the 128-cycle
+  length of a clear, `CODEWORDS` wrapping, column-table writes above 143,
+  unsorted variable lists or a column-table write cut by a core reset.
+
 ![Placed top](runs/tsr_top_place.png)
 
 ## Targets
