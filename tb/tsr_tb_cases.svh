@@ -444,12 +444,15 @@ task automatic test_register_traffic();
       reg_write(ADDR_DICT_INDEX, 32'(entry_index(anchor_column % SLICES, way, int'(hash(sig)))));
       settle(random_below(300));
 
-      // Threshold and limit
+      // Threshold and limit, with values under which P and Q lose their hits
       wait_intake();
-      reg_write(ADDR_CTRL, 32'h0000_4002);
+      reg_write(ADDR_CTRL, 32'h0000_4005);
       settle(random_below(300));
       wait_intake();
-      reg_write(ADDR_CTRL, 32'h0000_0103);
+      reg_write(ADDR_CTRL, 32'h0000_0003);
+      settle(random_below(300));
+      wait_intake();
+      reg_write(ADDR_CTRL, 32'h0000_4002);
       settle(random_below(300));
       wait_intake();
       reg_write(ADDR_CTRL, 32'h0000_4003);

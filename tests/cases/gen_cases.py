@@ -1,19 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the testbench's column table and throughput windows into tests/cases/.
-
-The column table is the project's own base matrix: 144 columns of weight 4 over
-16 block rows with 256-bit circulants. Columns come in 36 groups of four, one
-column per slice, that share their four block rows, so the testbench loads the
-rows once per group. Every block row is used by exactly 36 columns.
-
-The throughput testbench run puts 64 anchors (threshold 4) at offsets taken
-within a window of 96 offsets in the first columns of the slices (0 to 3), in
-their last columns (140 to 143), or in columns 0, 1, 142 and 143. The rows of
-the chosen columns are disjoint in each of these three codewords, and every
-other column is given shifts under which none of its variables has all four
-checks inside the windows, so each slice has exactly the 64 anchors of its
-chosen column.
-"""
 
 import pathlib
 
@@ -69,6 +54,7 @@ class Random:
         return items
 
 
+# Four columns, one per slice, share their block rows, so a load stages the rows once per group
 def group_of(column):
     return (column // 4 + 9 * (column % 4)) % GROUPS
 
@@ -126,6 +112,10 @@ def anchors_in_windows(rows, shifts, window):
     return found
 
 
+# The throughput run sets, in each of its three codewords, checks only inside the
+# windows of the chosen columns. A column whose four checks can never all fall in
+# those windows has no anchor at threshold 4, so each slice keeps exactly the 64
+# anchors of its chosen column.
 def clean(table, starts, column):
     rows, shifts = table[column]
     for chosen in CODEWORDS.values():
