@@ -29,6 +29,8 @@ set scan_from_east 1
 # CONSTRAINTS
 set free_test_ports {scan_en scan_in*}
 set test_clock clk
+# The top's scan_en tree reaches the slice within the slice's input budget.
+set free_test_input_delay 350
 
 # CHECKS
 set macro_orientations {R0 MY}

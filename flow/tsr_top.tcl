@@ -43,6 +43,7 @@ set scan_from_east 0
 # CONSTRAINTS
 set free_test_ports {scan_en test_mode scan_in*}
 set test_clock clk
+set free_test_input_delay 0
 
 # CHECKS
 set macro_orientations {R0 MY}
