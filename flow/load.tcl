@@ -39,16 +39,17 @@ proc read_libraries { } {
 # Any message while the SDC is read (a pattern that matches nothing, an
 # unknown command) stops the run, so a stale constraint is never ignored.
 # The flow times the func SDC with the test pins free, so that shift paths
-# get hold repair and the scan enable is buffered like any other net. A
-# free test pin, scan inputs included, switches at a core clock edge of the
-# tester, late by the level's free_test_input_delay: at the top the port
-# itself (0 ps), in the slice the top's route to it (the slice's input
-# budget), so that the slice's view leaves the top room for its scan_en tree.
-# Its paths into another clock domain are cut, because in the func SDC the
-# clocks share no period, and in shift they run in phase and are timed by the
-# shift SDC.
+# get hold repair and the scan enable is buffered like any other net. A free
+# test pin, scan inputs included, switches at a core clock edge of the tester,
+# at the level's shift-mode minimum input delay for hold. Its setup is bounded
+# by what shift mode asks (the shift period less the level's scan input
+# budget), because in func the pins are held by case analysis, and timed at
+# the core period they made repair rebuild the enable trees around paths that
+# no mode has. Its paths into another clock domain are cut, because in the
+# func SDC the clocks share no period, and in shift they run in phase and are
+# timed by the shift SDC.
 proc read_constraints { } {
-  global platform_dir free_test_ports test_clock free_test_input_delay
+  global platform_dir free_test_ports test_clock free_test_min_delay free_test_max_delay
 
   tee -variable sdc_messages -quiet [list read_sdc $::env(SDC_FILE)]
   if { [regexp -line {^.*(Warning|Error|WARNING|ERROR).*$} $sdc_messages line] } {
@@ -57,7 +58,8 @@ proc read_constraints { } {
   }
   foreach port $free_test_ports {
     unset_case_analysis [get_ports $port]
-    set_input_delay $free_test_input_delay -clock $test_clock [get_ports $port]
+    set_input_delay $free_test_min_delay -clock $test_clock [get_ports $port]
+    set_max_delay $free_test_max_delay -from [get_ports $port]
     foreach clock [all_clocks] {
       if { [get_name $clock] != $test_clock } {
         set_false_path -from [get_ports $port] -to $clock

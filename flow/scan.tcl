@@ -215,23 +215,35 @@ proc connect_scan_out { index net } {
   $bterm connect $net
 }
 
+# Synthesis can leave a buffer between the tie and the port, so the cut net
+# is followed back through buffers that drive nothing else.
 proc remove_dangling_tie { net } {
   if { [llength [$net getBTerms]] > 0 } {
     return
   }
-  set loads 0
-  set ties {}
+  set driver ""
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
-      lappend ties [$iterm getInst]
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
     } else {
-      incr loads
+      return
     }
   }
-  if { $loads == 0 } {
-    foreach tie $ties {
-      odb::dbInst_destroy $tie
-    }
+  if { $driver == "" } {
     odb::dbNet_destroy $net
+    return
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if { [string match TIE* $master] } {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  } elseif { [string match BUF* $master] } {
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if { $input != "NULL" } {
+      remove_dangling_tie $input
+    }
   }
 }

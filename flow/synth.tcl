@@ -55,7 +55,7 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.898"
 close $handle
-abc -D $clock_period -constr $constraints {*}$liberty_args {*}$dont_use_args
+abc -D $synth_delay_target -constr $constraints {*}$liberty_args {*}$dont_use_args
 
 splitnets
 opt_clean -purge

@@ -2,6 +2,10 @@ set design_name tsr_slice
 set block_modules {}
 set macro_masters {fakeram7_64x256 fakeram7_128x64 fakeram_256x128}
 
+# SYNTHESIS
+# The slice closed placement with ABC mapping for the full period.
+set synth_delay_target 943.4
+
 # FLOORPLAN
 # The outline is wider than tall, so that four slices and the spine make a
 # top of about 1.3:1. Two slices and their channel fit the north-south pitch.
@@ -29,8 +33,10 @@ set scan_from_east 1
 # CONSTRAINTS
 set free_test_ports {scan_en scan_in*}
 set test_clock clk
-# The top's scan_en tree reaches the slice within the slice's input budget.
-set free_test_input_delay 350
+# Shift mode's minimum scan input delay, and its 10 ns period less the
+# 2.5 ns scan input budget.
+set free_test_min_delay -60
+set free_test_max_delay 7500
 
 # CHECKS
 set macro_orientations {R0 MY}

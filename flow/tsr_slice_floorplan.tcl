@@ -1,10 +1,12 @@
 # Macro columns from the outer (west) edge to the port edge:
 #   syndromes (MY) | rotator strip | ways (MY) | compare | list 0 (R0), list 1 (MY) | ports
 # The syndrome SRAMs stand flush with the north and south edges and face the
-# rotator strip. The four ways are stacked from the north edge and face the
-# compare strip, as does variable list 0. Variable list 1 stands back to back
-# with list 0 and faces the port strip. Both lists stand flush with the north
-# edge, so the band below them joins the compare and port strips.
+# rotator strip. The four ways face the compare strip, as does variable list
+# 0. Variable list 1 stands back to back with list 0 and faces the port strip.
+# The SRAMs block M1 to M4, so the slice's only horizontal tracks past the way
+# and list columns run in the bands above and below them. Both columns are
+# centred, so that the pins north of the lists reach the west through the
+# north band instead of running down the port strip.
 # At four rotators a second syndrome column stands back to back with the
 # ways and faces the rotator strip from the east.
 
@@ -39,7 +41,7 @@ proc slice_macro_plan { core_width core_height } {
   set list1_x [expr { $core_width - $port_strip - $list_width }]
   set list0_x [expr { $list1_x - 2 * $macro_halo - $list_width }]
   set way_x [expr { $list0_x - $compare_strip - $way_width }]
-  set list_y [expr { $core_height - $list_height }]
+  set list_y [expr { ($core_height - $list_height) / 2 }]
 
   set plan {}
   set columns [list [list MY 0 [lrange $syndromes 0 1]]]
@@ -52,7 +54,8 @@ proc slice_macro_plan { core_width core_height } {
     lappend plan [list [lindex $members 1] $orient $x [expr { $core_height - $syndrome_height }]]
   }
 
-  set y [expr { $core_height - $way_height }]
+  set stack_height [expr { [llength $ways] * ($way_height + 2 * $macro_halo) - 2 * $macro_halo }]
+  set y [expr { ($core_height + $stack_height) / 2 - $way_height }]
   foreach way $ways {
     lappend plan [list $way MY $way_x $y]
     set y [expr { $y - $way_height - 2 * $macro_halo }]

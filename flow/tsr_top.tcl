@@ -2,6 +2,12 @@ set design_name tsr_top
 set block_modules {tsr_slice}
 set macro_masters {fakeram_256x64 fakeram7_256x256}
 
+# SYNTHESIS
+# ABC maps for the period less the setup uncertainty and about 60 ps of flop
+# clock-to-output and setup, because at the full period the ranker's and the
+# mask builder's compare paths came out of synthesis with no slack for wire.
+set synth_delay_target 855
+
 # FLOORPLAN
 # Two slices on each side of a central spine, the east pair mirrored, with
 # a plain channel between north and south. The spine width follows the
@@ -43,7 +49,10 @@ set scan_from_east 0
 # CONSTRAINTS
 set free_test_ports {scan_en test_mode scan_in*}
 set test_clock clk
-set free_test_input_delay 0
+# Shift mode's minimum scan input delay, and its 10 ns period less the
+# 2 ns scan input budget.
+set free_test_min_delay 0
+set free_test_max_delay 8000
 
 # CHECKS
 set macro_orientations {R0 MY}
