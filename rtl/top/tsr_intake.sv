@@ -5,7 +5,6 @@ module tsr_intake
   input  logic clk,
   input  logic rst,
   input  logic rst_async_n,
-  input  logic rst_sync_n,
   input  logic scan_en,
 
   // SYNDROME STREAM
@@ -38,6 +37,9 @@ module tsr_intake
 );
 
   logic receiving;                    // admitted, beats 1 to 15 to come
+  logic offer_next;
+  logic receiving_next;
+  logic ready;                        // registered copy of the reset-gated ready
   logic open;
   logic transfer;
   logic [3:0] beat;
@@ -49,7 +51,11 @@ module tsr_intake
   // PORT HANDSHAKE
   // Ready falls with the reset port, two cycles before the logic is reset,
   // and the transfer is qualified the same way so no beat is half taken.
-  assign open = (offer | receiving) & rst_async_n & rst_sync_n;
+  // The rest of the gating is registered in ready from the next offer and
+  // receive state, which the synchronous reset holds low until two cycles
+  // after the synchronizer output rises. The reset port itself is not
+  // sampled, so it never meets a flop without a synchronizer.
+  assign open = ready & rst_async_n;
   assign synd_ready = open;
   assign transfer = synd_valid & open;
   assign admit = transfer & ~receiving;
@@ -59,22 +65,30 @@ module tsr_intake
 
   // The offer is withdrawn without a beat taken when a command arrives, so
   // an idle port never keeps a command waiting.
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (rst) begin
-      offer <= 1'b0;
+      offer_next = 1'b0;
     end else begin
-      offer <= admissible & ~admit;
+      offer_next = admissible & ~admit;
+    end
+  end
+
+  always_comb begin
+    if (rst) begin
+      receiving_next = 1'b0;
+    end else if (transfer & (beat == 4'd15)) begin
+      receiving_next = 1'b0;
+    end else if (admit) begin
+      receiving_next = 1'b1;
+    end else begin
+      receiving_next = receiving;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      receiving <= 1'b0;
-    end else if (transfer & (beat == 4'd15)) begin
-      receiving <= 1'b0;
-    end else if (admit) begin
-      receiving <= 1'b1;
-    end
+    offer <= offer_next;
+    receiving <= receiving_next;
+    ready <= offer_next | receiving_next;
   end
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 module tsr_ranker (
   input  logic clk,
   input  logic rst,
+  input  logic checks_on,             // assertions only
   input  logic open_codeword,
   input  logic [3:0] match_valid,
   input  logic [3:0] match_end,
@@ -60,12 +61,22 @@ module tsr_ranker (
     arrival_dropped <= match_dropped;
   end
 
-  // SORT THE ARRIVALS
+  // LIST AND FRESH REGISTERS
+  entry_t [RANK_DEPTH-1:0] rank_entry;
+  logic [RANK_DEPTH-1:0] rank_used;
+  logic [RANK_DEPTH-1:0][SLICES:0] source_entry;              // [k][m]: slot k took list entry k-m
+  logic [RANK_DEPTH-1:0][SLICES-1:0] source_fresh;            // [k][j]: slot k took fresh match j
+  entry_t [SLICES-1:0] fresh_entry;
+  logic [SLICES-1:0] fresh_valid;                             // assertions only
+  logic [SLICES-1:0][SLICES-1:0] fresh_order;                 // [a][b]: a ranks above b, for a < b
+  logic [RANK_DEPTH-1:0][SLICES-1:0] fresh_over_entry;        // [i][j]: j outranks entry i before the merge
+  logic [SLICES-1:0][SLICES-1:0] fresh_over_fresh;            // [f][j]: j outranks the match merged from f
+
+  // ARRIVAL COMPARES
   entry_t [SLICES-1:0] arrival_entry;
-  logic [SLICES-1:0][SLICES-1:0] arrival_above;  // [a][b]: a ranks above b
-  logic [SLICES-1:0][1:0] arrival_rank;
-  entry_t [SLICES-1:0] sorted_entry;
-  logic [SLICES-1:0] sorted_valid;
+  logic [SLICES-1:0][SLICES-1:0] arrival_order;
+  logic [RANK_DEPTH-1:0][SLICES-1:0] arrival_over_entry;
+  logic [SLICES-1:0][SLICES-1:0] arrival_over_fresh;
 
   always_comb begin
     for (int a = 0; a < SLICES; a++) begin
@@ -78,86 +89,128 @@ module tsr_ranker (
   // Invalid arrivals rank below valid ones, and equal keys fall back to the
   // slice number, so the ranks always form a permutation.
   always_comb begin
-    arrival_above = '0;
+    arrival_order = '0;
     for (int a = 0; a < SLICES; a++) begin
       for (int b = a + 1; b < SLICES; b++) begin
-        arrival_above[a][b] = {arrival_valid[a], arrival_entry[a].key} >= {arrival_valid[b], arrival_entry[b].key};
-        arrival_above[b][a] = !arrival_above[a][b];
+        arrival_order[a][b] = arrival_valid[a] && (!arrival_valid[b] || arrival_entry[a].key >= arrival_entry[b].key);
       end
     end
   end
 
+  // The arrivals are compared with the list and with the fresh matches while
+  // those are merged, a cycle ahead of their own merge. Every list slot then
+  // holds one of the compared entries, so the merge picks the result by the
+  // slot's source instead of comparing keys. On equal keys the older match
+  // stays ahead. An arrival that is invalid or meets a reset outranks
+  // nothing, and a valid one outranks a free entry and every entry of a list
+  // that is emptied at this edge.
   always_comb begin
     for (int a = 0; a < SLICES; a++) begin
-      arrival_rank[a] = '0;
-      for (int b = 0; b < SLICES; b++) begin
-        if (b != a) begin
-          arrival_rank[a] = arrival_rank[a] + {1'b0, arrival_above[b][a]};
-        end
+      for (int i = 0; i < RANK_DEPTH; i++) begin
+        arrival_over_entry[i][a] = !rst && arrival_valid[a] && (open_codeword || !rank_used[i] || arrival_entry[a].key > rank_entry[i].key);
+      end
+      for (int f = 0; f < SLICES; f++) begin
+        arrival_over_fresh[f][a] = !rst && arrival_valid[a] && (open_codeword || arrival_entry[a].key > fresh_entry[f].key);
       end
     end
   end
-
-  always_comb begin
-    sorted_entry = '0;
-    sorted_valid = '0;
-    for (int k = 0; k < SLICES; k++) begin
-      for (int a = 0; a < SLICES; a++) begin
-        if (arrival_rank[a] == k[1:0]) begin
-          sorted_entry[k] = sorted_entry[k] | arrival_entry[a];
-          sorted_valid[k] = sorted_valid[k] | arrival_valid[a];
-        end
-      end
-    end
-  end
-
-  // FRESH REGISTERS
-  entry_t [SLICES-1:0] fresh_entry;
-  logic [SLICES-1:0] fresh_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fresh_valid <= '0;
     end else begin
-      fresh_valid <= sorted_valid;
+      fresh_valid <= arrival_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    fresh_entry <= sorted_entry;
+    fresh_entry <= arrival_entry;
+    fresh_order <= arrival_order;
+    fresh_over_entry <= arrival_over_entry;
+    fresh_over_fresh <= arrival_over_fresh;
   end
 
-  // MERGE INTO THE LIST
-  entry_t [RANK_DEPTH-1:0] rank_entry;
-  logic [RANK_DEPTH-1:0] rank_used;
-  logic [RANK_DEPTH-1:0][SLICES-1:0] fresh_above;  // [i][j]: fresh j ranks above entry i
-  entry_t [RANK_DEPTH-1:0] merged_entry;
-  logic [RANK_DEPTH-1:0] merged_used;
+  // FRESH RANKS
+  logic [SLICES-1:0][1:0] fresh_rank;                         // [j]: fresh matches that outrank j
+  logic [RANK_DEPTH-1:0][SLICES-1:0] fresh_above;             // [i][j]: fresh j ranks above entry i
+  logic [RANK_DEPTH-1:0][SLICES-1:0] rank_above;              // [i][r]: the fresh match of rank r ranks above entry i
 
-  // A free list entry ranks below every valid fresh match, and on equal keys
-  // the list entry stays ahead, which keeps both relations monotonic.
   always_comb begin
-    for (int i = 0; i < RANK_DEPTH; i++) begin
-      for (int j = 0; j < SLICES; j++) begin
-        fresh_above[i][j] = fresh_valid[j] && (!rank_used[i] || fresh_entry[j].key > rank_entry[i].key);
+    for (int j = 0; j < SLICES; j++) begin
+      fresh_rank[j] = '0;
+      for (int b = 0; b < j; b++) begin
+        fresh_rank[j] = fresh_rank[j] + 2'(fresh_order[b][j]);
+      end
+      for (int b = j + 1; b < SLICES; b++) begin
+        fresh_rank[j] = fresh_rank[j] + 2'(!fresh_order[j][b]);
       end
     end
   end
 
-  // Entry i moves down by the number of fresh matches above it, and fresh
-  // match j lands below the entries above it. Both counts are thermometer
-  // codes, so each output slot picks the candidate at the edge of its code.
-  logic [RANK_DEPTH-1:0][SLICES+1:0] fresh_edge;
-  logic [SLICES-1:0][RANK_DEPTH:0] entry_edge;
-
   always_comb begin
+    fresh_above = '0;
     for (int i = 0; i < RANK_DEPTH; i++) begin
-      fresh_edge[i] = {1'b0, fresh_above[i], 1'b1};
+      for (int j = 0; j < SLICES; j++) begin
+        for (int m = 0; m <= SLICES; m++) begin
+          if (i >= m) begin
+            fresh_above[i][j] = fresh_above[i][j] | source_entry[i][m] & fresh_over_entry[i-m][j];
+          end
+        end
+        for (int f = 0; f < SLICES; f++) begin
+          fresh_above[i][j] = fresh_above[i][j] | source_fresh[i][f] & fresh_over_fresh[f][j];
+        end
+      end
     end
-    for (int j = 0; j < SLICES; j++) begin
-      entry_edge[j][0] = 1'b1;
-      for (int i = 0; i < RANK_DEPTH; i++) begin
-        entry_edge[j][i+1] = !fresh_above[i][j];
+  end
+
+  // The fresh matches above an entry are always the best ranked ones, so
+  // each row of rank_above is a thermometer code.
+  always_comb begin
+    rank_above = '0;
+    for (int i = 0; i < RANK_DEPTH; i++) begin
+      for (int r = 0; r < SLICES; r++) begin
+        for (int j = 0; j < SLICES; j++) begin
+          if (fresh_rank[j] == 2'(r) && fresh_above[i][j]) begin
+            rank_above[i][r] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // MERGE INTO THE LIST
+  logic [RANK_DEPTH-1:0][SLICES:0] take_entry;
+  logic [RANK_DEPTH-1:0][SLICES-1:0] take_fresh;
+  entry_t [RANK_DEPTH-1:0] merged_entry;
+  logic [RANK_DEPTH-1:0] merged_used;
+
+  // Entry i moves down by the number of fresh matches above it. Fresh match
+  // j lands below the entries above it and the fresh matches that outrank it.
+  always_comb begin
+    take_entry = '0;
+    take_fresh = '0;
+    for (int k = 0; k < RANK_DEPTH; k++) begin
+      take_entry[k][0] = !rank_above[k][0];
+      for (int m = 1; m < SLICES; m++) begin
+        if (k >= m) begin
+          take_entry[k][m] = rank_above[k-m][m-1] && !rank_above[k-m][m];
+        end
+      end
+      if (k >= SLICES) begin
+        take_entry[k][SLICES] = rank_above[k-SLICES][SLICES-1];
+      end
+      for (int j = 0; j < SLICES; j++) begin
+        for (int r = 0; r < SLICES; r++) begin
+          if (k == r) begin
+            if (fresh_rank[j] == 2'(r) && fresh_above[0][j]) begin
+              take_fresh[k][j] = 1'b1;
+            end
+          end else if (k > r) begin
+            if (fresh_rank[j] == 2'(r) && fresh_above[k-r][j] && !fresh_above[k-r-1][j]) begin
+              take_fresh[k][j] = 1'b1;
+            end
+          end
+        end
       end
     end
   end
@@ -168,18 +221,16 @@ module tsr_ranker (
     for (int k = 0; k < RANK_DEPTH; k++) begin
       for (int m = 0; m <= SLICES; m++) begin
         if (k >= m) begin
-          if (fresh_edge[k-m][m] && !fresh_edge[k-m][m+1]) begin
+          if (take_entry[k][m]) begin
             merged_entry[k] = merged_entry[k] | rank_entry[k-m];
             merged_used[k] = merged_used[k] | rank_used[k-m];
           end
         end
       end
       for (int j = 0; j < SLICES; j++) begin
-        if (k >= j) begin
-          if (entry_edge[j][k-j] && fresh_above[k-j][j]) begin
-            merged_entry[k] = merged_entry[k] | fresh_entry[j];
-            merged_used[k] = merged_used[k] | fresh_valid[j];
-          end
+        if (take_fresh[k][j]) begin
+          merged_entry[k] = merged_entry[k] | fresh_entry[j];
+          merged_used[k] = 1'b1;
         end
       end
     end
@@ -195,6 +246,8 @@ module tsr_ranker (
 
   always_ff @(posedge clk) begin
     rank_entry <= merged_entry;
+    source_entry <= take_entry;
+    source_fresh <= take_fresh;
   end
 
   always_comb begin
@@ -257,14 +310,22 @@ module tsr_ranker (
   assign list_free = !codeword_open && !list_valid;
 
   // PROTOCOL ASSERTIONS
-  open_while_busy : assert property (@(posedge clk) disable iff (rst)
+  open_while_busy : assert property (@(posedge clk) disable iff (!checks_on)
     !open_codeword || !codeword_open && !list_valid);
 
+  // The registered compare must agree with a direct compare of the keys.
+  for (genvar i = 0; i < RANK_DEPTH; i++) begin : g_entry_checks
+    for (genvar j = 0; j < SLICES; j++) begin : g_fresh
+      compare_in_step : assert property (@(posedge clk) disable iff (!checks_on)
+        fresh_above[i][j] == (fresh_valid[j] && (!rank_used[i] || fresh_entry[j].key > rank_entry[i].key)));
+    end
+  end
+
   for (genvar s = 0; s < SLICES; s++) begin : g_slice_checks
-    match_outside_codeword : assert property (@(posedge clk) disable iff (rst)
+    match_outside_codeword : assert property (@(posedge clk) disable iff (!checks_on)
       !arrival_valid[s] || codeword_open && !slice_ended[s]);
 
-    end_outside_codeword : assert property (@(posedge clk) disable iff (rst)
+    end_outside_codeword : assert property (@(posedge clk) disable iff (!checks_on)
       !arrival_end[s] || codeword_open && !slice_ended[s]);
   end
 

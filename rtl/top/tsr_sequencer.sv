@@ -4,6 +4,7 @@ module tsr_sequencer
 (
   input  logic clk,
   input  logic rst,
+  input  logic checks_on,             // assertions only
 
   // CODEWORD STATE
   input  logic admit,
@@ -118,7 +119,7 @@ module tsr_sequencer
       end
     end
 
-    credit_bound: assert property (@(posedge clk) disable iff (rst) credit[s] <= 4'(QUEUE_DEPTH));
+    credit_bound: assert property (@(posedge clk) disable iff (!checks_on) credit[s] <= 4'(QUEUE_DEPTH));
 
     // PREFETCH COUNT
     always_ff @(posedge clk) begin
@@ -171,7 +172,7 @@ module tsr_sequencer
   end
 
   // A flush must follow every column read before it, so the slice drops them.
-  flush_after_reads: assert property (@(posedge clk) disable iff (rst) ~(table_flush & read_valid));
+  flush_after_reads: assert property (@(posedge clk) disable iff (!checks_on) ~(table_flush & read_valid));
 
   // ISSUE REGISTERS
   // One register set per slice, placed beside it.

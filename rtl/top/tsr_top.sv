@@ -60,6 +60,13 @@ module tsr_top
 
   assign rst = ~core_rst_sync_n;
 
+  // From a random start every flop, rst included, holds any value until the
+  // reset has passed the synchronizer, so the assertions also wait for the
+  // reset port, the one signal that is known from the first edge.
+  logic checks_on;
+
+  assign checks_on = rst_n & ~rst;
+
   // REGISTER PORT
   logic request;
   logic held_we;
@@ -173,7 +180,6 @@ module tsr_top
     .clk              (clk),
     .rst              (rst),
     .rst_async_n      (core_rst_async_n),
-    .rst_sync_n       (core_rst_sync_n),
     .scan_en          (scan_en),
     .synd_valid       (synd_valid),
     .synd_ready       (synd_ready),
@@ -234,6 +240,7 @@ module tsr_top
   tsr_sequencer u_sequencer (
     .clk           (clk),
     .rst           (rst),
+    .checks_on     (checks_on),
     .admit         (admit),
     .next_slot     (next_slot),
     .prefetch_done (prefetch_done),
@@ -396,6 +403,7 @@ module tsr_top
   tsr_ranker u_ranker (
     .clk           (clk),
     .rst           (rst),
+    .checks_on     (checks_on),
     .open_codeword (open_codeword),
     .match_valid   (slice_match_valid),
     .match_end     (slice_match_end),
@@ -442,8 +450,8 @@ module tsr_top
 
   // ASSERTIONS
   // Written without implication, which the synthesis front end does not take.
-  row_inside_codeword: assert property (@(posedge clk) disable iff (rst) ~row_valid[0] | in_progress);
-  command_between_codewords: assert property (@(posedge clk) disable iff (rst) ~(dict_valid | table_write | table_flush) | ~in_progress);
-  admission_without_command: assert property (@(posedge clk) disable iff (rst) ~admit | ~command_busy);
+  row_inside_codeword: assert property (@(posedge clk) disable iff (!checks_on) ~row_valid[0] | in_progress);
+  command_between_codewords: assert property (@(posedge clk) disable iff (!checks_on) ~(dict_valid | table_write | table_flush) | ~in_progress);
+  admission_without_command: assert property (@(posedge clk) disable iff (!checks_on) ~admit | ~command_busy);
 
 endmodule
