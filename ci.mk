@@ -1,7 +1,7 @@
 # CI
 CI_OUT ?= $(BUILD)/ci
 CI_JOBS ?= 4
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function-tsr_slice ci-function-tsr_top ci-early-tsr_slice ci-early-tsr_top ci-floorplan
 

@@ -50,7 +50,10 @@ module tsr_tb;
   logic [31:0] reg_wdata = '0;
   logic reg_ack;
   logic [31:0] reg_rdata;
-  logic [59:0] scan_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [71:0] scan_in = '0;
+  logic [71:0] scan_out;
 
   tsr_top dut (
     .clk(clk),
@@ -72,9 +75,9 @@ module tsr_tb;
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(60'd0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -252,7 +255,8 @@ module tsr_tb;
       fail("reg_ack high without reg_req");
     if (reg_checks_on && reg_ack && reg_ack_before)
       fail("reg_ack high for more than one cycle");
-    if (reg_checks_on && reg_ack && (!reg_rst_n || reg_since_release <= RELEASE_EDGES))
+    // The release delay is stated for functional mode, and test_mode shortens it.
+    if (reg_checks_on && reg_ack && (!reg_rst_n || (!test_mode && reg_since_release <= RELEASE_EDGES)))
       fail($sformatf("reg_ack high %0d reg_clk edges after reg_rst_n rose", reg_since_release));
     reg_ack_before = reg_ack;
 
@@ -303,7 +307,7 @@ module tsr_tb;
       reg_req <= 1'b1;
       reg_we <= reg_current.we;
       reg_addr <= reg_current.addr;
-      reg_wdata <= reg_current.data;
+      reg_wdata <= reg_current.we ? reg_current.data : random32();
     end else if (!reg_busy) begin
       reg_req <= 1'b0;
       reg_we <= 1'b0;
@@ -602,7 +606,7 @@ module tsr_tb;
       first_ready_edge = core_since_release;
     if (rst_n)
       core_checks_on = 1;
-    if (core_checks_on && (synd_ready || mask_valid) && (!rst_n || core_since_release <= RELEASE_EDGES))
+    if (core_checks_on && (synd_ready || mask_valid) && (!rst_n || (!test_mode && core_since_release <= RELEASE_EDGES)))
       fail($sformatf("synd_ready %0d mask_valid %0d, %0d clk edges after rst_n rose", synd_ready, mask_valid, core_since_release));
     if (rst_n && core_reset_count == core_reset_seen) begin
       if (prev_mask_wait && !mask_valid)

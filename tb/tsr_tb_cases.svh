@@ -358,9 +358,33 @@ task automatic test_throughput();
 endtask
 
 // BACKPRESSURE
+// Two codewords whose masks together cover every column: entry e lists columns
+// 6e to 6e + 5, and the first codeword hits entries 0 to 15, the second 16 to 23.
+syndrome_t wide [2];
+
+task automatic load_wide();
+  int anchor_column [24];
+  int anchor_offset [24];
+  wide[0] = '0;
+  wide[1] = '0;
+  for (int e = 0; e < 24; e++) begin
+    anchor_column[e] = (37 * e + 11) % COLUMNS;
+    anchor_offset[e] = random_below(CIRCULANT);
+    set_checks(wide[e / 16], shadow.columns[anchor_column[e]], anchor_offset[e]);
+  end
+  for (int e = 0; e < 24; e++) begin
+    logic [5:0][15:0] vars;
+    for (int v = 0; v < LISTED; v++)
+      vars[v] = variable(6 * e + v, random_below(CIRCULANT));
+    hit(wide[e / 16], anchor_column[e], anchor_offset[e], make_vars(500, 6, vars));
+  end
+  reg_wait(reg_posted - 1);
+endtask
+
 task automatic test_backpressure();
   int admitted_then;
   int stalled;
+  tsr_result result;
   watchdog_ns = 150000.0;
   start_up();
   load_all();
@@ -401,6 +425,22 @@ task automatic test_backpressure();
     void'(send({"late ", pattern_name(i + 1)}, pick_pattern(i + 1)));
   wait_quiet();
   check_counters("backpressure");
+
+  // Every column through both mask buffers, with mask_ready mostly low
+  load_wide();
+  for (int w = 0; w < 2; w++) begin
+    result = shadow.evaluate(wide[w]);
+    show_result($sformatf("wide %0d", w), result);
+    if (result.beats.size() != 96 - 48 * w)
+      fail($sformatf("testbench: wide codeword %0d has %0d masks, not %0d", w, result.beats.size(), 96 - 48 * w));
+  end
+  ready_percent = 25;
+  void'(send("wide 0", wide[0]));
+  void'(send("wide 1", wide[1]));
+  void'(send("wide 1", wide[1]));
+  void'(send("wide 0", wide[0]));
+  wait_quiet();
+  check_counters("wide backpressure");
 endtask
 
 // REGISTER LOADS DURING TRAFFIC
@@ -468,6 +508,14 @@ task automatic test_register_traffic();
       settle(random_below(400));
       wait_intake();
       reg_wait(post_column(20, base_table[20].rows, base_table[20].shifts));
+      settle(random_below(300));
+
+      // Table entries 144 to 255 are never walked
+      wait_intake();
+      reg_wait(post_column(200, 16'hFFFF, 32'hFFFF_FFFF));
+      settle(random_below(300));
+      wait_intake();
+      reg_wait(post_column(255, 16'h4C81, 32'h0F1E_2D3C));
       settle(random_below(300));
 
       // Dictionary clear, then the entries again
@@ -588,6 +636,19 @@ task automatic test_core_reset();
   wait_quiet();
   reg_write(ADDR_CTRL, CTRL_RESET);
 
+  // So is a column-table write: column 70 then has rows 0 and shifts 0, which
+  // changes the anchors of slice 2 in a random syndrome.
+  void'(reg_post(1, ADDR_COL_SHIFTS, 32'h5A5A_1234));
+  void'(reg_post(1, ADDR_COL_ROWS, 32'h0000_7F3C));
+  number = reg_post(1, ADDR_COL_INDEX, 32'd70);
+  wait_started(number);
+  core_reset_checked(0.45, RESET_CYCLES * clk_period, "column-table write");
+  reg_wait(number);
+  void'(send("column 70 zeroed", random_syndrome()));
+  wait_quiet();
+  check_counters("after a column-table write cut by a reset");
+  reg_wait(post_column(70, base_table[70].rows, base_table[70].shifts));
+
   // Both resets together from a random start, during traffic with random mask_ready
   load_patterns();
   ready_mode = 1;
@@ -701,6 +762,21 @@ task automatic test_reg_reset();
   join
   wait_quiet();
   check_counters("register reset");
+
+  // A register reset while a dictionary clear runs. The clear may still
+  // complete, and software repeats it.
+  number = reg_post(1, ADDR_CMD, 32'h1);
+  wait_started(number);
+  while (reg_edges < reg_start_edge + 4)
+    @(posedge reg_clk);
+  reg_reset_checked(0.3, "reset during a dictionary clear");
+  reg_wait(number);
+  if (!reg_aborted[number])
+    fail("a dictionary clear completed across reg_rst_n");
+  clear_dictionary();
+  void'(send("after a cut clear", pattern_p));
+  wait_quiet();
+  check_counters("after a clear cut by reg_rst_n");
 endtask
 
 // SYNDROME GAPS
@@ -772,12 +848,27 @@ task automatic test_gaps();
 endtask
 
 // LIMITS
+// Anchors of a column at T = 4 are exactly the offsets p and p + 1
+function automatic bit pair_alone(syndrome_t rows, int column, int offset);
+  row_t expected;
+  expected = '0;
+  expected[offset] = 1'b1;
+  expected[offset + 1] = 1'b1;
+  return anchor_vector(rows, shadow.columns[column], 4) == expected;
+endfunction
+
 task automatic test_limits();
   syndrome_t rows;
   int settings [12][2];
+  int boundary [3][2];
   int depths [5];
   int column;
   int offset;
+  int unplaced [SLICES][$];
+  int pair_columns [$];
+  int pair_offsets [$];
+  int pair_codewords;
+  tsr_result result;
   watchdog_ns = 150000.0;
   start_up();
   load_all();
@@ -799,6 +890,61 @@ task automatic test_limits();
     wait_quiet();
     check_counters($sformatf("T %0d L %0d", settings[i][0], settings[i][1]));
   end
+
+  // Every check set: all variables are anchors up to T = 4 and none above
+  rows = '1;
+  boundary = '{'{4, 0}, '{5, 0}, '{7, 0}};
+  foreach (boundary[i]) begin
+    reg_write(ADDR_CTRL, 32'(boundary[i][0]) | (32'(boundary[i][1]) << 8));
+    void'(send($sformatf("all ones, T %0d L %0d", boundary[i][0], boundary[i][1]), rows));
+    wait_quiet();
+    check_counters($sformatf("all ones, T %0d L %0d", boundary[i][0], boundary[i][1]));
+  end
+
+  // Two anchors at neighbouring offsets, alone in their column, for every offset
+  // pair of every slice. L = 255 is above every slice's count, so none is dropped.
+  reg_write(ADDR_CTRL, 32'h0000_FF04);
+  for (int s = 0; s < SLICES; s++)
+    for (int p = 0; p < CIRCULANT - 1; p++)
+      unplaced[s].push_back(p);
+  pair_codewords = 0;
+  while (unplaced[0].size() + unplaced[1].size() + unplaced[2].size() + unplaced[3].size() > 0) begin
+    rows = '0;
+    pair_columns.delete();
+    pair_offsets.delete();
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int attempt = 0; attempt < 6 && attempt < unplaced[c % SLICES].size(); attempt++) begin
+        syndrome_t trial;
+        bit alone;
+        offset = unplaced[c % SLICES][attempt];
+        trial = rows;
+        set_checks(trial, shadow.columns[c], offset);
+        set_checks(trial, shadow.columns[c], offset + 1);
+        alone = pair_alone(trial, c, offset);
+        foreach (pair_columns[u])
+          if (alone && !pair_alone(trial, pair_columns[u], pair_offsets[u]))
+            alone = 0;
+        if (alone) begin
+          rows = trial;
+          pair_columns.push_back(c);
+          pair_offsets.push_back(offset);
+          unplaced[c % SLICES].delete(attempt);
+          break;
+        end
+      end
+    end
+    if (pair_columns.size() == 0) begin
+      fail("testbench: no pair of neighbouring anchors fits in an empty codeword");
+      break;
+    end
+    result = shadow.evaluate(rows);
+    void'(send($sformatf("neighbouring anchors %0d", pair_codewords), rows));
+    wait_quiet();
+    reg_expect(ADDR_DROPPED_TOTAL, 32'(result.dropped_total()), 32'h0000_FFFF, $sformatf("neighbouring anchors %0d: DROPPED_TOTAL", pair_codewords));
+    pair_codewords++;
+  end
+  $display("neighbouring anchors: %0d pairs in %0d codewords", SLICES * (CIRCULANT - 1), pair_codewords);
+  check_counters("neighbouring anchors");
 endtask
 
 // WORKLOAD
@@ -832,8 +978,21 @@ endtask
 // REGISTER MAP
 task automatic test_register_map();
   logic [7:0] unmapped [8];
-  logic [31:0] pattern;
+  logic [31:0] staged [6];
+  int number;
+  real clear_ns;
+  real ctrl_ns;
   watchdog_ns = 40000.0;
+
+  // Scan shift under both resets, then a release and the reset values in test_mode
+  test_mode = 1'b1;
+  scan_en = 1'b1;
+  repeat (24) begin
+    @(posedge clk);
+    scan_in <= 72'({random32(), random32(), random32()});
+  end
+  scan_en = 1'b0;
+  scan_in <= '0;
   start_up();
 
   // Reset values
@@ -848,17 +1007,22 @@ task automatic test_register_map();
     reg_expect(ADDR_DROPPED0 + 8'(s), 32'h0, 32'h0000_3FFF, $sformatf("DROPPED%0d reset", s));
   reg_expect(ADDR_DROPPED_TOTAL, 32'h0, 32'h0000_FFFF, "DROPPED_TOTAL reset");
   reg_expect(ADDR_CODEWORDS, 32'h0, '1, "CODEWORDS reset");
+  test_mode = 1'b0;
 
-  // Staging read-back
+  // Staging read-back, twice, since reads carry random reg_wdata
   for (int i = 0; i < 6; i++) begin
-    pattern = random32();
-    reg_write(ADDR_DICT_DATA0 + 8'(i), pattern);
-    reg_expect(ADDR_DICT_DATA0 + 8'(i), pattern, '1, $sformatf("DICT_DATA%0d read-back", i));
+    staged[i] = random32();
+    reg_write(ADDR_DICT_DATA0 + 8'(i), staged[i]);
+    reg_expect(ADDR_DICT_DATA0 + 8'(i), staged[i], '1, $sformatf("DICT_DATA%0d read-back", i));
   end
   reg_write(ADDR_COL_SHIFTS, 32'hC3A5_5A3C);
   reg_write(ADDR_COL_ROWS, 32'h9E37_F00D);
   reg_expect(ADDR_COL_SHIFTS, 32'hC3A5_5A3C, '1, "COL_SHIFTS read-back");
   reg_expect(ADDR_COL_ROWS, 32'h0000_F00D, 32'h0000_FFFF, "COL_ROWS read-back");
+  for (int i = 0; i < 6; i++)
+    reg_expect(ADDR_DICT_DATA0 + 8'(i), staged[i], '1, $sformatf("DICT_DATA%0d second read", i));
+  reg_expect(ADDR_COL_SHIFTS, 32'hC3A5_5A3C, '1, "COL_SHIFTS second read");
+  reg_expect(ADDR_COL_ROWS, 32'h0000_F00D, 32'h0000_FFFF, "COL_ROWS second read");
   reg_write(ADDR_CTRL, 32'h0000_2A05);
   reg_expect(ADDR_CTRL, 32'h0000_2A05, 32'h0000_FF07, "CTRL read-back");
   reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
@@ -883,9 +1047,18 @@ task automatic test_register_map();
   reg_expect(ADDR_COL_SHIFTS, 32'hC3A5_5A3C, '1, "COL_SHIFTS after unmapped writes");
   reg_expect(ADDR_CTRL, 32'h0000_FF07, 32'h0000_FF07, "CTRL after unmapped writes");
 
-  // Commands and status
-  reg_write(ADDR_CMD, 32'h1);
+  // Commands and status. A clear takes 128 cycles more than a CTRL write, seen
+  // through the reg_clk handshake, so each end may move by a reg_clk cycle.
+  number = reg_post(1, ADDR_CMD, 32'h1);
+  reg_wait(number);
+  clear_ns = reg_ack_time[number] - reg_start_time[number];
   reg_expect(ADDR_STATUS, 32'h4, 32'h7, "STATUS after a dictionary clear");
+  number = reg_post(1, ADDR_CTRL, 32'h0000_FF07);
+  reg_wait(number);
+  ctrl_ns = reg_ack_time[number] - reg_start_time[number];
+  $display("dictionary clear took %0.1f ns, a CTRL write %0.1f ns", clear_ns, ctrl_ns);
+  if (clear_ns - ctrl_ns < 128 * clk_period - 2 * reg_period || clear_ns - ctrl_ns > 128 * clk_period + 2 * reg_period)
+    fail($sformatf("a dictionary clear took %0.1f ns longer than a CTRL write, not 128 clk cycles", clear_ns - ctrl_ns));
   reg_write(ADDR_CMD, 32'h2);
   reg_expect(ADDR_STATUS, 32'h4, 32'h7, "STATUS after clearing frame_error");
 
