@@ -15,7 +15,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: FORCE check-floorplan check-floorplan-bad slice-views
+.PHONY: FORCE check-floorplan check-floorplan-bad slice-views top-views slice-handoff top-handoff
 
 # DESIGN INPUTS
 RTL_COMMON := rtl/tsr_pkg.sv $(sort $(wildcard rtl/lib/*.sv) $(wildcard rtl/sram/*.sv))
@@ -38,14 +38,26 @@ FLOORPLAN_INPUTS = $(OPENROAD_COMMON) flow/floorplan.tcl flow/$*_floorplan.tcl f
   $(BUILD)/$*/1_synth.v
 PDN_INPUTS = $(OPENROAD_COMMON) flow/pdn.tcl flow/$*_pdn.tcl $(BUILD)/$*/2_floorplan.odb
 PLACE_INPUTS = $(OPENROAD_COMMON) flow/place.tcl flow/scan.tcl flow/$*_floorplan.tcl $(BUILD)/$*/3_pdn.odb
-VIEWS_INPUTS = $(OPENROAD_COMMON) flow/views.tcl $(BUILD)/$*/$(SLICE_VIEWS_FROM).odb
+CTS_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl $(BUILD)/$*/4_place.odb
+ROUTE_INPUTS = $(OPENROAD_COMMON) flow/route.tcl $(BUILD)/$*/5_cts.odb
+ECO_INPUTS = $(OPENROAD_COMMON) flow/eco.tcl $(BUILD)/$*/6_route.odb
+FINAL_INPUTS = $(OPENROAD_COMMON) flow/finish.tcl flow/gds.py $(BUILD)/$*/6_route_eco.odb $(BLOCK_GDS_$*)
+VIEWS_INPUTS = $(OPENROAD_COMMON) flow/views.tcl $(BUILD)/$*/$(VIEWS_FROM_$*).odb
+
+# The top's layout takes in the slice's.
+BLOCK_GDS_tsr_slice :=
+BLOCK_GDS_tsr_top := $(BUILD)/tsr_slice/7_final.gds
+VIEWS_FROM_tsr_slice = $(SLICE_VIEWS_FROM)
+VIEWS_FROM_tsr_top := 7_final
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, never for a newer
 # date alone: the stamp holds their hashes and is rewritten only when they differ.
+# Paths in it name the build folder as build/, so that a copy of a level in
+# another build folder keeps its stamps.
 define update_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^); echo "threads $(THREADS) $(STAMP_NOTE)"; } > $@.new
+@{ sha256sum $(filter-out FORCE,$^) | sed 's| $(BUILD)/| build/|'; echo "threads $(THREADS) $(STAMP_NOTE)"; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -57,8 +69,16 @@ $(BUILD)/%/stamps/pdn: $$(PDN_INPUTS) FORCE
 	$(update_stamp)
 $(BUILD)/%/stamps/place: $$(PLACE_INPUTS) FORCE
 	$(update_stamp)
+$(BUILD)/%/stamps/cts: $$(CTS_INPUTS) FORCE
+	$(update_stamp)
+$(BUILD)/%/stamps/route: $$(ROUTE_INPUTS) FORCE
+	$(update_stamp)
+$(BUILD)/%/stamps/eco: $$(ECO_INPUTS) FORCE
+	$(update_stamp)
+$(BUILD)/%/stamps/final: $$(FINAL_INPUTS) FORCE
+	$(update_stamp)
 # The note is private, so the stamps of the stages below the views keep their own content.
-$(BUILD)/%/stamps/views: private STAMP_NOTE = views from $(SLICE_VIEWS_FROM)
+$(BUILD)/%/stamps/views: private STAMP_NOTE = views from $(VIEWS_FROM_$*)
 $(BUILD)/%/stamps/views: $$(VIEWS_INPUTS) FORCE
 	$(update_stamp)
 
@@ -83,16 +103,45 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn
 $(BUILD)/%/4_place.odb: $(BUILD)/%/stamps/place
 	$(call run_openroad,place,4_place)
 
-# HARDENED SLICE VIEWS
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/stamps/cts
+	$(call run_openroad,cts,5_cts)
+
+# The route stage's extraction is read by the ECO stage.
+$(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
+	$(call run_openroad,route,6_route)
+$(BUILD)/%/6_route.spef: $(BUILD)/%/6_route.odb ;
+
+$(BUILD)/%/6_route_eco.odb: $(BUILD)/%/stamps/eco $(BUILD)/%/6_route.spef
+	$(call run_openroad,eco,6_route_eco)
+
+FINAL_FILES = 7_final.gds 7_final.v 7_final.sdc 7_final.slow.spef 7_final.typ.spef 7_final.fast.spef
+$(BUILD)/%/7_final.odb: $(BUILD)/%/stamps/final
+	$(call run_openroad,finish,7_final)
+$(addprefix $(BUILD)/%/,$(FINAL_FILES)): $(BUILD)/%/7_final.odb ;
+
+# HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own.
+define write_views
+@mkdir -p $(BUILD)/$(1)/logs
+@for corner in slow typ fast; do \
+  $(call level_env,$(1)) VIEWS_CORNER=$$corner VIEWS_FROM=$(VIEWS_FROM_$(1)) \
+    openroad -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl \
+    > $(BUILD)/$(1)/logs/views_$$corner.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/views_$$corner.log; exit 1; }; \
+done
+endef
+
 $(SLICE_VIEWS)/tsr_slice.lef: $(BUILD)/tsr_slice/stamps/views
-	@mkdir -p $(BUILD)/tsr_slice/logs
-	@for corner in slow typ fast; do \
-	  $(call level_env,tsr_slice) VIEWS_CORNER=$$corner VIEWS_FROM=$(SLICE_VIEWS_FROM) \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl \
-	    > $(BUILD)/tsr_slice/logs/views_$$corner.log 2>&1 || { tail -30 $(BUILD)/tsr_slice/logs/views_$$corner.log; exit 1; }; \
-	done
+	$(call write_views,tsr_slice)
 $(SLICE_VIEWS)/tsr_slice_slow.lib $(SLICE_VIEWS)/tsr_slice_typ.lib $(SLICE_VIEWS)/tsr_slice_fast.lib: $(SLICE_VIEWS)/tsr_slice.lef ;
+
+TOP_VIEWS := $(BUILD)/tsr_top/views
+$(TOP_VIEWS)/tsr_top.lef: $(BUILD)/tsr_top/stamps/views
+	$(call write_views,tsr_top)
+
+# GDS, netlist, SDC and SPEF per corner come from the final stage, the
+# abstract and the timing models from the views.
+HANDOFF_tsr_slice := $(addprefix $(BUILD)/tsr_slice/,$(FINAL_FILES)) $(SLICE_VIEWS)/tsr_slice.lef
+HANDOFF_tsr_top := $(addprefix $(BUILD)/tsr_top/,$(FINAL_FILES)) $(TOP_VIEWS)/tsr_top.lef
 
 # TARGETS
 LEVELS := slice top
@@ -102,7 +151,14 @@ STAGE_FILE_synth := 1_synth.v
 STAGE_FILE_floorplan := 2_floorplan.odb
 STAGE_FILE_pdn := 3_pdn.odb
 STAGE_FILE_place := 4_place.odb
+STAGE_FILE_cts := 5_cts.odb
+STAGE_FILE_route := 6_route.odb
+STAGE_FILE_eco := 6_route_eco.odb
+STAGE_FILE_final := 7_final.odb
 slice-views: $(SLICE_VIEWS)/tsr_slice.lef
+top-views: $(TOP_VIEWS)/tsr_top.lef
+slice-handoff: $(HANDOFF_tsr_slice)
+top-handoff: $(HANDOFF_tsr_top)
 
 LEVEL ?= tsr_slice
 CHECK_DB ?= $(BUILD)/$(LEVEL)/4_place.odb
@@ -123,9 +179,13 @@ check-floorplan-bad: $(BUILD)/tsr_slice/4_place.odb
 	@echo "check_floorplan failed the spoiled floorplan as expected"
 
 .PRECIOUS: $(BUILD)/%/stamps/synth $(BUILD)/%/stamps/floorplan $(BUILD)/%/stamps/pdn $(BUILD)/%/stamps/place
+.PRECIOUS: $(BUILD)/%/stamps/cts $(BUILD)/%/stamps/route $(BUILD)/%/stamps/eco $(BUILD)/%/stamps/final
 .PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_place.odb
+.PRECIOUS: $(BUILD)/%/5_cts.odb $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.spef $(BUILD)/%/6_route_eco.odb
+.PRECIOUS: $(BUILD)/%/7_final.odb $(addprefix $(BUILD)/%/,$(FINAL_FILES))
 
 include ci.mk
+include signoff.mk
 
 # PEAK POWER ESTIMATE
 # Same activity on every net of the placed level, for sizing the grid.

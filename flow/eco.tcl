@@ -1,0 +1,132 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+set ::clock_tree_built 1
+load_stage 6_route
+
+# The free test pins' hold budget counts from the flops' mean clock arrival
+# once the tree is built, as in shift mode. Against the bare clock it asked
+# for the whole insertion delay on scan_en.
+foreach port $free_test_ports {
+  set_input_delay $free_test_min_delay {*}[at_mean_arrival $test_clock] [get_ports $port]
+}
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+# The same adjustment as in the route stage.
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.10
+set_propagated_clock [all_clocks]
+
+# TIMING ON THE ROUTED WIRES
+# The route stage's own extraction is read, since extracting here would drop
+# the router's patches from the database.
+foreach corner $corners {
+  read_spef -corner $corner $level_dir/6_route.spef
+}
+
+proc violation_counts { } {
+  set figures [timing_figures]
+  return [dict create \
+    setup [expr { [dict get $figures setup_wns] < 0 }] \
+    hold [expr { min([dict get $figures hold_wns_slow], [dict get $figures hold_wns_fast]) < 0 }] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+}
+
+set before [violation_counts]
+puts "before the ECO: $before"
+if { [tcl::mathop::+ {*}[dict values $before]] == 0 } {
+  file copy -force $level_dir/6_route.odb $level_dir/6_route_eco.odb
+  stage_report 6_route_eco 1 [list "ECO: nothing to repair, 6_route passed through"]
+  stage_image 6_route_eco
+  exit
+}
+
+# CELL STATES
+proc instance_states { } {
+  set states [dict create]
+  foreach inst [[block_of] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        lappend nets [$net getName]
+      }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $states
+}
+
+set old_states [instance_states]
+
+# REPAIR
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [[block_of] getInsts] {
+  set name [$inst getName]
+  if { [dict exists $old_states $name] && [lindex [dict get $old_states $name] 0] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# REWIRING
+# Every net on a new, removed, resized or moved cell loses its wires and is
+# routed again.
+set new_states [instance_states]
+set touched {}
+dict for {name state} $new_states {
+  if { ![dict exists $old_states $name] || [dict get $old_states $name] != $state } {
+    lappend touched {*}[lindex $state 3]
+  }
+}
+dict for {name state} $old_states {
+  if { ![dict exists $new_states $name] } {
+    lappend touched {*}[lindex $state 3]
+  }
+}
+set touched [lsort -unique $touched]
+set rewired 0
+foreach name $touched {
+  set net [[block_of] findNet $name]
+  if { $net != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "ECO: [llength $touched] nets touched, $rewired rewired"
+global_route -end_incremental
+
+set drc_file $report_dir/6_route_eco.drc.rpt
+file delete -force $drc_file
+detailed_route -output_drc $drc_file -verbose 1
+if { ![file exists $drc_file] } {
+  error "the router wrote no violation report"
+}
+set drc_count [regexp -all -line {^\s*violation type:} [read_file $drc_file]]
+set antennas [check_antennas]
+check_placement -verbose
+global_connect
+check_supply_pins
+
+save_stage 6_route_eco
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set after [violation_counts]
+stage_report 6_route_eco 1 [list "ECO: before $before" "ECO: after $after" \
+  "ECO: [llength $touched] nets touched, $rewired rewired" \
+  "router violations $drc_count" "antenna violations $antennas"]
+stage_image 6_route_eco
+if { $drc_count > 0 } {
+  error "$drc_count routing violations after the ECO, see $drc_file"
+}

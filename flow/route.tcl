@@ -1,0 +1,97 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+set ::clock_tree_built 1
+load_stage 5_cts
+
+# The free test pins' hold budget counts from the flops' mean clock arrival
+# once the tree is built, as in shift mode. Against the bare clock it asked
+# for the whole insertion delay on scan_en.
+foreach port $free_test_ports {
+  set_input_delay $free_test_min_delay {*}[at_mean_arrival $test_clock] [get_ports $port]
+}
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set route_layer_adjustment 0.10
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# Congestion is allowed here only so that the overflow can be read and the
+# database kept for inspection. An overflowed design is never detail routed.
+proc global_overflow { log } {
+  set overflow ""
+  foreach line [split $log \n] {
+    if { [regexp {^\s*Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total] } {
+      set overflow $total
+    }
+  }
+  if { $overflow == "" } {
+    error "no overflow figure in the global route log"
+  }
+  return $overflow
+}
+
+tee -variable route_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $report_dir/6_route.congestion.rpt]
+set overflow [global_overflow $route_log]
+if { $overflow > 0 } {
+  write_db $level_dir/6_route.congested.odb
+  error "global route left an overflow of $overflow, see $report_dir/6_route.congestion.rpt"
+}
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+tee -variable route_log [list global_route -end_incremental -congestion_report_file $report_dir/6_route.congestion.rpt]
+set overflow [global_overflow $route_log]
+if { $overflow > 0 } {
+  write_db $level_dir/6_route.congested.odb
+  error "incremental global route left an overflow of $overflow"
+}
+estimate_parasitics -global_routing
+set global_timing [timing_figures]
+set max_route_setup_miss 50
+report_checks -corner slow -path_delay max -digits 1
+puts [format "global route: setup WNS %.1f ps, hold WNS %.1f ps (slow) %.1f ps (fast)" \
+  [dict get $global_timing setup_wns] [dict get $global_timing hold_wns_slow] [dict get $global_timing hold_wns_fast]]
+if { [dict get $global_timing setup_wns] < -$max_route_setup_miss } {
+  write_db $level_dir/6_route.global.odb
+  error "setup misses by [dict get $global_timing setup_wns] ps at global route, more than $max_route_setup_miss ps"
+}
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules and its library no diode,
+# so the check must find nothing and there is nothing to repair.
+set global_antennas [check_antennas]
+if { $global_antennas > 0 } {
+  error "$global_antennas antenna violations with no diode cell to repair them"
+}
+
+# DETAILED ROUTE
+set drc_file $report_dir/6_route.drc.rpt
+file delete -force $drc_file
+detailed_route -output_drc $drc_file -verbose 1
+if { ![file exists $drc_file] } {
+  error "the router wrote no violation report"
+}
+set drc_count [regexp -all -line {^\s*violation type:} [read_file $drc_file]]
+set antennas [check_antennas]
+
+save_stage 6_route
+
+# TIMING ON EXTRACTED WIRES
+# Extraction follows the save, because it drops the router's patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/6_route.spef
+stage_report 6_route 1 [list "global route overflow 0" \
+  [format "global route setup WNS %.1f ps" [dict get $global_timing setup_wns]] \
+  "router violations $drc_count" "antenna violations $antennas"]
+stage_image 6_route
+if { $drc_count > 0 } {
+  error "$drc_count routing violations, see $drc_file"
+}
