@@ -371,7 +371,9 @@ domain holds no configuration.
      - 31:0 codewords closed since reset, wrapping
 
 The dropped counts cannot overflow: a slice finds at most 36 x 256 = 9,216
-anchors.
+anchors. ``DROPPED_TOTAL`` takes its new value one ``clk`` cycle after
+``DROPPED0`` to ``DROPPED3`` and ``CODEWORDS``. A register access takes
+several ``clk`` cycles to cross, so software never sees the difference.
 
 Register access
    The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and

@@ -37,7 +37,8 @@ module tsr_mask_builder (
 
   // LIST COPY
   logic copy_clk;
-  logic [LISTS-1:0][MAX_VARS-1:0][15:0] copy_vars;
+  logic [LISTS-1:0][MAX_VARS-1:0][7:0] copy_offsets;
+  logic [LISTS-1:0][MAX_VARS-1:1][7:0] copy_columns;  // column 0 goes to the head
   logic [LISTS-1:0][2:0] copy_length;
 
   tsr_clock_gate u_copy_gate (
@@ -48,8 +49,13 @@ module tsr_mask_builder (
   );
 
   always_ff @(posedge copy_clk) begin
-    copy_vars <= list_vars;
     for (int i = 0; i < LISTS; i++) begin
+      for (int v = 0; v < MAX_VARS; v++) begin
+        copy_offsets[i][v] <= list_vars[i][16*v +: 8];
+      end
+      for (int v = 1; v < MAX_VARS; v++) begin
+        copy_columns[i][v] <= list_vars[i][16*v+8 +: 8];
+      end
       if (!list_used[i]) begin
         copy_length[i] <= 3'd0;
       end else if (list_count[i] > 3'(MAX_VARS)) begin
@@ -64,21 +70,31 @@ module tsr_mask_builder (
   logic [LISTS-1:0][2:0] head_position;
   logic [LISTS-1:0][7:0] head_column;
   logic [LISTS-1:0][7:0] head_offset;
+  logic [LISTS-1:0] head_live;                 // head is a variable below column 144
   logic [LISTS-1:0] head_active;
+  logic [LISTS-1:0][7:0] next_column;
+  logic [LISTS-1:0] next_live;
 
   // Lists are sorted by column, so the first variable at column 144 or
-  // above ends its list.
+  // above ends its list. The head column is held in a register and the one
+  // after it is looked up while it waits, which keeps the copy's select out
+  // of the comparisons.
   always_comb begin
     for (int i = 0; i < LISTS; i++) begin
-      head_column[i] = '0;
       head_offset[i] = '0;
+      next_column[i] = '0;
       for (int v = 0; v < MAX_VARS; v++) begin
         if (head_position[i] == 3'(v)) begin
-          head_column[i] = copy_vars[i][v][15:8];
-          head_offset[i] = copy_vars[i][v][7:0];
+          head_offset[i] = copy_offsets[i][v];
         end
       end
-      head_active[i] = merging && head_position[i] < copy_length[i] && head_column[i] < 8'(COLUMNS);
+      for (int v = 1; v < MAX_VARS; v++) begin
+        if (head_position[i] == 3'(v - 1)) begin
+          next_column[i] = copy_columns[i][v];
+        end
+      end
+      next_live[i] = 4'(head_position[i]) + 4'd1 < 4'(copy_length[i]) && next_column[i] < 8'(COLUMNS);
+      head_active[i] = merging && head_live[i];
     end
   end
 
@@ -159,8 +175,12 @@ module tsr_mask_builder (
     for (int i = 0; i < LISTS; i++) begin
       if (take) begin
         head_position[i] <= '0;
+        head_column[i] <= list_vars[i][15:8];
+        head_live[i] <= list_used[i] && list_count[i] != 3'd0 && list_vars[i][15:8] < 8'(COLUMNS);
       end else if (variable_load && head_winner[i]) begin
         head_position[i] <= head_position[i] + 3'd1;
+        head_column[i] <= next_column[i];
+        head_live[i] <= next_live[i];
       end
     end
   end
@@ -219,31 +239,16 @@ module tsr_mask_builder (
   end
 
   // REPLAY SELECT
-  logic [BITMAP_NODES-1:0] node_any;
-  logic [BITMAP_NODES-1:0][7:0] node_column;
+  logic [1:0] replay_pending;                  // buffer has a column to replay
+  logic [1:0][7:0] replay_next;                // its lowest pending column
+  logic [1:0] later_any;
+  logic [1:0][7:0] later_column;
   logic head_pending;
   logic [7:0] replay_column;
   logic replay_issue;
 
-  // Lowest pending column of the head buffer by a binary tree, each node
-  // keeping the lower half when it has a pending column.
-  always_comb begin
-    node_any = BITMAP_NODES'(buffer_bitmap[head_buffer]);
-    node_column = '0;
-    for (int level = 0; level < 8; level++) begin
-      for (int n = 0; n < (BITMAP_NODES >> (level + 1)); n++) begin
-        if (node_any[2*n]) begin
-          node_column[n] = node_column[2*n];
-        end else begin
-          node_column[n] = node_column[2*n+1] | 8'(1 << level);
-        end
-        node_any[n] = node_any[2*n] || node_any[2*n+1];
-      end
-    end
-  end
-
-  assign head_pending = node_any[0];
-  assign replay_column = node_column[0];
+  assign head_pending = replay_pending[head_buffer];
+  assign replay_column = replay_next[head_buffer];
 
   logic skid_valid;
   logic replay_inflight;
@@ -275,6 +280,87 @@ module tsr_mask_builder (
       replay_inflight_column <= replay_column;
       replay_last <= buffer_done[head_buffer] && replay_column == buffer_last_column[head_buffer];
     end
+  end
+
+  // LOWEST PENDING COLUMN
+  // Each buffer holds its lowest pending column in a register, and the one
+  // after it is found ahead by a search of the bitmap. Masks are
+  // written in ascending column order and a restored column was the lowest
+  // when it was read, so a write replaces the held column only in an empty
+  // buffer and a restore always replaces it. A buffer is never written and
+  // read in the same cycle, because the read holds the port.
+  for (genvar b = 0; b < 2; b++) begin : g_replay
+    logic issued;
+    logic written;
+    logic restored;
+    logic [BITMAP_NODES-1:0] node_any;
+    logic [BITMAP_NODES-1:0] node_many;
+    logic [BITMAP_NODES-1:0][7:0] node_first;
+    logic [BITMAP_NODES-1:0][7:0] node_second;
+    logic pending;
+    logic [7:0] lowest;
+
+    assign issued = replay_issue && head_buffer == 1'(b);
+    assign written = flush_write && merge_buffer == 1'(b);
+    assign restored = replay_restore && replay_buffer == 1'(b);
+
+    // Binary tree keeping the two lowest columns below each node. Every
+    // column of a left child is below every column of its right child.
+    always_comb begin
+      node_any = BITMAP_NODES'(buffer_bitmap[b]);
+      node_many = '0;
+      node_first = '0;
+      node_second = '0;
+      for (int level = 0; level < 8; level++) begin
+        for (int n = 0; n < (BITMAP_NODES >> (level + 1)); n++) begin
+          if (node_many[2*n]) begin
+            node_second[n] = node_second[2*n];
+          end else if (node_any[2*n]) begin
+            node_second[n] = node_first[2*n+1] | 8'(1 << level);
+          end else begin
+            node_second[n] = node_second[2*n+1] | 8'(1 << level);
+          end
+          if (node_any[2*n]) begin
+            node_first[n] = node_first[2*n];
+          end else begin
+            node_first[n] = node_first[2*n+1] | 8'(1 << level);
+          end
+          node_many[n] = node_many[2*n] || node_many[2*n+1] || (node_any[2*n] && node_any[2*n+1]);
+          node_any[n] = node_any[2*n] || node_any[2*n+1];
+        end
+      end
+    end
+
+    // The lowest column is the held one, so the next is the second lowest.
+    assign later_any[b] = node_many[0];
+    assign later_column[b] = node_second[0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pending <= 1'b0;
+      end else if (restored || written) begin
+        pending <= 1'b1;
+      end else if (issued) begin
+        pending <= later_any[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (restored) begin
+        lowest <= replay_inflight_column;
+      end else if (issued && later_any[b]) begin
+        lowest <= later_column[b];
+      end else if (written && !pending) begin
+        lowest <= accumulator_column;
+      end
+    end
+
+    assign replay_pending[b] = pending;
+    assign replay_next[b] = lowest;
+
+    // held column against the bitmap
+    lowest_pending_kept: assert property (@(posedge clk) disable iff (rst)
+      pending == |buffer_bitmap[b] && (!pending || (buffer_bitmap[b][lowest] && (buffer_bitmap[b] & ((COLUMNS'(1) << lowest) - COLUMNS'(1))) == '0)));
   end
 
   // MASK BUFFERS
@@ -404,7 +490,7 @@ module tsr_mask_builder (
         end
 
         for (int c = 0; c < COLUMNS; c++) begin
-          if (replay_issue && head_buffer == 1'(b) && replay_column == 8'(c)) begin
+          if (replay_issue && head_buffer == 1'(b) && replay_next[b] == 8'(c)) begin
             buffer_bitmap[b][c] <= 1'b0;
           end else if (flush_write && merge_buffer == 1'(b) && accumulator_column == 8'(c)) begin
             buffer_bitmap[b][c] <= 1'b1;

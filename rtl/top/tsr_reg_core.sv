@@ -283,15 +283,42 @@ module tsr_reg_core
   end
 
   // CLOSE COUNTERS
+  // The total is summed in two steps and lands a cycle after the four
+  // counts. The codeword count carries into its upper half from a flag
+  // that marks a full lower half, which keeps the increment to 16 bits.
+  logic total_load;
+  logic [1:0][14:0] dropped_pairs;
+  logic codewords_low_full;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      total_load <= 1'b0;
       dropped <= '0;
-      dropped_total <= 16'd0;
       codewords <= 32'd0;
-    end else if (close_pulse) begin
-      dropped <= close_dropped;
-      dropped_total <= (16'(close_dropped[0]) + 16'(close_dropped[1])) + (16'(close_dropped[2]) + 16'(close_dropped[3]));
-      codewords <= codewords + 32'd1;
+      codewords_low_full <= 1'b0;
+    end else begin
+      total_load <= close_pulse;
+      if (close_pulse) begin
+        dropped <= close_dropped;
+        codewords[15:0] <= codewords[15:0] + 16'd1;
+        codewords[31:16] <= codewords[31:16] + 16'(codewords_low_full);
+        codewords_low_full <= codewords[15:0] == 16'hFFFE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_pulse) begin
+      dropped_pairs[0] <= 15'(close_dropped[0]) + 15'(close_dropped[1]);
+      dropped_pairs[1] <= 15'(close_dropped[2]) + 15'(close_dropped[3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropped_total <= 16'd0;
+    end else if (total_load) begin
+      dropped_total <= 16'(dropped_pairs[0]) + 16'(dropped_pairs[1]);
     end
   end
 
