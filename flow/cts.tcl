@@ -44,11 +44,10 @@ set_propagated_clock [all_clocks]
 
 # SRAM CLOCK BUFFERS
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the tree
-# three levels above the nearest leaf buffer of the register tree, so that
-# it is clocked 15 to 45 ps before the flops. Every SRAM input needs 50 ps of
+# three levels above the nearest leaf buffer of the register tree, which
+# clocks it 30 to 60 ps before the flops. Every SRAM input needs 50 ps of
 # hold, and the clock pin loads its buffer with 25 fF. On a leaf net the
-# SRAMs came 20 to 60 ps after the flops and took 2,500 hold buffers; three
-# levels up they take 1,970.
+# SRAMs came 20 to 60 ps after the flops and took about 300 more hold buffers.
 proc clock_port { net } {
   while { 1 } {
     foreach bterm [$net getBTerms] {
@@ -158,7 +157,7 @@ report_clock_latency -digits 1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 legalize
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_hold
 legalize
 optimize_mirroring
 estimate_parasitics -placement

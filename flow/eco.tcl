@@ -63,7 +63,7 @@ set old_states [instance_states]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_hold
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.

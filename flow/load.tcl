@@ -88,6 +88,13 @@ proc save_stage { stage } {
   file rename -force $level_dir/$stage.odb.tmp $level_dir/$stage.odb
 }
 
+proc repair_hold { } {
+  global hold_margin hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  set_dont_use $hold_cells
+}
+
 proc block_of { } {
   return [ord::get_db_block]
 }

@@ -50,7 +50,7 @@ detailed_placement
 # Both corners are loaded, so hold is repaired where the fast corner binds.
 # Every SRAM input needs 50 ps of hold at every corner.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_hold
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

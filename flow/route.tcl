@@ -32,6 +32,15 @@ proc global_overflow { log } {
   return $overflow
 }
 
+# The tree's double-spacing rule is taken off its trunks. With it, every
+# round of congestion iterations that left an overflow ended by dropping the
+# rule from one more net and starting again.
+foreach net [[block_of] getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
+
 tee -variable route_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $report_dir/6_route.congestion.rpt]
 set overflow [global_overflow $route_log]
@@ -45,7 +54,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_hold
 detailed_placement
 tee -variable route_log [list global_route -end_incremental -congestion_report_file $report_dir/6_route.congestion.rpt]
 set overflow [global_overflow $route_log]

@@ -60,6 +60,9 @@ set max_chain_length 400
 # PLACEMENT AND REPAIR
 set setup_margin 0
 set hold_margin 10
+# The HB delay cells are barred with the other xp cells except in hold
+# repair, where one stands in for two or three buffers.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set place_density_margin 0.08
 set placement_layer_adjustment 0.10
 set min_route_layer M2
