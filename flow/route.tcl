@@ -11,9 +11,11 @@ foreach port $free_test_ports {
 }
 
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-set route_layer_adjustment 0.10
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
+# The clock may use M2 and M3 here, and no track is held back: on the slice
+# after its tree, M4 and M5 alone for the clock left 9 overflows and a 10%
+# adjustment kept the router iterating, where this left 1 after 20 rounds.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.0
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
