@@ -14,7 +14,7 @@ set synth_delay_target 855
 # top's own area.
 set target_utilization 0.52
 set utilization_tolerance 0.01
-set repair_allowance 1.12
+set repair_allowance 1.06
 set core_margin 2.16
 set macro_halo 2.0
 # North-south slice pitch, on the M4 track grid so that the slice pins lie
