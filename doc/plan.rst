@@ -225,23 +225,113 @@ reset of every other flop. No chain ends on the first stage of a
 Power grid
 ----------
 
-VDD and VSS bumps alternate in a checkerboard on a 50 um grid over the
-whole block, so each rail's bumps are 70.7 um apart on the diagonal. Each
-bump is a 16 um pad on the top straps, and the power sources of the
-analysis are points on the M9 straps under each pad.
+VDD and VSS bumps alternate in a checkerboard on a 50 um grid, so each
+rail's bumps are 70.7 um apart on the diagonal. A VDD bump sits on the
+centre of the die, and every bump whose 16 um pad lies inside the die is
+used. On the 365.9 x 263.5 um die that gives 7 columns and 5 rows, with 17
+VDD and 18 VSS bumps. The top's grid script records the pitch and the
+origin in the database, and the sign-off's feed points are placed from that
+record, so the bumps and the straps come from one definition. A bump feeds
+the M9 straps of its own net that lie wholly under its pad.
+
+The bump column on the die's centre line makes the mirrored east slices see
+the same alignment and polarity as their west twins. The north-south slice
+pitch of 134.976 um is not a multiple of 50 um, so the north and south pairs
+see the bump rows 15 um apart, and the drop is judged at both alignments.
 
 The static drop limit is 3% per rail at 1.25 times peak power, shared
-between the levels because their drops add. The sign-off judges drop at
-1.0 times the workload's power, so the limits are 1.9% at the top and 0.5%
-in the slice (2.375% and 0.625% at 1.25 times). The slice grid runs M1 and
-M2 rails, M5 straps (also across the SRAMs, whose supply pins are on M4)
-and M6 straps, which are its supply pins. The top adds M7, M8 and M9. M8
-and M9 carry power only, and their strap pitch is tied to the bump pitch so
-that every bump lands on a strap. The east pair of slices is mirrored about
-the bump column on the die's centre line, so an east slice sees the same
-alignment and polarity as its west twin. The slice pitch is not a multiple
-of 50 um in either direction (see Floorplan), so the north and south pairs
-see bump rows 35 um apart, and the drop must be judged at both alignments.
+between the levels because their drops add. The sign-off judges drop at 1.0
+times the workload's power, so the limits are 1.9% at the top and 0.5% in
+the slice (2.375% and 0.625% at 1.25 times). The slice is checked in a run
+of its own, fed over all of its M6 pins, so its 0.5% (3.5 mV at 0.7 V) is
+the drop from the M6 straps down to the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Slice
+     - Top
+   * - M1, M2
+     - 0.018 um rails on every row
+     - The same, in the spine
+   * - M5
+     - 0.12 um straps, pair pitch 2.16 um, across the SRAMs too
+     - Over the spine SRAMs only
+   * - M6
+     - 0.288 um straps, pair pitch 2.16 um (the supply pins)
+     - The same, over the spine SRAMs only
+   * - M7
+     -
+     - 0.288 um straps at 2.7 um in the spine, 0.544 um straps at 2.16 um
+       over the slices
+   * - M8, M9
+     -
+     - 1.778 um straps, pair pitch 5.556 um (M9 straps are the supply pins)
+
+In the slice the drop builds up next to the cells, in the M1 and M2 rail
+and in the via stack (3, 2 and 2 cuts of V2 to V4, about 20 ohm) down from
+the nearest M5 strap of the net. M5 and M6 add little, because the M6 pins
+are the sources. The worst places are cells of high current and rail ends
+beside a macro column, where the nearest strap of the net can be 2 um away.
+We keep the M5 pitch of 2.16 um that the floorplan was routed with.
+
+* The M5 straps run over the SRAMs as one grid. Straps that stopped at a
+  macro halo left the rail along that halo without a via stack, and the row
+  beside the upper syndrome SRAM dropped 2.65%.
+* M6 carries no slice signal, so its straps are as dense as those of M5.
+* Straps of 0.216 um on M5 lower the worst drop after the clock tree from
+  0.47% to 0.31%, but they take 10% of the M5 and 8% of the M3 routing
+  resource, so they are kept back for the case that the routed slice
+  misses its limit.
+* The M5 phase decides which row ends beside a macro column are left with
+  a stub. Moving the straps by 0.78 um raised the worst drop to 0.72%.
+
+At the top, 271 mW at 0.7 V is 387 mA, or about 22 mA a bump. Most of the
+top's drop is the spread from the bumps through M8 and M9. The deck asks
+1 um between straps this long, so each net can have about a third of each
+layer, or 1.25 ohm a square. Nine strap pairs to a bump pitch put three
+whole straps of each net under every pad, and every bump sees the same
+pattern. Over the slices M7 has the slice's M6 pitch, which spreads the
+slice current at little cost, since top signals could cross a slice only on
+M7. In the spine the rows join M7 directly, so the M7 pitch sets the
+distance from a cell to a rail tap. Straps of 0.288 um at 2.7 um keep it
+short for about the M7 tracks of 0.544 um straps at 5.4 um, and they
+lowered the drop of the worst 0.1% of the spine cells from 1.97% to 1.51%.
+
+The figures below are estimates. They rest on every net toggling at half
+the clock rate, the specification's SRAM charges, the typical corner and
+the slice abstract of the last top floorplan, and the top is not yet placed
+with a clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, database
+     - Power
+     - VDD
+     - VSS
+   * - Slice, after the clock tree
+     - 55.2 mW
+     - 0.38%
+     - 0.47%
+   * - Top at the slices (south, north)
+     - 271 mW
+     - 1.25%, 1.21%
+     - 1.25%, 1.27%
+   * - Top, 99.9% of the spine cells
+     - 271 mW
+     - 1.27%
+     - 1.51%
+
+The solver puts a hardened block's current on the centre of each of its
+supply pin shapes, so at the top the whole slice current enters on the
+slice's vertical centre line. The top's figure at the slices is
+pessimistic for that reason. Before the clock tree the spine's copy-buffer
+clock gate drives its whole branch, and the cells around it read up to
+4.2%. That reading must be taken again on the top after its clock tree.
+Together, the slice's own drop and the top's drop at the slices come to
+1.74% at 1.0 times, or 2.2% at 1.25 times peak power.
 
 Size and the choice of R
 ------------------------
@@ -478,9 +568,16 @@ and the register port and test pins use the plain channel on the west side.
 The slice is wider than tall, so that the top comes out near 1.3:1 at its
 52% utilization. From west to east the slice holds both syndrome SRAMs
 (flush with the north and south edges), a 22.3 um rotator strip, the four
-way SRAMs stacked from the north, a 12 um compare strip, the two
-variable-list SRAMs back to back, and a 10 um port strip. Every SRAM faces
-rows of logic.
+way SRAMs in a stack, a 12 um compare strip, the two variable-list SRAMs
+back to back, and a 10 um port strip. Every SRAM faces rows of logic.
+
+The SRAMs block M1 to M4 and the slice routes signals up to M5, so no
+horizontal track crosses a way or list SRAM. The way stack and the list
+pair are therefore centred in height, which leaves a band of rows above and
+below each. Pins north of the lists reach the west through the north band.
+With both columns flush with the north edge, every such net ran down the
+port strip to the south band, and global routing ended with 15,347
+overflows. Centred, it ends with 2.
 
 .. list-table::
    :header-rows: 1
