@@ -11,9 +11,9 @@ foreach port $free_test_ports {
 }
 
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-# The same adjustment as in the route stage.
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.10
+# The same layers and adjustment as in the route stage.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.0
 set_propagated_clock [all_clocks]
 
 # TIMING ON THE ROUTED WIRES

@@ -58,11 +58,16 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
 detailed_placement
-tee -variable route_log [list global_route -end_incremental -congestion_report_file $report_dir/6_route.congestion.rpt]
+global_route -end_incremental
+
+# The incremental route prints no congestion table, so the repaired
+# placement is routed again in full for its overflow figure.
+tee -variable route_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $report_dir/6_route.congestion.rpt]
 set overflow [global_overflow $route_log]
 if { $overflow > 0 } {
   write_db $level_dir/6_route.congested.odb
-  error "incremental global route left an overflow of $overflow"
+  error "global route after repair left an overflow of $overflow"
 }
 estimate_parasitics -global_routing
 set global_timing [timing_figures]
