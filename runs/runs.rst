@@ -81,6 +81,57 @@ Routing has not been run, so no DRC count exists yet.
      -
      -
      - slice mutants 25 of 30, top 26 or more of 30
+   * - 07
+     - 7f6e0b6
+     - tsr_slice
+     - placement, global route
+     - +1.5
+     - 0
+     - +10.4
+     - 0.099
+     - GR overflow 2
+     - 136.1 x 124.2 um, 53.7%, 24,282 cells
+   * - 08
+     - f556479
+     - tsr_top
+     - synthesis
+     - +155 (worst family)
+     -
+     -
+     -
+     -
+     - ABC at 855 ps, ideal clock, no wire
+   * - 09
+     - 67b4807
+     - both
+     - CI (clean checkout)
+     -
+     -
+     -
+     -
+     -
+     - all items pass in 25.6 min; mutants slice 27 of 30, top 30 of 30
+   * - 10
+     - 70a0d6a
+     - tsr_slice
+     - clock tree, global route
+     - +1.5
+     - 0
+     - +6.7
+     - GR 0
+     - routing
+     - 137.2 x 124.2 um, 53.0% placed, 57.0% after the tree, 25,459 cells
+   * - 11
+     - 59231a4
+     - tsr_top
+     - placement
+     - +13.3
+     - 0
+     - +14.8
+     - 0.100
+     - not routed
+     - 368.5 x 263.5 um, 51.1%, 49,103 cells
+
 
 Run 01: first synthesis and the choice of R
 -------------------------------------------
@@ -178,9 +229,10 @@ Two causes remain, and neither is the floorplan.
   logic: the 28-bit compare of an arriving match against a list entry, the
   rank select and the 127-bit insertion multiplexer share one cycle, and
   about 150 ps is placement buffering across the spine. The fix is an RTL
-  change that registers the compare results, which adds a cycle to the
-  close (13 of 14 at R = 2 become 14) and to the clear time (381 become
-  382).
+  change that registers the compare results. It was expected to add a cycle
+  to the close, but the version built (run 08) compares each arrival a cycle
+  ahead of the merge and keeps the close at 13 cycles and the clear time at
+  381.
 
 The top's 23 ``clk`` chains hold 352 to 353 flops and its ``reg_clk`` chain
 79. The placed top has 50,196 cells, so the design holds about 146,200
@@ -207,3 +259,181 @@ The slice's score stands in ``signoff/pending`` until the bench gets cases
 that catch its survivors. The top's run left six survivors (in the mask
 builder's replay, the register core's read-data capture, a staging register
 load and two slice search bits), which also need sharper cases.
+
+Run 07: slice global route
+--------------------------
+
+The first global route of the slice, after its clock tree, stopped with
+15,347 overflows (M2 7,933, M4 5,941), 88% of them in gcells over the two
+variable-list SRAMs. These SRAMs block M1 to M4, and the slice routes up to
+M5, so no horizontal track crosses them. Both lists and the way stack stood
+flush with the north edge, so every net between a pin north of the lists
+and the logic west of them ran down the 10 um port strip to the band below
+the lists. Of the 350 nets spanning the lists, 285 had every pin north of
+that band.
+
+The way stack and the list pair were centred in height, which opens a band
+of rows north of them. A trial that also widened the port strip to 14 um
+routed worse (1,378 overflows), because it took the width from the compare
+and rotator strips.
+
+::
+
+   placement (centred)   utilization 53.7 %, setup WNS slow 1.5 ps, hold WNS fast 10.4 ps
+   global route          M2 0, M3 0, M4 1, M5 1 overflow, 46.5% of resources used
+
+The figures are from global routing of the placed slice without its clock
+tree. The same run also carried the flow's new timing of the free test
+pins, which take the shift requirement for setup (the scan enable had been
+timed at the core period, which no mode asks).
+
+Run 08: top logic re-timed
+--------------------------
+
+The top's placed misses fell into a few register families. A placement of
+the top at commit 67a076a, with the views of the slice placed at the same
+commit, gave:
+
+::
+
+   2026 endpoints  u_ranker.fresh_entry -> u_ranker.rank_entry      -136 ps
+    476            u_ranker.arrival_offset -> u_ranker.fresh_entry
+    288            u_mask_builder.head_buffer -> buffer_bitmap
+    152            u_mask_builder.head_buffer -> skid_data
+    468 + 4 pins   scan_en -> top flops and slices                   -149 ps
+
+The scan enable rows came from the flow's timing of the free test pins at
+the core period (run 07). The ranker now registers each arrival's compares
+against the list, the other arrivals and the matches being merged a cycle
+before the merge, and selects the stored results by each slot's source. The
+mask builder keeps each list's head column and each buffer's lowest pending
+column in registers. The register core splits the ``CODEWORDS`` increment
+and adds ``DROPPED_TOTAL`` from registered pair sums. ABC now maps the top
+for 855 ps (the period less the setup uncertainty and about 60 ps of flop
+overhead). No cycle was added, so the close stays at 13 of 14 cycles and
+the clear time at 381.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family (synthesized, SS, ideal clock)
+     - Before
+     - After
+   * - into ``rank_entry``
+     - +15
+     - +286
+   * - arrival to fresh list
+     - +7
+     - +198
+   * - ``variable_offset``
+     - -2
+     - +166
+   * - ``buffer_bitmap``
+     - +78
+     - +346
+   * - ``reg_core.dropped_total``
+     - +28
+     - +267
+
+The worst top family after synthesis is ``u_sequencer.walk_slot`` at
++155 ps. ABC's results moved by up to about 100 ps between runs on nearly
+the same code, so these figures are single samples. The top grew from 42,010
+to about 47,200 synthesized cells, 221 flops of it in the ranker.
+
+Run 09: CI on a clean checkout
+------------------------------
+
+``.ci/run`` on a fresh clone of commit 67b4807, with an empty HOME, passed
+every item in 25.6 minutes: lock (not applicable outside the project's own
+folder), design, bench, coverage and mutants at both levels, the slice flow
+to placement, both early runs and the floorplan check.
+
+::
+
+   PASS  coverage     3 of 3 items passed       (both levels)
+   PASS  mutants      2 of 2 items passed       (both levels)
+   PASS  utilization 52.9 % against 53 % +- 1
+   PASS  12 chains hold all 3623 scan flops, longest 302, one clock each
+
+Mutant survivors, all judged unreachable or outside the specification by
+reading the RTL (no proof was run): the slice's column-last register, its
+clock-gate clock pin and ``count0_entry`` (two scans ending in back-to-back
+cycles, which R = 2 rules out), the way-write decode (row writes always
+reset the write address before a probe); at the top, the ranker's
+``source_entry`` (four matches in one cycle and another in the next), the
+merge-buffer toggle, and ``~held_we`` in the read-data capture (``reg_rdata``
+during a write's acknowledge, which the specification leaves free).
+
+Run 11: top placement after the re-timing
+-----------------------------------------
+
+The top of commit 59231a4 (runs 08 and the new grid) was placed with the
+four slices as blocks, from the views of the slice placed at commit 7f6e0b6.
+Those views have the slice's present outline and pins but not its routed
+timing, so the boundary paths are estimates.
+
+::
+
+   die              0.0 0.0 368.496 263.52
+   utilization      51.1 %
+   cells            49103 (taps 3121, macros 7)
+   flops            8473 (scan 8469)
+   setup WNS slow   13.3 ps
+   setup TNS slow   0.0 ps
+   hold WNS fast    14.8 ps (TNS 0.0 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top placement
+     - Run 05
+     - Run 11
+   * - Setup WNS (ps)
+     - -180.3
+     - +13.3
+   * - Setup TNS (ps)
+     - -90,780
+     - 0
+   * - Cells
+     - 50,196
+     - 49,103
+   * - Utilization
+     - 51.7%
+     - 51.1%
+
+A placement of commit 67b4807 with the repair allowance of 1.12 closed at
++20.9 ps but left the spine at 49.2%, because the re-timed logic grew by
+5.6% in repair rather than 12%. The allowance is now 1.06. The floorplan
+check passes on the placed top (utilization, halos, 751 pins on their
+edges, SRAM orientation, slice pitch and channels, 24 chains of at most 365
+flops, routing layers). The top's clock tree and routing have not been run.
+
+Run 10: slice through its clock tree and global route
+-----------------------------------------------------
+
+The slice of commit 70a0d6a has the centred columns (run 07), the denser M6
+grid, HB delay cells for hold repair and a global route with the clock
+allowed on M2 to M5 and no tracks held back.
+
+::
+
+   4_place   utilization 53.0 %, cells 23432, setup WNS slow 1.4 ps, hold WNS fast 10.1 ps
+   5_cts     utilization 57.0 %, cells 25459, setup WNS slow 1.5 ps, hold WNS fast 6.7 ps
+             clock insertion 348.1 ps (slow), 202.7 ps (fast) mean at the flops
+             SRAM clocks 40 to 60 ps before the flops' mean (slow)
+   6_route   global route overflow 0, after repair 0 (38.5% of resources used)
+             global route: setup WNS -46.7 ps, hold WNS -18.5 ps (slow) -41.1 ps (fast)
+
+The first attempts stopped at global route. With the tree's non-default
+rule on its nets, the router dropped the rule from one net in each round of
+50 congestion iterations and started again; with the clock held to M4 and
+M5 and 10% of the tracks held back it did not converge (6,245 overflows
+after 50 rounds). The stage then stopped once more on its own check,
+because the incremental route after repair prints no congestion table. It
+now routes the repaired placement again in full to read the overflow.
+
+Hold cells: the tree stage repairs about 1,600 endpoints (SRAM inputs with
+their 50 ps hold, inputs at the -25 ps budget, scan chain links). HB delay
+cells took the stage from 27,476 to 26,360 cells on the earlier placement.
+The hold misses after global route are for the ECO stage on the routed
+database.
