@@ -119,7 +119,7 @@ Routing has not been run, so no DRC count exists yet.
      - 0
      - +6.7
      - GR 0
-     - routing
+     - 32,460 after the first pass
      - 137.2 x 124.2 um, 53.0% placed, 57.0% after the tree, 25,459 cells
    * - 11
      - 59231a4
@@ -131,6 +131,16 @@ Routing has not been run, so no DRC count exists yet.
      - 0.100
      - not routed
      - 368.5 x 263.5 um, 51.1%, 49,103 cells
+   * - 12
+     - 9871a19
+     - both
+     - CI (clean checkout)
+     -
+     -
+     -
+     -
+     -
+     - all items pass in 23.3 min, coverage included
 
 
 Run 01: first synthesis and the choice of R
@@ -437,3 +447,24 @@ their 50 ps hold, inputs at the -25 ps budget, scan chain links). HB delay
 cells took the stage from 27,476 to 26,360 cells on the earlier placement.
 The hold misses after global route are for the ECO stage on the routed
 database.
+
+Detailed routing at 6 threads was still running when this record was
+written, so the slice has no routed database, DRC count, SPEF or GDS yet:
+
+::
+
+   [INFO DRT-0194] Start detailed routing.
+       Completing 100% with 32460 violations.    (initial pass, 23 min)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 40% with 31872 violations.
+
+Each pass takes about 20 minutes on this slice, so the router's usual
+sequence of passes needs some hours at this thread count. Whether the count
+falls to zero is not known yet.
+
+Run 12: CI on a clean checkout
+------------------------------
+
+``.ci/run`` on a fresh clone of commit 9871a19, with an empty HOME, passed
+every item in 23.3 minutes (exit code 0), with coverage in the function
+checks and the slice flow to placement on the new grid.

@@ -22,9 +22,9 @@ which faces the top's spine.
 The design is **not signed off**. The RTL, the specification, the reference
 model and the testbench are complete at full size. Both levels are placed
 and meet their placement targets at SS (run 10 and 11 in `runs/runs.rst`).
-The slice has its clock tree and has reached global routing with no
-overflow; detailed routing, GDS, the hand-off views from the routed slice,
-the top's clock tree and routing, and a whole `signoff run` have not been
+The slice has its clock tree and routes globally with no overflow; its
+detailed routing was started and not finished (run 10). GDS, the hand-off
+views from the routed slice, the top's clock tree and routing, and a whole `signoff run` have not been
 done yet, so every layout, timing and decks check of the sign-off is still
 open. The project's own sign-off scripts (`checks/`, run by `make signoff`)
 have been run on the placed databases only. The RTL is not frozen.
@@ -76,7 +76,7 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Plain channel between slices | <= 12 um | 10.8 um | 11 |
 | SLVT share per level | <= 28% of cells | slice 3.3% after the tree, top 1.7% placed | 10, 11 |
 | Scan chains | <= 400 flops, one clock each | slice 12 of 301 to 302, top 24 of at most 365 | 10, 11 |
-| Bench | passes | 11 runs pass at both levels | 09 |
+| Bench | passes | 11 runs pass at both levels | 09, 12 |
 | Mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20, top 30 of 30 and 16 of 20 | 09 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | 09 |
 | Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | slice 0.38% VDD, 0.47% VSS; top 1.21% to 1.27% at the slices (estimates) | plan, Power grid |
