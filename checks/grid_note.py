@@ -36,7 +36,8 @@ def bump_points(database, work):
         command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(ROOT / "signoff/gen_bumps.tcl")]
         done = subprocess.run(command, cwd=scratch, env=environment, stdout=stream, stderr=subprocess.STDOUT,
                               timeout=600)
-    if done.returncode != 0 or "feed points" not in log.read_text():
+    summary = re.search(r"^gen_bumps: (\d+) bumps,", log.read_text(), re.M)
+    if done.returncode != 0 or not summary:
         raise CannotRun(f"gen_bumps.tcl failed; see {log}")
     sources = tomllib.loads((scratch / "signoff/tsr_top.toml").read_text())["power"]["sources"]
     points = work / "bumps.txt"
@@ -44,17 +45,17 @@ def bump_points(database, work):
     pad = re.search(r"^set pad ([\d.]+)", (ROOT / "signoff/gen_bumps.tcl").read_text(), re.M)
     if not pad:
         raise CannotRun("signoff/gen_bumps.tcl states no pad size")
-    return points, pad[1], {net: len(rows) for net, rows in sources.items()}
+    return points, pad[1], int(summary[1]), {net: len(rows) for net, rows in sources.items()}
 
 
-def analyse(level, database, activity, work, volts, slice_mw="0", bumps="", pad="0"):
+def analyse(level, database, activity, work, volts, slice_mw="0", bumps=""):
     """Runs the grid analysis of one level; returns its power in mW and each rail's voltage rows."""
     folder = work / level
     folder.mkdir(parents=True, exist_ok=True)
     environment = dict(os.environ, FLOW_DIR=str(ROOT / "flow"), LEVEL=level, GRID_NETS=" ".join(RAILS),
                        GRID_WORK=str(folder), GRID_DB=str(need(database, "database").resolve()),
                        GRID_ACTIVITY=str(activity), GRID_SLICE_MW=str(slice_mw), GRID_BUMPS=str(bumps),
-                       GRID_PAD=str(pad), GRID_VOLTS=str(volts))
+                       GRID_VOLTS=str(volts))
     log = run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", str(ROOT / "checks/grid_note.tcl")],
               folder / "grid.log", env=environment, timeout=3600)
     power = re.search(r"^POWER total ([\d.]+) mW", log, re.M)
@@ -86,14 +87,15 @@ def check(arguments):
     slice_own = {rail: max(drop_pct(rail, volts, voltage) for _, voltage in slice_rows[rail]) for rail in RAILS}
 
     # TOP
-    points, pad, counts = bump_points(arguments.top_database, work)
+    points, pad, bumps, counts = bump_points(arguments.top_database, work)
     top_mw, top_rows = analyse("tsr_top", arguments.top_database,
                                need(arguments.top_activity, "activity") if workload else "estimate", work, volts,
-                               slice_mw=slice_mw, bumps=points, pad=pad)
+                               slice_mw=slice_mw, bumps=points)
 
     # NOTE
     lines = [f"Peak power {top_mw:.1f} mW at the top, each slice instance {slice_mw:.1f} mW, from {source}.",
-             f"Supply {volts} V. Bumps: {counts.get('VDD', 0)} VDD and {counts.get('VSS', 0)} VSS, pads of {pad} um.",
+             f"Supply {volts} V. {bumps} bumps with pads of {pad} um, feeding {counts.get('VDD', 0)} VDD and "
+             f"{counts.get('VSS', 0)} VSS points.",
              "The drop at 1.25 times is 1.25 times the solved drop, since the static solution is linear in the currents.",
              "",
              f"{'rail':5} {'place':10} {'top %':>7} {'slice %':>8} {'sum 1.0x %':>11} {'sum 1.25x %':>12}"]

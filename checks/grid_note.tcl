@@ -78,9 +78,9 @@ puts [format "POWER total %.2f mW, cells %.2f, SRAMs %.2f, slices %.2f" [expr { 
   [expr { 1e3 * [dict get $groups slices] }]]
 
 # SOURCES
-# The top is fed at its bumps. Each bump is the part of the pad's footprint
-# that covers the strap under its feed point. The solver feeds a net over
-# its pins, so the M9 pins become plain straps and the bump footprints become
+# The top is fed at its bumps' feed points, each a square as wide as the
+# strap under it, as the sign-off takes them. The solver feeds a net over
+# its pins, so the M9 pins become plain straps and the feed squares become
 # the pins. The slice is fed over its M6 pins, as the top's M7 reaches them.
 set sources [dict create]
 if { $::env(GRID_BUMPS) != "" } {
@@ -94,7 +94,6 @@ if { $::env(GRID_BUMPS) != "" } {
 
 proc feed_at_bumps { net points } {
   global block tech units
-  set half [expr { round($::env(GRID_PAD) * $units / 2) }]
   set straps {}
   set wire [odb::dbSWire_create $net ROUTED]
   foreach bterm [$net getBTerms] {
@@ -118,6 +117,7 @@ proc feed_at_bumps { net points } {
       if { $strap_layer != $layer || $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1 } {
         continue
       }
+      set half [expr { min($x1 - $x0, $y1 - $y0) / 2 }]
       odb::dbBox_create $pin [$tech findLayer $layer] [expr { max($x0, $x - $half) }] [expr { max($y0, $y - $half) }] \
         [expr { min($x1, $x + $half) }] [expr { min($y1, $y + $half) }]
       set found 1

@@ -152,7 +152,12 @@ in this order from west to east: ``synd_valid``, ``synd_ready``,
 port and test pins are on the west edge, from south to north: ``reg_clk``,
 ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``,
 ``reg_ack``, ``reg_rdata``, ``test_mode``, ``scan_en``, ``scan_in``,
-``scan_out``. The order is not yet frozen.
+``scan_out``.
+
+This order is frozen with the outline at RTL freeze (commit f556479). The
+top is 358.128 x 277.83 um and each slice instance 134.136 x 131.22 um.
+After the freeze, either changes only for a reason from a report, a review
+or a failing test.
 
 Syndrome stream
 ---------------

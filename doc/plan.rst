@@ -228,7 +228,7 @@ Power grid
 VDD and VSS bumps alternate in a checkerboard on a 50 um grid, so each
 rail's bumps are 70.7 um apart on the diagonal. A VDD bump sits on the
 centre of the die, and every bump whose 16 um pad lies inside the die is
-used. On the 365.9 x 263.5 um die that gives 7 columns and 5 rows, with 17
+used. On the 358.1 x 277.8 um die that gives 7 columns and 5 rows, with 17
 VDD and 18 VSS bumps. The top's grid script records the pitch and the
 origin in the database, and the sign-off's feed points are placed from that
 record, so the bumps and the straps come from one definition. A bump feeds
@@ -236,8 +236,8 @@ the M9 straps of its own net that lie wholly under its pad.
 
 The bump column on the die's centre line makes the mirrored east slices see
 the same alignment and polarity as their west twins. The north-south slice
-pitch of 134.976 um is not a multiple of 50 um, so the north and south pairs
-see the bump rows 15 um apart, and the drop is judged at both alignments.
+pitch of 142.032 um is not a multiple of 50 um, so the north and south pairs
+see the bump rows 8 um apart, and the drop is judged at both alignments.
 
 The static drop limit is 3% per rail at 1.25 times peak power, shared
 between the levels because their drops add. The sign-off judges drop at 1.0
@@ -567,7 +567,7 @@ and the register port and test pins use the plain channel on the west side.
 
 The slice is wider than tall, so that the top comes out near 1.3:1 at its
 52% utilization. From west to east the slice holds both syndrome SRAMs
-(flush with the north and south edges), a 22.3 um rotator strip, the four
+(flush with the north and south edges), a 16.4 um rotator strip, the four
 way SRAMs in a stack, a 12 um compare strip, the two variable-list SRAMs
 back to back, and a 10 um port strip. Every SRAM faces rows of logic.
 
@@ -579,6 +579,14 @@ With both columns flush with the north edge, every such net ran down the
 port strip to the south band, and global routing ended with 15,347
 overflows. Centred, it ends with 2.
 
+The slice is sized for its finished cells. The clock tree and its hold
+cells add about 8% to the placed cell area, so the core is sized for the
+synthesized area times 1.14 for repair and 1.08 for the tree, at 53%. It
+is placed at 49.5% and reaches 53.2% after the tree. Sized for 53% at
+placement, it reached 57% after the tree, and the detailed router could not
+clear the M2 to M5 tracks that the dense supply straps leave. The extra
+area went into height (131.22 um), which also brings the top to 1.29:1.
+
 .. list-table::
    :header-rows: 1
 
@@ -586,24 +594,24 @@ overflows. Centred, it ends with 2.
      - Slice
      - Top
    * - Die
-     - 136.08 x 124.2 um
-     - 365.9 x 263.5 um (1.39:1)
+     - 134.136 x 131.22 um
+     - 358.128 x 277.83 um (1.29:1)
    * - Macro area with halos and cut rows
-     - 9,106 um2
+     - 9,241 um2
      - four slices, three SRAMs
    * - Cell area after placement
-     - 3,570 um2
-     - 7,559 um2
+     - 3,577 um2
+     - 7,721 um2
    * - Utilization (cells and taps over free rows)
-     - 53.4%
-     - 51.7%
+     - 49.5% placed, 53.2% after the tree
+     - 52.2% placed
    * - Slice pitch
      -
-     - 134.976 um north-south (10.8 um channel), 225.5 um west-east
+     - 142.032 um north-south (10.812 um channel), 219.648 um west-east
 
-The spine width follows from the top's cells at floorplan (6,735 um2), a
-12% allowance for repair and 52% utilization, plus the spine SRAMs with
-their halos (7,509 um2), over the 259.2 um core height: 85.4 um. The
+The spine width follows from the top's cells at floorplan (7,145 um2), a
+6% allowance for repair and 52% utilization, plus the spine SRAMs with
+their halos, over the 273.5 um core height: 81.5 um. The
 north-south pitch is put on the M4 track grid so that the slice pins lie on
 the top's tracks. A 50 um multiple is not reached: a west-east offset of
 200 um would fill the spine to 83%, and 250 um would leave it at 34%.

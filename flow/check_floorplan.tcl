@@ -24,10 +24,14 @@ proc um { value } {
 }
 
 # UTILIZATION
+# The target holds for the finished level, so the placed design stands below
+# it by the clock tree's allowance.
 set util [dict get [utilization_figures] utilization]
-set deviation [expr { abs($util - $target_utilization) }]
-set text [format "utilization %.1f %% against %.0f %% +- %.0f" \
-  [expr { 100 * $util }] [expr { 100 * $target_utilization }] [expr { 100 * $utilization_tolerance }]]
+set placed_target [expr { $target_utilization / $tree_allowance }]
+set deviation [expr { abs($util - $placed_target) }]
+set text [format "utilization %.1f %% against %.1f %% +- %.0f (%.0f %% finished)" \
+  [expr { 100 * $util }] [expr { 100 * $placed_target }] [expr { 100 * $utilization_tolerance }] \
+  [expr { 100 * $target_utilization }]]
 if { $deviation > $utilization_tolerance } {
   fault $text
 } else {

@@ -13,8 +13,9 @@ set swapped [swap_scan_flops]
 puts "scan flops swapped: $swapped"
 
 # CORE SIZE
-# The core is sized so that the placed cells, after repair has grown them by
-# the allowance, fill the target share of the area left beside the macros.
+# The core is sized so that the finished cells, after repair and the clock
+# tree have grown them by their allowances, fill the target share of the area
+# left beside the macros.
 set cell_area 0.0
 foreach inst [[block_of] getInsts] {
   set master [$inst getMaster]
@@ -22,7 +23,7 @@ foreach inst [[block_of] getInsts] {
     set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / 1e6 }]
   }
 }
-set logic_area [expr { $cell_area * $repair_allowance / $target_utilization }]
+set logic_area [expr { $cell_area * $repair_allowance * $tree_allowance / $target_utilization }]
 set outline [level_outline $logic_area]
 lassign $outline die_width die_height
 puts [format "cell area %.1f um2, logic area %.1f um2, die %.2f x %.2f um" \

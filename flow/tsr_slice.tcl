@@ -12,7 +12,11 @@ set synth_delay_target 943.4
 set target_utilization 0.53
 set utilization_tolerance 0.01
 set repair_allowance 1.14
-set die_height 124.2
+# The tree and its hold cells took the routed slice from 53.0% to 57.0%, and
+# at 57% the detailed router could not clear the M2 to M5 tracks that the
+# dense supply straps leave.
+set tree_allowance 1.08
+set die_height 131.22
 set core_margin 2.16
 set macro_halo 2.0
 set compare_strip 12.0
@@ -40,5 +44,5 @@ set free_test_max_delay 7500
 
 # CHECKS
 set macro_orientations {R0 MY}
-set slice_pitch 135.0
+set slice_pitch 142.0
 set max_channel 12.0

@@ -15,11 +15,12 @@ set synth_delay_target 855
 set target_utilization 0.52
 set utilization_tolerance 0.01
 set repair_allowance 1.06
+set tree_allowance 1.0
 set core_margin 2.16
 set macro_halo 2.0
 # North-south slice pitch, on the M4 track grid so that the slice pins lie
 # on the top's tracks.
-set slice_pitch 134.976
+set slice_pitch 142.032
 set max_channel 12.0
 set stream_space 30.24
 
