@@ -66,8 +66,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
 
 # LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move. They
-# keep the route stage's free site on each side.
+# Unchanged cells are locked, so that only new and resized cells move.
 set locked {}
 foreach inst [[block_of] getInsts] {
   set name [$inst getName]
@@ -76,7 +75,6 @@ foreach inst [[block_of] getInsts] {
     lappend locked $inst
   }
 }
-set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
