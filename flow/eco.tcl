@@ -109,9 +109,9 @@ global_route -end_incremental
 
 set drc_file $report_dir/6_route_eco.drc.rpt
 file delete -force $drc_file
-# The router stops after five passes, and the sign-off counts what is left.
-# On the slice each pass takes 15 to 20 minutes.
-set route_iterations 5
+# One pass routes the rewired nets. Every further pass reworks the whole
+# layout's remaining violations, about ten minutes each on the slice.
+set route_iterations 1
 detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $route_iterations
 if { ![file exists $drc_file] } {
   error "the router wrote no violation report"

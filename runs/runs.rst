@@ -468,3 +468,47 @@ Run 12: CI on a clean checkout
 ``.ci/run`` on a fresh clone of commit 9871a19, with an empty HOME, passed
 every item in 23.3 minutes (exit code 0), with coverage in the function
 checks and the slice flow to placement on the new grid.
+
+Run 13: slice sized for its finished cells
+------------------------------------------
+
+The detailed route of run 10 did not converge in useful time: its first
+pass left 35,571 violations in 23 minutes at 6 threads, and the next pass
+had removed only 10% of them by 40%. Global routing used 38% of the tracks
+with no overflow, so the violations were not a shortage of tracks. Most
+were on M2 (end-of-line keep-out, shorts and spacing), where every cell's
+pins are reached, and on M3 and the V3 and V4 cuts around the supply via
+stacks.
+
+We tried four changes, each from a placement of commit 4ffd3f9's outline
+(134.136 x 131.22 um, the core sized for the tree as well):
+
+::
+
+   variant                               after tree   router, first pass
+   run 10, 53% placed                    57.0 %       35,571
+   A  core sized for the tree            53.2 %       31,579 (8,971 at 30%)
+   B  as A, M5 straps at 10.8 um         53.3 %       19,873
+   C  as A, half of M2 held back         53.2 %       global route did not settle
+   D  as A, a free site beside each cell 53.2 %       11,632 at 30%
+
+Variant B, with the stock strap pitch, shows that the dense M5 grid that
+the slice's 0.5% drop limit needs accounts for about 40% of the count.
+Holding back half of M2 left the bands above and below the SRAM columns,
+the only horizontal paths past them, without enough tracks, and the global
+router was still iterating after 21 rounds. Cell padding made the router's
+count a quarter worse and the setup miss at global route -80.4 ps, against
+-47.6 ps for A.
+
+A is kept. Its extra area went into height, which brings the top to
+358.128 x 277.83 um, 1.29:1 against 1.40:1 before. The router now stops
+after five passes and the sign-off counts what is left; a clean route of
+the slice needs a grid with fewer via stacks at the same drop, which is
+open.
+
+::
+
+   4_place   utilization 49.5 %, setup WNS slow 1.5 ps, hold WNS fast 9.3 ps
+   5_cts     utilization 53.2 %, cells 25623, setup WNS slow 2.4 ps, hold WNS fast 8.5 ps
+             clock insertion 333.1 ps (slow), 194.6 ps (fast); SRAM clocks -62.1 to -48.5 ps
+   6_route   global route overflow 0; setup WNS -47.6 ps, hold WNS fast -23.8 ps
