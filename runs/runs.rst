@@ -5,8 +5,9 @@ Each row is one run of the flow or the bench that decided something. WNS,
 TNS and hold are at placement with ideal clocks, scan flops, clock gates,
 5% OCV, a 10% derate on the typical-only SRAM views and 28 ps of setup
 uncertainty, so the SRAM-bound figures are estimates. Hold is the worst of
-the SS and FF corners. Overflow is the global placer's final overflow.
-Routing has not been run, so no DRC count exists yet.
+the SS and FF corners. Overflow is the global placer's final overflow, or the global router's
+where a run reached routing. DRC is the detailed router's own count; the
+sign-off's DRC has not been run on any layout yet.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +143,36 @@ Routing has not been run, so no DRC count exists yet.
      -
      - all items pass in 23.3 min, coverage included
 
+   * - 13
+     - 4ffd3f9
+     - tsr_slice
+     - detailed route (6 passes)
+     - -47.6 (global route)
+     - -5,177 (global route)
+     - -23.8 (global route)
+     - 0
+     - 9,336 (router)
+     - 134.136 x 131.22 um, 54.6%, 26,429 cells
+   * - 14
+     - 4ffd3f9
+     - tsr_top
+     - clock tree; route stopped
+     - +4.7 (tree); -5.7 (global route)
+     - 0 (tree)
+     - +7.8 (tree); -3.7 (global route)
+     - 0
+     - 65,917 after the first pass
+     - 358.128 x 277.83 um, 56.5%, 54,952 cells
+   * - 15
+     - ab2c99a
+     - both
+     - CI (clean checkout)
+     -
+     -
+     -
+     -
+     -
+     - all items pass in 18.0 min
 
 Run 01: first synthesis and the choice of R
 -------------------------------------------
@@ -512,3 +543,41 @@ open.
    5_cts     utilization 53.2 %, cells 25623, setup WNS slow 2.4 ps, hold WNS fast 8.5 ps
              clock insertion 333.1 ps (slow), 194.6 ps (fast); SRAM clocks -62.1 to -48.5 ps
    6_route   global route overflow 0; setup WNS -47.6 ps, hold WNS fast -23.8 ps
+             router passes: 31,579, 19,769, 19,351, 12,121, 10,335, 9,336 violations
+
+The route stage (12 threads, 10 to 14 minutes a pass) ended with 9,336
+violations, mostly shorts and spacing on M2 to M4 and cut spacing on V3
+and V4. The ECO stage then found 6,073 nets to rewire after its repairs and
+was still routing when this record was written, so the slice has no ECO
+database, GDS, final SPEF or views from a routed database yet.
+
+Run 14: top on the new outline
+------------------------------
+
+The top was floorplanned on the new slice outline and placed and clocked
+with timing views written from the slice's tree stage (run 13 A), so its
+boundary timing is an estimate. With views of a placed slice, whose clock
+pin showed 1.52 ns of clock-tree path from an unbuffered net, the tree
+builder had inserted 786 delay buffers; with views from the tree stage
+(251 to 414 ps of clock-tree path) it inserted 80.
+
+::
+
+   4_place   358.128 x 277.83 um, utilization 52.2 %, setup WNS slow 31.5 ps, hold WNS fast 14.8 ps
+   5_cts     utilization 56.5 %, cells 54952, setup WNS slow 4.7 ps, hold WNS fast 7.8 ps
+             clock insertion 650.4 ps (slow), 382.7 ps (fast); SRAM clocks -71.4 to -52.2 ps
+   6_route   global route overflow 0 (25% of resources used)
+             global route: setup WNS -5.7 ps, hold WNS -3.7 ps (fast)
+             router, first pass: 65,917 violations in 49 minutes at 6 threads
+
+The router's first pass shows the same pattern as the slice, led by M2
+end-of-line keep-out (16,674) and shorts. The run was stopped after that
+pass, because the remaining passes could not end within the session; the
+top has no routed database.
+
+Run 15: CI on a clean checkout
+------------------------------
+
+``.ci/run`` on a fresh clone of commit ab2c99a, with an empty HOME, passed
+every item in 18.0 minutes, with the slice flow to placement on the new
+outline and the floorplan check at 49.5% against 49.1% placed.

@@ -10,52 +10,60 @@ decoder. It is built in ASAP7 at 943.4 ps (1.06 GHz) at SS, as a top level
 (`tsr_top`) and a rescue slice (`tsr_slice`) hardened once and placed four
 times.
 
-![Placed rescue slice](runs/tsr_slice_place.png)
+![Routed rescue slice](runs/tsr_slice_route.png)
 
-The placed slice (run 10 in `runs/runs.rst`): two syndrome SRAMs on the
-west side, the four way SRAMs and two variable-list SRAMs centred in height, facing
-each other across the compare logic, and every signal pin on the east edge,
-which faces the top's spine.
+The routed slice (run 13 in `runs/runs.rst`), 134.136 x 131.22 um: two
+syndrome SRAMs on the west side, the four way SRAMs and two variable-list
+SRAMs centred in height, facing each other across the compare logic, and
+every signal pin on the east edge, which faces the top's spine. The red
+verticals are the M5 supply straps at a 2.16 um pair pitch.
 
 ## Status
 
 The design is **not signed off**. The RTL, the specification, the reference
-model and the testbench are complete at full size. Both levels are placed
-and meet their placement targets at SS (run 10 and 11 in `runs/runs.rst`).
-The slice has its clock tree and routes globally with no overflow; its
-detailed routing was started and not finished (run 10). GDS, the hand-off
-views from the routed slice, the top's clock tree and routing, and a whole `signoff run` have not been
-done yet, so every layout, timing and decks check of the sign-off is still
-open. The project's own sign-off scripts (`checks/`, run by `make signoff`)
-have been run on the placed databases only. The RTL is not frozen.
+model and the testbench are complete at full size. The RTL is frozen at
+commit f556479, the last RTL change; after it an RTL change needs a reason
+from a report, a review or a failing test. The south-edge port order is
+frozen with the outline in `doc/interface.rst`.
 
-Known weaknesses, not yet mended:
+The slice is detail-routed but not clean: the router's sixth pass left
+9,336 violations (run 13). Its ECO stage was still running at the end of
+the session, so the slice has no GDS, final SPEF or views from a routed
+database yet. The top is placed and clocked on the new outline (run 14),
+from slice views written at the slice's tree stage; its global route has
+no overflow, and its detailed route was stopped after the first pass
+(65,917 violations). No whole `make signoff` run and no `signoff run` on a
+layout have been made, so `signoff/pending` lists no layout misses yet and
+every layout, timing-on-extraction and decks check of the sign-off is
+still open. The project's own sign-off scripts (`checks/`, run by
+`make signoff`) have been run on placed databases only.
 
+Open, in order of weight:
+
+- Detailed routing does not converge at either level. About 40% of the
+  slice's first-pass violations come from the dense M5 grid's via stacks
+  (19,873 with a stock 10.8 um strap pitch against 31,579), and most of the
+  rest are M2 pin-access violations (run 13). The slice's 0.5% drop limit
+  is what asks for the dense grid, so a grid with fewer stacks at the same
+  drop is the next work.
+- The top's tree was balanced against slice views from the tree stage, not
+  from the routed slice.
+- Placed cells total about 150,900 (4 x 25,623 after the tree, and 49,899
+  at the top) against the 113,000 of the requirements, mostly because the
+  ranker keeps the 16-entry list with its 127-bit payloads in order.
 - The slice's immediate assertions are guarded by a reset that comes from a
-  top flop with no reset of its own, so an RTL simulation from a random start
-  can fire them in the first cycles. The top's assertions are guarded by the
-  reset port and pass from random starts.
+  top flop with no reset of its own, so an RTL simulation from a random
+  start can fire them in the first cycles.
 - Mutant survivors, each judged unreachable or outside the specification by
-  reading the RTL, with no proof run: three in the slice (the column-last
-  register, the clock-gate clock pin and `count0_entry`, which need two
-  scans ending in back-to-back cycles, and the way-write decode) and four in
-  the top's control set (the ranker's `source_entry`, the merge-buffer
-  toggle, `~held_we` in the read-data capture, and `CODEWORDS` bits above 16).
-- The bench does not reach `CODEWORDS` wrapping (2^32 closes) or unsorted
-  variable lists, which software must not write. The clear-length check
-  resolves about 17 cycles, since the acknowledge is quantized to `reg_clk`.
-- The bench takes about 30 s alone and up to 42 s on a loaded machine,
-  against the 40 s aimed for.
-- Placed cells total about 142,800 against the 113,000 of the requirements,
-  mostly because the ranker keeps the 16-entry list with its 127-bit
-  payloads in order (about 23,000 of the top's 47,200 synthesized cells).
-- The slice gains about 2,000 hold cells at its clock tree (the SRAMs' 50 ps
-  hold, the -25 ps input budget and the scan chains), which take its
-  utilization from 53.0% at placement to 57.0%.
+  reading the RTL, with no proof run: three in the slice and four in the
+  top's control set (listed in `runs/runs.rst`, run 09).
+- The bench does not reach `CODEWORDS` wrapping or unsorted variable
+  lists, which software must not write, and takes about 30 s alone and up
+  to 42 s loaded, against the 40 s aimed for.
 - The static drop figures are estimates from uniform activity on placed
   databases, not from the workload run on routed ones.
 
-![Placed top](runs/tsr_top_place.png)
+![Clocked top](runs/tsr_top_cts.png)
 
 ## Targets
 
@@ -63,24 +71,26 @@ Figures name the run in `runs/runs.rst` that gave them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed, ideal clock | WNS >= -47 ps at placement | slice +1.4 ps, top +13.3 ps | 10, 11 |
-| Core clock at SS, slice after its tree | >= 0 at sign-off | +1.5 ps (placement parasitics) | 10 |
-| Hold at FF, placed | >= 0 | slice +10.1 ps, top +14.8 ps | 10, 11 |
-| Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2) | 04, 09 |
+| Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.5 ps, top +31.5 ps | 13, 14 |
+| Core clock at SS, after the tree | >= 0 at sign-off | slice +2.4 ps, top +4.7 ps (placement parasitics) | 13, 14 |
+| Core clock at SS, global route | >= 0 at sign-off | slice -47.6 ps, top -5.7 ps; not extracted | 13, 14 |
+| Hold at FF, after the tree | >= 0 | slice +8.5 ps, top +7.8 ps; at global route -23.8 and -3.7 ps | 13, 14 |
+| Routing violations | 0 | slice 9,336 (router's count); top not routed | 13, 14 |
+| Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2) | 04, 15 |
 | Rotators per slice | 2 to 4 | 2 | 01 |
 | SRAM macros | 43 at R = 4 | 35 at R = 2 | 01 |
-| Placed cells, all levels | about 113,000 | 4 x 23,432 + 49,103 = 142,831 | 10, 11 |
-| Slice utilization | 53% | 53.0% placed, 57.0% after the tree | 10 |
-| Top utilization | 52% | 51.1% placed | 11 |
-| Top aspect ratio, long edge south | about 1.3:1 | 368.5 x 263.5 um (1.40:1) | 11 |
-| Plain channel between slices | <= 12 um | 10.8 um | 11 |
-| SLVT share per level | <= 28% of cells | slice 3.3% after the tree, top 1.7% placed | 10, 11 |
-| Scan chains | <= 400 flops, one clock each | slice 12 of 301 to 302, top 24 of at most 365 | 10, 11 |
-| Bench | passes | 11 runs pass at both levels | 09, 12 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20, top 30 of 30 and 16 of 20 | 09 |
+| Cells, all levels | about 113,000 | 4 x 25,623 + 49,899 placed top = 152,391 | 13, 14 |
+| Slice utilization | 53% | 49.5% placed, 53.2% after the tree, 54.6% routed | 13 |
+| Top utilization | 52% | 52.2% placed, 56.5% after the tree | 14 |
+| Top aspect ratio, long edge south | about 1.3:1 | 358.128 x 277.83 um (1.29:1) | 14 |
+| Plain channel between slices | <= 12 um | 10.812 um | 14 |
+| SLVT share per level | <= 28% of cells | slice 4.7% routed, top 1.5% after the tree | 13, 14 |
+| Scan chains | <= 400 flops, one clock each | slice 12, longest 302; top 24 of at most 365 | 13, 11 |
+| Bench | passes | 11 runs pass at both levels | 15 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20, top 30 of 30 and 16 of 20 | 09, 15 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | 09 |
-| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | slice 0.38% VDD, 0.47% VSS; top 1.21% to 1.27% at the slices (estimates) | plan, Power grid |
-| Register port, stream budgets | 3.6 ns, 375 ps | in the constraints; early checks pass; not timed on a layout | 09 |
+| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | slice 0.38% VDD, 0.47% VSS; top 1.21% to 1.27% at the slices (estimates, old outline) | plan, Power grid |
+| Register port, stream budgets | 3.6 ns, 375 ps | in the constraints; early checks pass; not timed on extracted wires | 15 |
 | Modes | func and shift | constraints for both; shift not timed on a layout | |
 
 Figures from the SRAMs' typical-only Liberty views (derated by 10%) are
