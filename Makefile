@@ -7,6 +7,11 @@ PYTHON_EXE ?= python3
 # placed slice with SLICE_VIEWS_FROM=4_place.
 SLICE_VIEWS_FROM ?= 7_final
 
+# THREADS_<level>_<stage> sets one stage's thread count apart from THREADS,
+# for example THREADS_tsr_slice_place=6. Results differ with the count, so
+# the stamp records it and a stage reruns when it changes.
+stage_threads = $(or $(THREADS_$(1)_$(2)),$(THREADS))
+
 export FLOW_HOME THREADS
 export FLOW_DIR := $(CURDIR)/flow
 export TMPDIR ?= /tmp
@@ -57,7 +62,7 @@ VIEWS_FROM_tsr_top := 7_final
 # another build folder keeps its stamps.
 define update_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^) | sed 's| $(BUILD)/| build/|'; echo "threads $(THREADS) $(STAMP_NOTE)"; } > $@.new
+@{ sha256sum $(filter-out FORCE,$^) | sed 's| $(BUILD)/| build/|'; echo "threads $(call stage_threads,$*,$(@F)) $(STAMP_NOTE)"; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -86,37 +91,38 @@ $(BUILD)/%/stamps/views: $$(VIEWS_INPUTS) FORCE
 level_env = LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) SDC_FILE=$(CURDIR)/$(firstword $(SDC_$(1))) \
   BLOCK_VIEWS=$(abspath $(SLICE_VIEWS)) PYTHON_EXE=$(PYTHON_EXE)
 stage_env = $(call level_env,$*)
-run_openroad = @mkdir -p $(BUILD)/$*/logs && $(stage_env) openroad -no_init -no_splash -threads $(THREADS) \
+run_openroad = @mkdir -p $(BUILD)/$*/logs && THREADS=$(call stage_threads,$*,$(3)) $(stage_env) \
+  openroad -no_init -no_splash -threads $(call stage_threads,$*,$(3)) \
   -exit flow/$(1).tcl > $(BUILD)/$*/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$*/logs/$(2).log; exit 1; }
 
 # STAGES
 $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth
 	@mkdir -p $(BUILD)/$*/logs
-	$(stage_env) RTL_FILES="$(RTL_$*)" yosys -q -l $(BUILD)/$*/logs/1_synth.log -c flow/synth.tcl
+	THREADS=$(call stage_threads,$*,synth) $(stage_env) RTL_FILES="$(RTL_$*)" yosys -q -l $(BUILD)/$*/logs/1_synth.log -c flow/synth.tcl
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
-	$(call run_openroad,floorplan,2_floorplan)
+	$(call run_openroad,floorplan,2_floorplan,floorplan)
 
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn
-	$(call run_openroad,pdn,3_pdn)
+	$(call run_openroad,pdn,3_pdn,pdn)
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/stamps/place
-	$(call run_openroad,place,4_place)
+	$(call run_openroad,place,4_place,place)
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/stamps/cts
-	$(call run_openroad,cts,5_cts)
+	$(call run_openroad,cts,5_cts,cts)
 
 # The route stage's extraction is read by the ECO stage.
 $(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
-	$(call run_openroad,route,6_route)
+	$(call run_openroad,route,6_route,route)
 $(BUILD)/%/6_route.spef: $(BUILD)/%/6_route.odb ;
 
 $(BUILD)/%/6_route_eco.odb: $(BUILD)/%/stamps/eco $(BUILD)/%/6_route.spef
-	$(call run_openroad,eco,6_route_eco)
+	$(call run_openroad,eco,6_route_eco,eco)
 
 FINAL_FILES = 7_final.gds 7_final.v 7_final.sdc 7_final.slow.spef 7_final.typ.spef 7_final.fast.spef
 $(BUILD)/%/7_final.odb: $(BUILD)/%/stamps/final
-	$(call run_openroad,finish,7_final)
+	$(call run_openroad,finish,7_final,final)
 $(addprefix $(BUILD)/%/,$(FINAL_FILES)): $(BUILD)/%/7_final.odb ;
 
 # HAND-OFF VIEWS
@@ -124,8 +130,8 @@ $(addprefix $(BUILD)/%/,$(FINAL_FILES)): $(BUILD)/%/7_final.odb ;
 define write_views
 @mkdir -p $(BUILD)/$(1)/logs
 @for corner in slow typ fast; do \
-  $(call level_env,$(1)) VIEWS_CORNER=$$corner VIEWS_FROM=$(VIEWS_FROM_$(1)) \
-    openroad -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl \
+  THREADS=$(call stage_threads,$(1),views) $(call level_env,$(1)) VIEWS_CORNER=$$corner VIEWS_FROM=$(VIEWS_FROM_$(1)) \
+    openroad -no_init -no_splash -threads $(call stage_threads,$(1),views) -exit flow/views.tcl \
     > $(BUILD)/$(1)/logs/views_$$corner.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/views_$$corner.log; exit 1; }; \
 done
 endef

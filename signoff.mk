@@ -3,6 +3,8 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
 CHECKS_DIR := $(SIGNOFF_DIR)/checks
 SIGNOFF_JOBS ?= 4
+# Extra options for signoff run, such as --record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 CHECK_PYTHON ?= python3
 
 FINAL_SLICE := $(BUILD)/tsr_slice/7_final.odb
@@ -33,7 +35,7 @@ endef
 # since OPEN exits 0 with items still failing.
 define signoff_level
 @mkdir -p $(CHECKS_DIR)
-@signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(SIGNOFF_JOBS) > $(CHECKS_DIR)/signoff-$(1).log 2>&1; \
+@signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS_DIR)/signoff-$(1).log 2>&1; \
   verdict=$$(grep -E '^SIGNOFF ' $(CHECKS_DIR)/signoff-$(1).log | tail -1); \
   if [ "$$verdict" = "SIGNOFF PASS" ]; then status=PASS; else status=FAIL; fi; \
   $(call summary_line,$$status,signoff-$(1),$${verdict:-no verdict; see $(CHECKS_DIR)/signoff-$(1).log})

@@ -60,7 +60,6 @@ proc instance_states { } {
 set old_states [instance_states]
 
 # REPAIR
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
@@ -105,7 +104,20 @@ foreach name $touched {
   }
 }
 puts "ECO: [llength $touched] nets touched, $rewired rewired"
-global_route -end_incremental
+
+# GUIDES
+# The rewired nets get new guides from a whole global route; the router
+# keeps the wires that are left and routes only the nets without one.
+# On the slice, global_route -end_incremental in a fresh session ran its
+# maze router for over an hour on these nets without ending, where a whole
+# global route takes minutes.
+tee -variable route_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $report_dir/6_route_eco.congestion.rpt]
+set eco_overflow 0
+foreach line [split $route_log \n] {
+  regexp {^\s*Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> eco_overflow
+}
+puts "ECO: global route overflow $eco_overflow"
 
 set drc_file $report_dir/6_route_eco.drc.rpt
 file delete -force $drc_file
@@ -127,6 +139,6 @@ save_stage 6_route_eco
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set after [violation_counts]
 stage_report 6_route_eco 1 [list "ECO: before $before" "ECO: after $after" \
-  "ECO: [llength $touched] nets touched, $rewired rewired" \
+  "ECO: [llength $touched] nets touched, $rewired rewired" "ECO: global route overflow $eco_overflow" \
   "router violations $drc_count" "antenna violations $antennas"]
 stage_image 6_route_eco

@@ -27,9 +27,19 @@ read_db $level_dir/$stage.odb
 set ::port_driver 0
 read_constraints
 
-if { [file exists $level_dir/$stage.$corner.spef] } {
+# A database with a clock tree is timed on its propagated clock; with the
+# ideal clock, the model would put the whole latency budget into every arc.
+# The final stage has an extraction per corner. The route stage has one,
+# from the kit's single extraction rule set, and it stands in for every
+# corner: such views are early ones, for building the top beside the slice.
+if { [regexp {^[567]_} $stage] } {
   set_propagated_clock [all_clocks]
+}
+if { [file exists $level_dir/$stage.$corner.spef] } {
   read_spef $level_dir/$stage.$corner.spef
+} elseif { [file exists $level_dir/$stage.spef] } {
+  puts "views: $stage.spef stands in for the $corner corner's extraction"
+  read_spef $level_dir/$stage.spef
 } else {
   estimate_parasitics -placement
 }
