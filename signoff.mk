@@ -12,7 +12,8 @@ FINAL_TOP := $(BUILD)/tsr_top/7_final.odb
 SLICE_CHAINS := $(BUILD)/tsr_slice/reports/scan_chains.txt
 TOP_CHAINS := $(BUILD)/tsr_top/reports/scan_chains.txt
 
-.PHONY: signoff signoff-build signoff-levels signoff-checks
+.PHONY: signoff signoff-levels signoff-checks signoff-level-tsr_slice signoff-level-tsr_top
+.PHONY: signoff-stage-slice-final signoff-stage-slice-views signoff-stage-top-final
 .PHONY: check-scan-slice check-scan-top check-reset-slice check-reset-top check-flat-timing
 .PHONY: check-utilization-slice check-utilization-top check-grid check-clear-time
 .PHONY: check-scan-bad check-reset-bad check-clear-time-bad
@@ -47,26 +48,27 @@ signoff:
 	@rm -rf $(CHECKS_DIR) $(SIGNOFF_SUMMARY)
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "sign-off of $$(git rev-parse --short HEAD 2>/dev/null)$$(git diff --quiet 2>/dev/null || echo ' with local changes')" > $(SIGNOFF_SUMMARY)
-	-@$(MAKE) --no-print-directory signoff-build
-	-@$(MAKE) --no-print-directory signoff-levels
+	-@$(MAKE) --no-print-directory -k -j 2 signoff-levels
 	-@$(MAKE) --no-print-directory -k signoff-checks
 	@echo; cat $(SIGNOFF_SUMMARY)
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "make signoff: $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) items missed"; exit 1; fi
 
-# LAYOUT
-# Each stage is built in turn, so a failed slice leaves the top to fail on
-# its own missing inputs.
-SIGNOFF_STAGES ?= slice-final slice-views top-final
-signoff-build: $(addprefix signoff-stage-,$(SIGNOFF_STAGES))
+# LAYOUT AND SIGN-OFF COMMAND
+# The slice is built and its views written first. Its sign-off then runs
+# while the top is built, and the top's sign-off follows both, since its
+# check of levels reads the slice's run. A failed slice leaves the top to
+# fail on its own missing inputs. signoff empties its output folder, so
+# each level has its own beside the checks' folder.
+signoff-levels: signoff-level-tsr_slice signoff-level-tsr_top
 
+signoff-stage-slice-views: signoff-stage-slice-final
+signoff-stage-top-final: signoff-stage-slice-views
 signoff-stage-%:
-	$(call signoff_item,build-$*,$(MAKE) --no-print-directory $*,.)
+	$(call signoff_item,build-$*,$(MAKE) --no-print-directory -j 1 $*,.)
 
-# SIGN-OFF COMMAND
-# signoff empties its output folder, so each level has its own beside the
-# checks' folder.
-signoff-levels:
+signoff-level-tsr_slice: signoff-stage-slice-views
 	$(call signoff_level,tsr_slice)
+signoff-level-tsr_top: signoff-stage-top-final signoff-level-tsr_slice
 	$(call signoff_level,tsr_top)
 
 # OWN CHECKS
