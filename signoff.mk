@@ -13,7 +13,7 @@ SLICE_CHAINS := $(BUILD)/tsr_slice/reports/scan_chains.txt
 TOP_CHAINS := $(BUILD)/tsr_top/reports/scan_chains.txt
 
 .PHONY: signoff signoff-levels signoff-checks signoff-level-tsr_slice signoff-level-tsr_top
-.PHONY: signoff-stage-slice-final signoff-stage-slice-views signoff-stage-top-final
+
 .PHONY: check-scan-slice check-scan-top check-reset-slice check-reset-top check-flat-timing
 .PHONY: check-utilization-slice check-utilization-top check-grid check-clear-time
 .PHONY: check-scan-bad check-reset-bad check-clear-time-bad
