@@ -6,8 +6,8 @@ TNS and hold are at placement with ideal clocks, scan flops, clock gates,
 5% OCV, a 10% derate on the typical-only SRAM views and 28 ps of setup
 uncertainty, so the SRAM-bound figures are estimates. Hold is the worst of
 the SS and FF corners. Overflow is the global placer's final overflow, or the global router's
-where a run reached routing. DRC is the detailed router's own count; the
-sign-off's DRC has not been run on any layout yet.
+where a run reached routing. DRC is the detailed router's own count unless
+the row says otherwise; run 16 is the first sign-off run on a layout.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +173,36 @@ sign-off's DRC has not been run on any layout yet.
      -
      -
      - all items pass in 18.0 min
+   * - 16
+     - 42f8708
+     - tsr_slice
+     - sign-off (make signoff)
+     - -428 (SS, extracted)
+     - 427 of 8,352 endpoints miss
+     - -131 (shift, SS); func FF +4.4
+     - 0 (ECO's global route)
+     - 8,064 (sign-off's router count); 495 DRC markers in 40 of 196 windows
+     - 134.136 x 131.22 um, 55.5%, 27,077 cells
+   * - 16
+     - 42f8708
+     - tsr_top
+     - detailed route (in progress)
+     - +0.5 (tree); -36.9 (global route)
+     - 0 (tree)
+     - +7.1 (tree); -2.1 (global route)
+     - 0
+     - 64,472 after the first pass, 24,498 after the second
+     - 358.128 x 277.83 um, 56.6%, 55,030 cells
+   * - 17
+     - ab6a683
+     - tsr_slice
+     - detailed route, first pass (trial)
+     - -1.7 (tree); -19.9 (global route)
+     - 
+     - +8.7 (tree); -4.3 (global route)
+     - 0
+     - 27,879 after the first pass
+     - 139.752 x 131.22 um, 48.6%, rotator strip 22 um
 
 Run 01: first synthesis and the choice of R
 -------------------------------------------
@@ -581,3 +611,115 @@ Run 15: CI on a clean checkout
 ``.ci/run`` on a fresh clone of commit ab2c99a, with an empty HOME, passed
 every item in 18.0 minutes, with the slice flow to placement on the new
 outline and the floorplan check at 49.5% against 49.1% placed.
+
+Run 16: first whole sign-off run, slice signed off as FAIL, top routing
+-----------------------------------------------------------------------
+
+``make signoff`` at commit 42f8708, with the thread counts that the
+existing stages were built with::
+
+   make signoff THREADS=12 THREADS_tsr_slice_synth=6 THREADS_tsr_slice_floorplan=6 \
+     THREADS_tsr_slice_pdn=6 THREADS_tsr_slice_place=6 THREADS_tsr_slice_cts=6 \
+     SLICE_VIEWS_FROM=6_route
+
+The slice's stages up to the tree are those of run 13 (6 threads) and its
+route that of run 13 (12 threads). The top was built on slice views
+written from the routed slice before its ECO (``SLICE_VIEWS_FROM=6_route``),
+so that the top could be placed and routed while the slice's ECO and
+final stages ran. Those views take the route stage's single extraction
+for every corner, so the slice's timing seen by the top is an estimate:
+
+::
+
+   slice views from 6_route   clock-tree path slow: min 294.8 / 323.6 ps, max 473.2 / 510.2 ps
+                              clock-tree path fast: min 188.3 / 197.2 ps, max 345.2 / 381.5 ps
+                              (views from the tree stage, run 14: max 414.5 / 447.5 ps slow)
+
+Slice ECO. The first ECO of this session ran ``global_route
+-end_incremental`` in a fresh session; its maze router ran for over an
+hour without ending (a stack sample showed it in
+``FastRouteCore::mazeRouteMSMD`` under ``updateDirtyRoutes``). The rewired
+nets now get their guides from a whole global route, which took minutes:
+
+::
+
+   before the ECO: setup 1 hold 1 slew 140 capacitance 0      (violation counts)
+   ECO: 6073 nets touched, 5391 rewired; 539 hold buffers
+   ECO: global route overflow 0 (28.78% of resources)
+   router, one pass: 8,106 violations (9,336 before)
+   ECO's own extraction: setup WNS -320.9 ps, hold WNS -29.6 ps (fast)
+
+The ECO made timing much worse. On the route stage's extraction the
+routed slice had setup WNS -82.2 ps and TNS -15,071 ps at the slow corner
+(a probe in OpenROAD, not a sign-off figure); after the ECO the same
+endpoint missed by 428 ps at sign-off. Its path (rotator flop to
+``u_anchor.g_entry[0].vector[5]``) ran through a 73 um net that
+``place3813`` drove at 39.8 fF before the ECO. ``repair_design``, timing the
+new nets on wire-load estimates, put a long-wire buffer ``wire10351`` at
+the near end, and the router took the rewired net round the congested
+rotator strip: it drove 59.7 fF, with 0.99 ns of slew at ``_23194_/A``.
+
+``signoff run signoff/tsr_slice.toml`` (43 minutes at -j 4) ended
+``SIGNOFF FAIL tsr_slice (not signed off): 21 passed; failed: gatesim,
+routing, drc, lvs, slack, electrical, record``:
+
+::
+
+   gatesim     22 runs fail from seed 1 and all ones: tsr_mask_builder.sv:362
+               lowest_pending_kept fires at the first edge (time 0)
+   routing     router_violations 8064; 2456 shorts
+   drc         495 markers in 8 rules, deck on 40 of 196 windows; 23,144 markers in
+               14 rules that stock blocks also break, not judged
+   lvs         470 shorts (traced metal; the kit has no LVS deck)
+   slack       setup func SS -0.428 ns (427 of 8352 endpoints), TT -0.122 ns, FF +0.050 ns
+               hold func SS +0.028, TT +0.017, FF +0.004 ns
+               hold shift SS -0.131, TT -0.117, FF -0.107 ns (scan_in[0..11] to the first SI)
+   electrical  slew: 125 pins over 0.32 ns at SS, worst 0.99 ns at _23194_/A
+   record      runs/signoff.csv has no row for tsr_slice
+   passed      lock design bench coverage mutants size equiv rtl structure crossings
+               placement macros grid power ir corners parasitics clocks sdc
+               constrained exceptions
+   figures     power 54.64 mW (SRAMs 47.92 mW from typical-only views: estimate);
+               IR drop 0.396% (2.77 mV); clock arrival SS 0.411 ns; 27,077 cells
+
+The gatesim failure is the top's RTL, simulated around the slice
+netlist: the mask builder's assertion is disabled by ``rst``, which is the
+output of the reset synchronizer and holds a random value before the
+reset port has passed it. The other top assertions use ``checks_on``
+(the reset port and ``~rst``). The fix changes the top's synthesized
+netlist (a trial synthesis with it differed from the built one), so it waits until the
+top's first whole run is done. The shift-mode hold misses are the twelve
+scan inputs: the flow repairs hold against the mean clock arrival at the
+point where it sets the budget, and the chain heads' clocks arrive 76 ps
+later, on a delayed branch of the tree.
+
+Top. Placed on the routed slice's views: setup WNS +14.2 ps, 52.2%; after
+the tree +0.5 ps, hold +7.1 ps (FF), 56.6%, 55,030 cells; global route
+overflow 0 (25.92%), setup -36.9 ps, hold -2.1 ps (FF). Router, 12
+threads: first pass 64,472 violations in 36 minutes (M2 end-of-line
+keep-out 16,381, M3 spacing 7,794, M2 shorts 7,067), second pass 24,498.
+When this record was written the router was still running, so the top
+had no routed database, and the top's sign-off and the project's own checks
+(scan shift, reset X, flat timing, utilization, grid note, clear time and
+their bad-input runs) were not reached in this run.
+
+Run 17: wider rotator strip (trial)
+-----------------------------------
+
+A third of the slice's remaining router violations lie in the rotator
+strip, the 16 um column of cells between the syndrome SRAMs and the way
+SRAMs (x 37 to 55 um, worst at y 80 to 100 um, the rotator's nets). As a
+trial, the strip's minimum was raised to 22 um, which widens the slice to
+139.752 um. Placed utilization fell to 45.1%, which the floorplan check
+rejects (49.1% +-1); the trial went on from the unchecked placement.
+
+::
+
+   after the tree   48.6 %, setup WNS -1.7 ps, hold WNS fast +8.7 ps
+   global route     overflow 0 (33.95%); setup WNS -19.9 ps, hold WNS fast -4.3 ps
+   router, first pass (3 threads, 36 minutes): 27,879 violations against 31,579 in run 13
+
+The wider strip took 12% off the first pass and 28 ps off the setup miss
+at global route, for 5.6 um of width per slice and 4.6 points of
+utilization. The trial was stopped after the first pass; the outline is
+unchanged.
