@@ -33,6 +33,7 @@ proc violation_counts { } {
 }
 
 set before [violation_counts]
+set before_timing [timing_figures]
 puts "before the ECO: $before"
 if { [tcl::mathop::+ {*}[dict values $before]] == 0 } {
   file copy -force $level_dir/6_route.odb $level_dir/6_route_eco.odb
@@ -138,7 +139,32 @@ save_stage 6_route_eco
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set after [violation_counts]
-stage_report 6_route_eco 1 [list "ECO: before $before" "ECO: after $after" \
+set after_timing [timing_figures]
+
+# GUARD
+# The ECO is kept only where it leaves the worst setup and hold slack no
+# more than 5 ps worse than the routed database had on the route stage's
+# extraction of the same rules. On the slice, a long-wire buffer from the
+# repair, placed on wire-load estimates and then routed round the rotator
+# strip, drove 60 fF and took setup from -82 to -428 ps at sign-off.
+proc worst_hold { figures } {
+  return [expr { min([dict get $figures hold_wns_slow], [dict get $figures hold_wns_fast]) }]
+}
+set eco_tolerance 5.0
+set setup_loss [expr { [dict get $before_timing setup_wns] - [dict get $after_timing setup_wns] }]
+set hold_loss [expr { [worst_hold $before_timing] - [worst_hold $after_timing] }]
+set timing_line [format "ECO: setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps" \
+  [dict get $before_timing setup_wns] [dict get $after_timing setup_wns] \
+  [worst_hold $before_timing] [worst_hold $after_timing]]
+puts $timing_line
+if { $setup_loss > $eco_tolerance || $hold_loss > $eco_tolerance } {
+  set verdict "ECO: rejected, it left timing worse; 6_route passed through unchanged"
+  file copy -force $level_dir/6_route.odb $level_dir/6_route_eco.odb
+} else {
+  set verdict "ECO: kept"
+}
+puts $verdict
+stage_report 6_route_eco 1 [list "ECO: before $before" "ECO: after $after" $timing_line $verdict \
   "ECO: [llength $touched] nets touched, $rewired rewired" "ECO: global route overflow $eco_overflow" \
-  "router violations $drc_count" "antenna violations $antennas"]
+  "router violations $drc_count (of the ECO's own route)" "antenna violations $antennas"]
 stage_image 6_route_eco
