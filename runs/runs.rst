@@ -186,13 +186,13 @@ the row says otherwise; run 16 is the first sign-off run on a layout.
    * - 16
      - 42f8708
      - tsr_top
-     - detailed route (in progress)
+     - detailed route (6 passes); ECO running
      - +0.5 (tree); -36.9 (global route)
      - 0 (tree)
      - +7.1 (tree); -2.1 (global route)
      - 0
-     - 64,472 after the first pass, 24,498 after the second
-     - 358.128 x 277.83 um, 56.6%, 55,030 cells
+     - 2,164 (router)
+     - 358.128 x 277.83 um, 57.2%, 55,850 cells
    * - 17
      - ab6a683
      - tsr_slice
@@ -203,6 +203,16 @@ the row says otherwise; run 16 is the first sign-off run on a layout.
      - 0
      - 27,879 after the first pass
      - 139.752 x 131.22 um, 48.6%, rotator strip 22 um
+   * - 18
+     - 634a116
+     - both
+     - CI (clean checkout)
+     -
+     -
+     -
+     -
+     -
+     - all items pass in 28.9 min (machine loaded)
 
 Run 01: first synthesis and the choice of R
 -------------------------------------------
@@ -696,12 +706,24 @@ later, on a delayed branch of the tree.
 Top. Placed on the routed slice's views: setup WNS +14.2 ps, 52.2%; after
 the tree +0.5 ps, hold +7.1 ps (FF), 56.6%, 55,030 cells; global route
 overflow 0 (25.92%), setup -36.9 ps, hold -2.1 ps (FF). Router, 12
-threads: first pass 64,472 violations in 36 minutes (M2 end-of-line
-keep-out 16,381, M3 spacing 7,794, M2 shorts 7,067), second pass 24,498.
-When this record was written the router was still running, so the top
-had no routed database, and the top's sign-off and the project's own checks
-(scan shift, reset X, flat timing, utilization, grid note, clear time and
-their bad-input runs) were not reached in this run.
+threads, about 2 h 40 min in all; unlike the slice, the top converged:
+
+::
+
+   router passes: 64,472, 24,498, 22,644, 5,202, 2,977, 2,164 violations
+   first pass: M2 end-of-line keep-out 16,381, M3 spacing 7,794, M2 shorts 7,067
+   left: M3 spacing 299, M2 end-of-line keep-out 273, M2 shorts 272, M3 shorts 250
+   routed: 57.2%, 55,850 cells, SLVT 1.6%
+
+The top's ECO stage started at 18:44 with the working copy's
+``flow/eco.tcl``, which already held the guard committed as ca5dce4 (the
+run's summary names 42f8708). When this record was written it was still
+running, so the top had no GDS, and the top's sign-off and the project's
+own checks (scan shift, reset X, flat timing, utilization, grid note,
+clear time and their bad-input runs) were not reached in this run.
+
+The guard was tried on a copy of the routed slice with the same ECO
+(``flow/eco.tcl`` at 3 threads, outside the Makefile): ECO_TRIAL
 
 Run 17: wider rotator strip (trial)
 -----------------------------------
@@ -723,3 +745,10 @@ The wider strip took 12% off the first pass and 28 ps off the setup miss
 at global route, for 5.6 um of width per slice and 4.6 points of
 utilization. The trial was stopped after the first pass; the outline is
 unchanged.
+
+Run 18: CI on a clean checkout
+------------------------------
+
+``.ci/run`` on a fresh clone of commit 634a116, with an empty HOME,
+passed every item in 28.9 minutes while the top's router ran at 12
+threads beside it; the floorplan check passed at 49.5% against 49.1%.

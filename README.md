@@ -31,17 +31,17 @@ The first whole `make signoff` run (run 16, commit 42f8708) took the slice
 to GDS and through `signoff run`, which ended **SIGNOFF FAIL**: 21 checks
 passed, and gatesim, routing, drc, lvs, slack, electrical and record
 failed. Each miss stands in `signoff/pending` with its figure. The top was
-placed, clocked and globally routed on views of the routed slice, and its
-detailed router was still running when this was written (64,472
-violations after the first pass, 24,498 after the second), so the top has
-no GDS yet, its `signoff run` was not reached, and the project's own
-sign-off scripts (`checks/`, run by `make signoff` after both levels) have
-not been run on final databases. The run resumes from the stages that are
-built: `make signoff` with the thread counts in run 16.
+placed, clocked and detail-routed on views of the routed slice: its router
+converged to 2,164 violations in six passes. Its ECO stage was still
+running when this was written, so the top has no GDS yet, its `signoff
+run` was not reached, and the project's own sign-off scripts (`checks/`,
+run by `make signoff` after both levels) have not been run on final
+databases. The run resumes from the stages that are built: `make signoff`
+with the thread counts in run 16.
 
 Open, in order of weight:
 
-- Detailed routing does not converge at either level: the slice ends with
+- Detailed routing does not converge on the slice, which ends with
   8,064 router violations, 2,456 shorts, 495 DRC markers in the 40 of 196
   windows that the deck checked and 470 LVS shorts (run 16). A third of the
   slice's violations lie in the 16 um rotator strip; a 22 um strip took
@@ -61,8 +61,8 @@ Open, in order of weight:
 - The top is built on slice views written from the routed slice before its
   ECO, with one extraction for every corner, so its boundary timing is an
   estimate until views of the finished slice are used.
-- Placed cells total about 163,300 (4 x 27,077 finished slices and 55,030
-  at the top after its tree) against the 113,000 of the requirements,
+- Cells total about 164,200 (4 x 27,077 finished slices and 55,850 in the
+  routed top) against the 113,000 of the requirements,
   mostly because the ranker keeps the 16-entry list with its 127-bit
   payloads in order.
 - Mutant survivors, each judged unreachable or outside the specification by
@@ -92,13 +92,13 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Core clock, sign-off (extracted) | >= 0 | slice -428 ps SS, -122 ps TT, +50 ps FF; top not reached | 16 |
 | Hold at FF, after the tree | >= 0 | slice +8.5 ps, top +7.1 ps; at global route -23.8 and -2.1 ps | 13, 16 |
 | Hold, sign-off (extracted) | >= 0 | slice func +4.4 ps FF; shift -131 ps SS, -107 ps FF at the scan inputs | 16 |
-| Routing violations | 0 | slice 8,064 and 2,456 shorts (sign-off), 495 DRC markers in 40 of 196 windows, 470 LVS shorts; top 24,498 after two router passes, still routing | 16 |
+| Routing violations | 0 | slice 8,064 and 2,456 shorts (sign-off), 495 DRC markers in 40 of 196 windows, 470 LVS shorts; top 2,164 (router's count, before its ECO) | 16 |
 | Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2) | 04, 15 |
 | Rotators per slice | 2 to 4 | 2 | 01 |
 | SRAM macros | 43 at R = 4 | 35 at R = 2 | 01 |
-| Cells, all levels | about 113,000 | 4 x 27,077 finished slices + 55,030 top after its tree = 163,338 | 16 |
+| Cells, all levels | about 113,000 | 4 x 27,077 finished slices + 55,850 routed top = 164,158 | 16 |
 | Slice utilization | 53% | 49.5% placed, 53.2% after the tree (13); 55.5% finished (16) | 13, 16 |
-| Top utilization | 52% | 52.2% placed, 56.6% after the tree | 16 |
+| Top utilization | 52% | 52.2% placed, 56.6% after the tree, 57.2% routed | 16 |
 | Top aspect ratio, long edge south | about 1.3:1 | 358.128 x 277.83 um (1.29:1) | 16 |
 | Plain channel between slices | <= 12 um | 10.812 um | 16 |
 | SLVT share per level | <= 28% of cells | slice 5.8% finished, top 1.5% after the tree (flow reports; the own check not run) | 16 |
