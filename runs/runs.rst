@@ -723,7 +723,21 @@ own checks (scan shift, reset X, flat timing, utilization, grid note,
 clear time and their bad-input runs) were not reached in this run.
 
 The guard was tried on a copy of the routed slice with the same ECO
-(``flow/eco.tcl`` at 3 threads, outside the Makefile): ECO_TRIAL
+(``flow/eco.tcl`` at 3 threads, outside the Makefile, 1 h 50 min on the
+loaded machine). It repeated the first ECO's figures and passed the routed
+slice through, byte for byte:
+
+::
+
+   ECO: after setup 1 hold 1 slew 23 capacitance 0
+   ECO: setup WNS -82.2 -> -320.9 ps, hold WNS -46.8 -> -34.0 ps
+   ECO: rejected, it left timing worse; 6_route passed through unchanged
+   router violations 8106 (of the ECO's own route)
+
+The slice's ECO stage reruns with the guard when the run resumes, so the
+slice's next sign-off is of the routed database itself (setup -82.2 ps,
+hold -46.8 ps and 140 slew pins on the route stage's extraction, 9,336
+router violations), unless the ECO is improved first.
 
 Run 17: wider rotator strip (trial)
 -----------------------------------
