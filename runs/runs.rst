@@ -186,10 +186,10 @@ the row says otherwise; run 16 is the first sign-off run on a layout.
    * - 16
      - 42f8708
      - tsr_top
-     - detailed route (6 passes); ECO running
-     - +0.5 (tree); -36.9 (global route)
+     - detailed route (6 passes); ECO rejected
+     - -157.1 (extracted); -36.9 (global route)
      - 0 (tree)
-     - +7.1 (tree); -2.1 (global route)
+     - -3.5 (extracted); +7.1 (tree)
      - 0
      - 2,164 (router)
      - 358.128 x 277.83 um, 57.2%, 55,850 cells
@@ -715,10 +715,26 @@ threads, about 2 h 40 min in all; unlike the slice, the top converged:
    left: M3 spacing 299, M2 end-of-line keep-out 273, M2 shorts 272, M3 shorts 250
    routed: 57.2%, 55,850 cells, SLVT 1.6%
 
-The top's ECO stage started at 18:44 with the working copy's
-``flow/eco.tcl``, which already held the guard committed as ca5dce4 (the
-run's summary names 42f8708). When this record was written it was still
-running, so the top had no GDS, and the top's sign-off and the project's
+The top's ECO stage ran with the working copy's ``flow/eco.tcl``, which
+already held the guard committed as ca5dce4 (the run's summary names
+42f8708). It fixed setup and slew but broke hold, and the guard passed the
+routed top through:
+
+::
+
+   before the ECO: setup 1 hold 1 slew 250 capacitance 0
+   ECO: after setup 0 hold 1 slew 0 capacitance 0
+   ECO: setup WNS -157.1 -> 63.2 ps, hold WNS -3.5 -> -62.5 ps
+   ECO: rejected, it left timing worse; 6_route passed through unchanged
+   ECO: 3421 nets touched, 2962 rewired; 360 hold buffers
+   router violations 4858 (of the ECO's own route, 2,164 before)
+
+So the routed top reads -157.1 ps of setup on its own extraction, against
+-36.9 ps at global route. An ECO that keeps its setup repair without the
+hold loss is open. The top's final stage waits for the slice's GDS, and
+the slice's ECO stage, whose script had changed, was being run again when
+this record was written (its trial above says it will pass 6_route
+through). So the top had no GDS, and the top's sign-off and the project's
 own checks (scan shift, reset X, flat timing, utilization, grid note,
 clear time and their bad-input runs) were not reached in this run.
 

@@ -32,9 +32,12 @@ to GDS and through `signoff run`, which ended **SIGNOFF FAIL**: 21 checks
 passed, and gatesim, routing, drc, lvs, slack, electrical and record
 failed. Each miss stands in `signoff/pending` with its figure. The top was
 placed, clocked and detail-routed on views of the routed slice: its router
-converged to 2,164 violations in six passes. Its ECO stage was still
-running when this was written, so the top has no GDS yet, its `signoff
-run` was not reached, and the project's own sign-off scripts (`checks/`,
+converged to 2,164 violations in six passes, with setup -157.1 ps on its
+own extraction. Its ECO fixed setup (+63.2 ps) but broke hold (-62.5 ps),
+so the stage passed the routed top through. The top's final stage then
+waited for the slice's ECO stage, rerun with the changed script, and the
+run was stopped there with the session: the top has no GDS yet, its
+`signoff run` was not reached, and the project's own sign-off scripts (`checks/`,
 run by `make signoff` after both levels) have not been run on final
 databases. The run resumes from the stages that are built: `make signoff`
 with the thread counts in run 16.
@@ -50,7 +53,9 @@ Open, in order of weight:
 - Slice timing at sign-off: setup -428 ps at SS (427 of 8,352 endpoints),
   -122 ps at TT, made by the ECO stage; the routed slice before it read
   -82.2 ps on the route stage's extraction. The ECO stage now keeps its
-  result only if timing is no more than 5 ps worse.
+  result only if setup and hold are both no more than 5 ps worse, and it
+  passed both levels through (run 16): an ECO that repairs without
+  breaking the other side is open. The routed top reads -157.1 ps.
 - Shift-mode hold at the slice's twelve scan inputs: -131 ps at SS, -107 ps
   at FF.
 - Gatesim: the top's mask-builder assertion fires at the first clock edge
