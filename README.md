@@ -94,7 +94,7 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.5 ps, top +31.5 ps | 13, 14 |
 | Core clock at SS, after the tree | >= 0 at sign-off | slice +2.4 ps, top +0.5 ps (placement parasitics) | 13, 16 |
 | Core clock at SS, global route | >= 0 at sign-off | slice -47.6 ps, top -36.9 ps; not extracted | 13, 16 |
-| Core clock, sign-off (extracted) | >= 0 | slice -428 ps SS, -122 ps TT, +50 ps FF; top not reached | 16 |
+| Core clock, sign-off (extracted) | >= 0 | slice -428 ps SS, -122 ps TT, +50 ps FF; top's sign-off not reached (the flow's extraction of the routed top: -157.1 ps) | 16 |
 | Hold at FF, after the tree | >= 0 | slice +8.5 ps, top +7.1 ps; at global route -23.8 and -2.1 ps | 13, 16 |
 | Hold, sign-off (extracted) | >= 0 | slice func +4.4 ps FF; shift -131 ps SS, -107 ps FF at the scan inputs | 16 |
 | Routing violations | 0 | slice 8,064 and 2,456 shorts (sign-off), 495 DRC markers in 40 of 196 windows, 470 LVS shorts; top 2,164 (router's count, before its ECO) | 16 |
