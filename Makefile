@@ -58,12 +58,15 @@ VIEWS_FROM_tsr_top := 7_final
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, never for a newer
 # date alone: the stamp holds their hashes and is rewritten only when they differ.
+# Two makes may renew one stamp at once (make signoff builds the slice and the
+# top side by side), so each writes its own temporary file.
 # Paths in it name the build folder as build/, so that a copy of a level in
 # another build folder keeps its stamps.
 define update_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^) | sed 's| $(BUILD)/| build/|'; echo "threads $(call stage_threads,$*,$(@F)) $(STAMP_NOTE)"; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^) | sed 's| $(BUILD)/| build/|'; \
+  echo "threads $(call stage_threads,$*,$(@F)) $(STAMP_NOTE)"; } > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(BUILD)/%/stamps/synth: $$(SYNTH_INPUTS) FORCE

@@ -36,7 +36,7 @@ endef
 # since OPEN exits 0 with items still failing.
 define signoff_level
 @mkdir -p $(CHECKS_DIR)
-@signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS_DIR)/signoff-$(1).log 2>&1; \
+@signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_FLAGS) > $(CHECKS_DIR)/signoff-$(1).log 2>&1; \
   verdict=$$(grep -E '^SIGNOFF ' $(CHECKS_DIR)/signoff-$(1).log | tail -1); \
   if [ "$$verdict" = "SIGNOFF PASS" ]; then status=PASS; else status=FAIL; fi; \
   $(call summary_line,$$status,signoff-$(1),$${verdict:-no verdict; see $(CHECKS_DIR)/signoff-$(1).log})
@@ -54,19 +54,38 @@ signoff:
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "make signoff: $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) items missed"; exit 1; fi
 
 # LAYOUT AND SIGN-OFF COMMAND
-# The slice is built and its views written first. Its sign-off then runs
-# while the top is built, and the top's sign-off follows both, since its
-# check of levels reads the slice's run. A failed slice leaves the top to
-# fail on its own missing inputs. signoff empties its output folder, so
-# each level has its own beside the checks' folder.
+# Each item builds one level up to one stage in a make of its own, so that
+# two items never build the same stage. The slice is built up to the stage
+# that its views come from; its views and the top then go on beside the rest
+# of the slice. With the default views from 7_final the chain is serial; with
+# early views (SLICE_VIEWS_FROM=5_cts, say) the top is built while the slice
+# is routed. The top's final stage takes in the slice's GDS. The slice's
+# sign-off runs while the top is finished, and the top's sign-off follows
+# both, since its check of levels reads the slice's run. A failed item
+# leaves the items after it to fail on their own missing inputs. signoff
+# empties its output folder, so each level has its own beside the checks'.
+STAGE_OF_4_place := place
+STAGE_OF_5_cts := cts
+STAGE_OF_6_route := route
+STAGE_OF_6_route_eco := eco
+STAGE_OF_7_final := final
+SLICE_VIEWS_STAGE := $(or $(STAGE_OF_$(SLICE_VIEWS_FROM)),$(error SLICE_VIEWS_FROM=$(SLICE_VIEWS_FROM) names no stage))
+# Sign-off jobs per level: the top's runs alone at the end.
+SIGNOFF_JOBS_tsr_slice ?= $(SIGNOFF_JOBS)
+SIGNOFF_JOBS_tsr_top ?= $(SIGNOFF_JOBS)
+
 signoff-levels: signoff-level-tsr_slice signoff-level-tsr_top
 
-signoff-stage-slice-views: signoff-stage-slice-final
-signoff-stage-top-final: signoff-stage-slice-views
+ifneq ($(SLICE_VIEWS_STAGE),final)
+signoff-stage-slice-final: signoff-stage-slice-$(SLICE_VIEWS_STAGE)
+endif
+signoff-stage-slice-views: signoff-stage-slice-$(SLICE_VIEWS_STAGE)
+signoff-stage-top-eco: signoff-stage-slice-views signoff-stage-top-synth
+signoff-stage-top-final: signoff-stage-top-eco signoff-stage-slice-final
 signoff-stage-%:
 	$(call signoff_item,build-$*,$(MAKE) --no-print-directory -j 1 $*,.)
 
-signoff-level-tsr_slice: signoff-stage-slice-views
+signoff-level-tsr_slice: signoff-stage-slice-final signoff-stage-slice-views
 	$(call signoff_level,tsr_slice)
 signoff-level-tsr_top: signoff-stage-top-final signoff-level-tsr_slice
 	$(call signoff_level,tsr_top)

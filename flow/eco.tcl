@@ -60,10 +60,50 @@ proc instance_states { } {
 
 set old_states [instance_states]
 
+# CLOCK NETWORK
+# The repair leaves the clock network as the tree built it: its nets, the
+# cells that drive them and every register's size. A resized or moved
+# register would put its clock net among the rewired ones, and a rerouted
+# clock net changes the skew that hold was repaired against (on the top,
+# the ECO took hold from -3.5 to -62.5 ps while it repaired setup).
+set clock_nets {}
+set clock_drivers {}
+foreach net [[block_of] getNets] {
+  if { [$net getSigType] == "CLOCK" } {
+    lappend clock_nets $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend clock_drivers [$iterm getInst]
+      }
+    }
+  }
+}
+set clock_drivers [lsort -unique $clock_drivers]
+if { [llength $clock_nets] == 0 } {
+  error "no net of the clock type: the clock network cannot be held"
+}
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+foreach inst $clock_drivers {
+  $inst setDoNotTouch 1
+}
+# Every register and clock gate master of the kit, so that repair swaps none.
+set register_masters {DFF* SDF* ASYNC_DFF* DHL* DLL* ICG*}
+set_dont_use $register_masters
+puts "ECO: [llength $clock_nets] clock nets and [llength $clock_drivers] clock drivers held, registers kept at their size"
+
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
+
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $clock_drivers {
+  $inst setDoNotTouch 0
+}
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -97,14 +137,18 @@ dict for {name state} $old_states {
 }
 set touched [lsort -unique $touched]
 set rewired 0
+set clock_touched 0
 foreach name $touched {
   set net [[block_of] findNet $name]
+  if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
+    incr clock_touched
+  }
   if { $net != "NULL" && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr rewired
   }
 }
-puts "ECO: [llength $touched] nets touched, $rewired rewired"
+puts "ECO: [llength $touched] nets touched, $rewired rewired, $clock_touched of them clock nets"
 
 # GUIDES
 # The rewired nets get new guides from a whole global route; the router
@@ -165,6 +209,7 @@ if { $setup_loss > $eco_tolerance || $hold_loss > $eco_tolerance } {
 }
 puts $verdict
 stage_report 6_route_eco 1 [list "ECO: before $before" "ECO: after $after" $timing_line $verdict \
-  "ECO: [llength $touched] nets touched, $rewired rewired" "ECO: global route overflow $eco_overflow" \
+  "ECO: [llength $touched] nets touched, $rewired rewired, $clock_touched of them clock nets" \
+  "ECO: global route overflow $eco_overflow" \
   "router violations $drc_count (of the ECO's own route)" "antenna violations $antennas"]
 stage_image 6_route_eco

@@ -58,6 +58,10 @@ proc read_constraints { } {
   }
   foreach port $free_test_ports {
     unset_case_analysis [get_ports $port]
+    # The func SDC cuts the scan inputs' hold paths, since the pins are
+    # static in func; the flow restores them, or shift-mode hold at the
+    # chain heads would never be repaired.
+    unset_path_exceptions -hold -from [get_ports $port]
     set_input_delay $free_test_min_delay -clock $test_clock [get_ports $port]
     set_max_delay $free_test_max_delay -from [get_ports $port]
     foreach clock [all_clocks] {

@@ -2,6 +2,7 @@
 module tsr_mask_builder (
   input  logic clk,
   input  logic rst,
+  input  logic checks_on,             // assertions only
   input  logic scan_en,
   input  logic list_valid,
   output logic list_ready,
@@ -359,7 +360,7 @@ module tsr_mask_builder (
     assign replay_next[b] = lowest;
 
     // held column against the bitmap
-    lowest_pending_kept: assert property (@(posedge clk) disable iff (rst)
+    lowest_pending_kept: assert property (@(posedge clk) disable iff (!checks_on)
       pending == |buffer_bitmap[b] && (!pending || (buffer_bitmap[b][lowest] && (buffer_bitmap[b] & ((COLUMNS'(1) << lowest) - COLUMNS'(1))) == '0)));
   end
 

@@ -435,6 +435,7 @@ module tsr_top
   tsr_mask_builder u_mask_builder (
     .clk         (clk),
     .rst         (rst),
+    .checks_on   (checks_on),
     .scan_en     (scan_en),
     .list_valid  (list_valid),
     .list_ready  (list_ready),
