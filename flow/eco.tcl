@@ -58,7 +58,28 @@ proc instance_states { } {
   return $states
 }
 
+proc net_states { } {
+  set states [dict create]
+  foreach net [[block_of] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list [$bterm getName]]
+    }
+    dict set states [$net getName] [lsort $pins]
+  }
+  return $states
+}
+
 set old_states [instance_states]
+set old_net_states [net_states]
 
 # CLOCK NETWORK
 # The repair leaves the clock network as the tree built it: its nets, the
@@ -121,18 +142,16 @@ foreach inst $locked {
 }
 
 # REWIRING
-# Every net on a new, removed, resized or moved cell loses its wires and is
-# routed again.
-set new_states [instance_states]
+# A net loses its wires and is routed again where its pins changed: a pin
+# joined or left it, or the cell of one of its pins was resized or moved.
+# Nets are compared by their pins rather than by the cells they touch, so
+# that a hold buffer at a register's input rewires that input and not the
+# register's clock net.
+set new_net_states [net_states]
 set touched {}
-dict for {name state} $new_states {
-  if { ![dict exists $old_states $name] || [dict get $old_states $name] != $state } {
-    lappend touched {*}[lindex $state 3]
-  }
-}
-dict for {name state} $old_states {
-  if { ![dict exists $new_states $name] } {
-    lappend touched {*}[lindex $state 3]
+dict for {name state} $new_net_states {
+  if { ![dict exists $old_net_states $name] || [dict get $old_net_states $name] != $state } {
+    lappend touched $name
   }
 }
 set touched [lsort -unique $touched]
