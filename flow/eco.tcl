@@ -99,7 +99,28 @@ foreach net [[block_of] getNets] {
     }
   }
 }
-set clock_drivers [lsort -unique $clock_drivers]
+# A clock gate is held by its master's dont-use alone: held whole, it would
+# stop the repair from buffering the nets into its enable pins (RSZ-3006 on
+# the top's scan enable). The tree's buffers and inverters have only clock
+# inputs and are held whole.
+proc clock_inputs_only { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "CLOCK" } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set held {}
+foreach inst [lsort -unique $clock_drivers] {
+  if { [clock_inputs_only $inst] } {
+    lappend held $inst
+  }
+}
+set clock_drivers $held
 if { [llength $clock_nets] == 0 } {
   error "no net of the clock type: the clock network cannot be held"
 }
@@ -110,9 +131,9 @@ foreach inst $clock_drivers {
   $inst setDoNotTouch 1
 }
 # Every register and clock gate master of the kit, so that repair swaps none.
-set register_masters {DFF* SDF* ASYNC_DFF* DHL* DLL* ICG*}
+set register_masters {DFF* SDF* DHL* DLL* ICG*}
 set_dont_use $register_masters
-puts "ECO: [llength $clock_nets] clock nets and [llength $clock_drivers] clock drivers held, registers kept at their size"
+puts "ECO: [llength $clock_nets] clock nets and [llength $clock_drivers] clock buffers held, registers and clock gates kept at their size"
 
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10
@@ -188,7 +209,44 @@ file delete -force $drc_file
 # One pass routes the rewired nets. Every further pass reworks the whole
 # layout's remaining violations, about ten minutes each on the slice.
 set route_iterations 1
-detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $route_iterations
+# The router can stop with DRT-1231 on a pin left without an access point
+# by a new neighbour, on a net that was not rewired. The nets of that pin's
+# cell then lose their wires too and the router runs again, up to five times.
+set route_log_file $report_dir/6_route_eco.droute.log
+set route_attempts 0
+set access_rewired 0
+while { 1 } {
+  incr route_attempts
+  file delete -force $drc_file
+  if { ![catch { tee -file $route_log_file [list detailed_route -output_drc $drc_file -verbose 1 \
+      -droute_end_iter $route_iterations] } route_error] } {
+    break
+  }
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} \
+      [read_file $route_log_file]] {
+    lappend pins $pin
+  }
+  if { [llength $pins] == 0 || $route_attempts >= 5 } {
+    error "the ECO's detailed route failed after $route_attempts attempts: $route_error"
+  }
+  foreach pin [lsort -unique $pins] {
+    set cut [string last / $pin]
+    set inst [[block_of] findInst [string range $pin 0 [expr { $cut - 1 }]]]
+    if { $inst == "NULL" } {
+      error "DRT-1231 names a pin of no cell: $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr access_rewired
+      }
+    }
+  }
+  puts "ECO: router attempt $route_attempts stopped on [llength $pins] pins without access; their cells' nets rewired"
+}
+puts "ECO: router attempts $route_attempts, $access_rewired more nets rewired for pin access"
 if { ![file exists $drc_file] } {
   error "the router wrote no violation report"
 }
@@ -230,5 +288,6 @@ puts $verdict
 stage_report 6_route_eco 1 [list "ECO: before $before" "ECO: after $after" $timing_line $verdict \
   "ECO: [llength $touched] nets touched, $rewired rewired, $clock_touched of them clock nets" \
   "ECO: global route overflow $eco_overflow" \
+  "ECO: router attempts $route_attempts, $access_rewired more nets rewired for pin access" \
   "router violations $drc_count (of the ECO's own route)" "antenna violations $antennas"]
 stage_image 6_route_eco
