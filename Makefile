@@ -120,8 +120,11 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
 	$(call run_openroad,route,6_route,route)
 $(BUILD)/%/6_route.spef: $(BUILD)/%/6_route.odb ;
 
+# An ECO that is rejected copies 6_route.odb, and the copy keeps that file's
+# date, older than the stamp; the touch dates the result to its own run.
 $(BUILD)/%/6_route_eco.odb: $(BUILD)/%/stamps/eco $(BUILD)/%/6_route.spef
 	$(call run_openroad,eco,6_route_eco,eco)
+	@touch $@
 
 FINAL_FILES = 7_final.gds 7_final.v 7_final.sdc 7_final.slow.spef 7_final.typ.spef 7_final.fast.spef
 $(BUILD)/%/7_final.odb: $(BUILD)/%/stamps/final
