@@ -213,6 +213,36 @@ the row says otherwise; run 16 is the first sign-off run on a layout.
      -
      -
      - all items pass in 28.9 min (machine loaded)
+   * - 19
+     - f9d38ad
+     - both
+     - CI (clean checkout)
+     -
+     -
+     -
+     -
+     -
+     - all items pass in 14.1 min
+   * - 20
+     - c318c23
+     - tsr_slice
+     - sign-off (make signoff); ECO rejected
+     - -157 (SS, extracted); TT +130, FF +252
+     - 331 of 8,352 endpoints miss
+     - -46.5 (FF, func and shift); scan inputs met
+     - 0 (route stage's global route)
+     - 9,279 (sign-off's router count); 389 DRC markers in 40 of 196 windows
+     - 134.136 x 131.22 um, 54.8%, 26,575 cells
+   * - 20
+     - c318c23
+     - tsr_top
+     - sign-off (make signoff); ECO rejected
+     - -146.9 (SS, extracted); -39.1 (global route)
+     - 1,037 of 18,962 endpoints miss
+     - -20.9 (FF); +8.2 (tree)
+     - 0
+     - 8,693 (sign-off's router count); 12,733 DRC markers in 202 of 1,008 windows
+     - 358.128 x 277.83 um, 56.4%, 55,634 cells
 
 Run 01: first synthesis and the choice of R
 -------------------------------------------
@@ -782,3 +812,201 @@ Run 18: CI on a clean checkout
 ``.ci/run`` on a fresh clone of commit 634a116, with an empty HOME,
 passed every item in 28.9 minutes while the top's router ran at 12
 threads beside it; the floorplan check passed at 49.5% against 49.1%.
+
+Run 19: CI on a clean checkout
+------------------------------
+
+``.ci/run`` on a fresh clone of commit f9d38ad, with an empty HOME,
+passed every item in 14.1 minutes while the slice's tree stage and the
+top's synthesis ran beside it. Mutant survivors in the top's control set:
+91, 97, 106 and 108 (16 of 20 killed).
+
+Run 20: whole sign-off run from an empty build folder
+-----------------------------------------------------
+
+The machine was new and the build folder empty, so every stage of both
+levels was built again. Before the run, the flow gained four changes
+(f9d38ad): the func SDC's hold cut on ``scan_in*`` is taken off in the
+flow, so that the chain heads get hold repair; the ECO holds the clock
+network; ``make signoff`` builds the top beside the slice when the slice's
+views are early ones; and the top's mask-builder assertion waits for
+``checks_on``. Command:
+
+::
+
+   make signoff THREADS=10 THREADS_tsr_slice_synth=6 THREADS_tsr_slice_floorplan=6 \
+     THREADS_tsr_slice_pdn=6 THREADS_tsr_slice_place=6 THREADS_tsr_slice_cts=6 \
+     THREADS_tsr_slice_route=5 THREADS_tsr_slice_eco=5 THREADS_tsr_slice_final=5 \
+     THREADS_tsr_slice_views=5 THREADS_tsr_top_synth=6 SLICE_VIEWS_FROM=5_cts \
+     SIGNOFF_JOBS_tsr_slice=4 SIGNOFF_JOBS_tsr_top=8
+
+The top was built on views of the slice after its tree
+(``SLICE_VIEWS_FROM=5_cts``, placement parasitics, one session a corner),
+so that it could be placed and routed while the slice was routed; its
+boundary timing is therefore an estimate.
+
+The run was started three times. At f9d38ad both ECO stages stopped: the
+slice's router with DRT-1231 (``u_issue.active_vector[240]/SE`` had no
+access point), and the top's ``repair_design`` with RSZ-3006, since a clock
+gate held whole as a clock driver could not take a buffer on its scan
+enable. 999985b holds only the tree's own buffers whole and routes again
+past pins without access (the nets of each named pin's cell are rewired,
+at most five attempts); 0d7ed09, made while the top's router ran,
+rewires a net only where its pins changed, since a hold buffer at a
+register's input had put the register's clock net among the rewired ones
+(82 clock nets on the slice). With those, both ECOs ran and were rejected,
+and the top's final stage then started the top's ECO a third time: Tcl's
+``file copy`` keeps the source's date, so the passed-through
+``6_route_eco.odb`` was older than its stamp. c318c23 touches the result
+in the Makefile (no stage's stamp changes); the two passed-through files
+were touched by hand, byte-identical to ``6_route.odb``, and the run was
+started again at c318c23, from the built stages. The summary names
+c318c23 "with local changes": the new slice picture in ``runs/``.
+
+Slice:
+
+::
+
+   placed           49.5 %, setup WNS +1.5 ps, hold WNS fast +9.3 ps
+   after the tree   53.2 %, setup WNS +2.4 ps, hold WNS fast +8.5 ps, 1,542 hold buffers, 25,651 cells
+                    scan_in[7] to its chain head, flow's timing at SS: +102.5 ps hold (was -131 ps at sign-off)
+   global route     overflow 0 (38.22%); setup WNS -92.6 ps, hold WNS fast -32.7 ps
+   router, 5 threads, 1 h 41 min:
+                    32,121, 19,700, 19,525, 12,245, 10,409, 9,260 violations
+   routed           54.8 %, 26,575 cells, SLVT 5.5%
+   route stage's extraction (ECO's reading): setup WNS -156.9 ps, hold WNS -46.5 ps
+
+   ECO: 474 clock nets and 461 clock buffers held, registers and clock gates kept at their size
+   ECO: 138 hold buffers; 1537 nets touched, 1281 rewired, 0 of them clock nets
+   ECO: global route overflow 8; router attempts 3, 14 more nets rewired for pin access
+   ECO: setup WNS -156.9 -> -325.0 ps, hold WNS -46.5 -> -34.0 ps
+   ECO: rejected, it left timing worse; 6_route passed through unchanged
+   router violations 24869 (of the ECO's own route)
+
+``signoff run signoff/tsr_slice.toml`` (-j 4, about 25 minutes) ended
+``SIGNOFF FAIL tsr_slice (not signed off): 21 passed; failed: gatesim;
+open: routing, drc, lvs, slack, electrical, record``. The gatesim failure
+is the pending row of run 16, which no longer fails (22 of 22 runs pass);
+the row is removed.
+
+::
+
+   routing     router_violations 9279; 2775 shorts
+   drc         389 markers in 9 rules, deck on 40 of 196 windows; 22,928 markers in
+               13 rules that stock blocks also break, not judged
+   lvs         211 shorts (traced metal; the kit has no LVS deck)
+   slack       setup func SS -0.157 ns (331 of 8352 endpoints), TT +0.130, FF +0.252 ns
+               hold func and shift SS -0.010, TT -0.033, FF -0.047 ns (20 endpoints at FF),
+               from the rotator's early copies to anchor entries' SI
+               shift setup +6.91 ns SS; the scan inputs' hold is met
+   electrical  slew: 137 pins over 0.32 ns at SS, 104 at FF, worst 0.59 ns at _22823_/A
+   record      runs/signoff.csv has no row for tsr_slice
+   passed      lock design bench coverage mutants size equiv rtl structure crossings
+               placement macros grid power ir corners parasitics clocks sdc
+               constrained exceptions
+   figures     power 54.64 mW (SRAMs 47.92 mW from typical-only views: estimate);
+               IR drop 0.390% (2.73 mV); clock arrival SS 0.413 ns, skew 0.151 ns;
+               26,575 cells; mutants 90% and 90% (survivors 6, 11, 15; 90, 98 in control)
+
+Top:
+
+::
+
+   synthesis        1_synth.v with the checks_on fix
+   placed           51.5 %, setup WNS +9.4 ps, hold WNS fast +14.6 ps, 49,822 cells
+   after the tree   55.7 %, setup WNS -10.3 ps, hold WNS fast +8.2 ps, 559 hold buffers, 54,736 cells
+   global route     overflow 0; setup WNS -39.1 ps, hold WNS fast -16.3 ps
+   router, 10 threads, 1 h 44 min (peak 31.5 GB):
+                    70,475, 30,485, 28,376, 11,534, 9,419, 8,696 violations
+   routed           56.4 %, 55,634 cells, SLVT 1.7%
+   route stage's extraction (ECO's reading): setup WNS -146.9 ps, hold WNS -20.9 ps
+
+   ECO: 931 clock nets and 915 clock buffers held, registers and clock gates kept at their size
+   ECO: 386 hold buffers; 1850 nets touched, 1324 rewired, 0 of them clock nets
+   ECO: global route overflow 0; router attempts 2, 5 more nets rewired for pin access
+   ECO: setup WNS -146.9 -> 37.9 ps, hold WNS -20.9 -> -93.3 ps
+   ECO: rejected, it left timing worse; 6_route passed through unchanged
+   router violations 16907 (of the ECO's own route)
+
+With the clock network held and no clock net rewired, the top's ECO still
+broke hold. Its in-session hold repair ended at +10.0 ps; after its single
+router pass and extraction, the worst paths were scan hops in the register
+core (``u_reg_core.g_dict_staging[3].word[3]`` QN to
+``u_reg_core.core_rdata[18]`` SI) with no wire delay at all, against 80 ps
+of clock skew between the two groups. A net with no delay suggests a net
+left without wires by the ECO's single pass; the ECO's database was
+replaced by the pass-through, so this was not confirmed. The single pass
+also left 3 to 4 times the route stage's violations on both levels.
+
+``signoff run signoff/tsr_top.toml`` (-j 8, about 36 minutes) ended
+``SIGNOFF FAIL tsr_top (not signed off): 20 passed; failed: gatesim,
+crossings, routing, drc, lvs, slack, clocks, electrical, levels, record``.
+The top had no pending rows yet, so every miss is a failure:
+
+::
+
+   gatesim     22 runs fail from seeds 2 and 3: tsr_slice_rotate.sv:289 fires at time 0
+               (the slice's rst comes from the top's synchronizer, random from a random start)
+   crossings   49 unlisted crossings (scan_in to the slices' scan_in, core_ack to the register
+               front's synchronizer); the u_reg_core.state entry matches nothing; reg_rdata
+               takes core_rdata with no qualifier from a listed synchronizer
+   routing     router_violations 8693; 2391 shorts
+   drc         12,733 markers in 19 rules, deck on 202 of 1,008 windows (M4.W.3 8,128,
+               M4.S.1 2,909); the slice's GDS is not drawn as in its library
+   lvs         not traced, since the slice's GDS differs from its library cell
+   slack       setup func SS -0.147 ns (1037 of 18962 endpoints, mask builder), TT +0.073, FF +0.144 ns
+               hold func and shift SS +0.002, TT -0.002, FF -0.021 ns (29 endpoints, scan hops
+               into u_reg_core's dictionary staging); outputs met (setup +0.221 ns SS)
+   clocks      clock slew 128 ps at TT at 52 of 8,473 clock pins (u_reg_front, reg_clk)
+   electrical  slew: 349 pins over 0.32 ns at SS, worst 0.52 ns at wire19451/A
+   levels      the slice's report says FAIL, and the slice RTL changed since (below)
+   record      runs/signoff.csv has no row for tsr_top
+   passed      lock design bench coverage mutants size equiv rtl structure placement macros
+               grid power ir corners parasitics sdc constrained exceptions goals
+   figures     power 255.3 mW (SRAMs 240.5 mW from typical-only views: estimate); IR drop
+               0.968% (6.77 mV); clock arrival SS 0.736 ns, skew 0.300 ns; 117,856 logic
+               cells at all levels; mutants 100% and 80% (survivors 91, 97, 106, 108 in control)
+
+While the top's sign-off ran, the slice checks were changed in the working
+tree to arm on the first reset that they see (committed as 699b646), after
+the top's gatesim had read the old RTL; the top's later items, mutants
+among them, may have read the new slice RTL, and its levels check saw the
+slice's RTL changed since the slice's run. ``signoff run
+signoff/tsr_top.toml --only gatesim`` with the change, in an output folder
+of its own, passed 22 of 22 runs. The change reruns both levels from
+synthesis in the next run.
+
+The slice's GDS differs from the library cell that the top was built on
+because the abstract came from the slice's tree stage; the top's DRC
+counts the difference and its LVS was not traced. Views of the finished
+slice (the default ``SLICE_VIEWS_FROM=7_final``) serialize the run.
+
+Own scripts, after both sign-off runs:
+
+::
+
+   scan-slice            PASS  12 of 12 chains shift their reported length (301 to 302 flops, 3623 in all) over 366 cycles
+   scan-top              PASS  72 of 72 chains shift their reported length (79 to 365 flops, 22961 in all) over 429 cycles
+   reset-x-slice         PASS  col_credit match_valid match_end known in every cycle after power_up, core_reset
+   reset-x-top           PASS  synd_ready mask_valid mask_last reg_ack col_credit match_valid match_end known
+                               after power_up, core_reset, register_reset
+   flat-timing           FAIL  worst setup -156.9 ps, worst hold -49.4 ps over 4 mode and corner sessions,
+                               0 drivers without parasitics
+                               func slow -156.9 / -13.1 ps, func fast +123.4 / -49.4 ps (setup / hold)
+   utilization-slice     PASS  54.8 % (at least 53 %); SLVT 5.5 % of cells (at most 28 %)
+   utilization-top       PASS  56.4 % (at least 52 %); SLVT 1.7 % of cells (at most 28 %)
+   grid-note             PASS  worst static drop 2.64 % at 1.25 times peak power (150.6 mW), at most 3.0 %
+                               at 1.0 x: top share 1.55 % VDD, 1.75 % VSS; slice share 1.26 % VDD,
+                               1.54 % VSS; 35 bumps with 16 um pads
+   clear-time            PASS  381 cycles from first beat to last mask (R = 2 as built), at most 400
+   scan-bad-input        PASS  failed the bad input as expected
+   reset-x-bad-input     PASS  failed the bad input as expected
+   clear-time-bad-input  PASS  failed the bad input as expected
+
+The flat worst hold is the slice's own scan hop
+(``u_slice1/u_rotate...early[1]`` to ``u_slice1/u_anchor.g_entry[0].vector[184]``
+SI): 120 ps of clock skew between the two registers and no cell between
+them, 2.9 ps worse than the slice alone. The grid note solves the slice's
+share of the drop at 1.26% and 1.54% under the top's bumps, above the
+slice's 0.5% target, which the slice's own sign-off reads as 0.39% with
+ideal supplies at its pins.

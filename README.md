@@ -12,7 +12,7 @@ times.
 
 ![Finished rescue slice](runs/tsr_slice_final.png)
 
-The finished slice (run 16 in `runs/runs.rst`), 134.136 x 131.22 um: two
+The finished slice (run 20 in `runs/runs.rst`), 134.136 x 131.22 um: two
 syndrome SRAMs on the west side, the rotator strip east of them, the four
 way SRAMs and two variable-list SRAMs centred in height, facing each other
 across the compare logic, and every signal pin on the east edge, which
@@ -23,65 +23,81 @@ faces the top's spine. The red verticals are the M5 supply straps at a
 
 The design is **not signed off**. The RTL, the specification, the reference
 model and the testbench are complete at full size. The RTL is frozen at
-commit f556479, the last RTL change; after it an RTL change needs a reason
-from a report, a review or a failing test. The south-edge port order is
-frozen with the outline in `doc/interface.rst`.
+commit 699b646, the last RTL change, made for a failing test (the top's
+gatesim, run 20); after it an RTL change needs a reason from a report, a
+review or a failing test. The south-edge port order is frozen with the
+outline in `doc/interface.rst`.
 
-The first whole `make signoff` run (run 16, commit 42f8708) took the slice
-to GDS and through `signoff run`, which ended **SIGNOFF FAIL**: 21 checks
-passed, and gatesim, routing, drc, lvs, slack, electrical and record
-failed. Each miss stands in `signoff/pending` with its figure. The top was
-placed, clocked and detail-routed on views of the routed slice: its router
-converged to 2,164 violations in six passes, with setup -157.1 ps on its
-own extraction. Its ECO fixed setup (+63.2 ps) but broke hold (-62.5 ps),
-so the stage passed the routed top through. The top's final stage then
-waited for the slice's ECO stage, rerun with the changed script, and the
-run was stopped there with the session: the top has no GDS yet, its
-`signoff run` was not reached, and the project's own sign-off scripts (`checks/`,
-run by `make signoff` after both levels) have not been run on final
-databases. The run resumes from the stages that are built: `make signoff`
-with the thread counts in run 16.
+Run 20 (`runs/runs.rst`) is the first whole `make signoff` run from an
+empty build folder that reached every item: both levels were synthesized,
+placed, stitched, clocked, routed, passed through the ECO stage, filled,
+extracted and streamed to GDS; `signoff run` ran on the slice and on the
+top, in func and shift mode at SS, TT and FF; and the project's own
+scripts ran on the final databases. Both levels end **SIGNOFF FAIL**:
+
+- slice (commit c318c23): 21 passed; failed gatesim (the run-16 pending
+  row that no longer fails); open routing, drc, lvs, slack, electrical,
+  record;
+- top (commit c318c23): 20 passed; failed gatesim, crossings, routing,
+  drc, lvs, slack, clocks, electrical, levels, record.
+
+Every miss stands in `signoff/pending` with its figure. The own scripts:
+scan shift through every chain of both final netlists, reset X at both
+levels, utilization and SLVT share at both levels, the grid note and the
+clear-time check pass, and each of the scan, reset and clear-time checks
+failed its bad input as it should; flat timing fails (setup -156.9 ps at
+SS, hold -49.4 ps at FF). From an empty build folder the run took
+4 h 40 min across its three starts (see run 20).
+
+The top was built on views of the slice after its tree
+(`SLICE_VIEWS_FROM=5_cts`), so that it could be routed while the slice was
+routed. Its boundary timing is therefore an estimate, and the slice's GDS
+in the top's layout is not drawn as in the abstract that the top was
+built on, so the top's LVS was not traced and its DRC counts that too.
 
 Open, in order of weight:
 
-- Detailed routing does not converge on the slice, which ends with
-  8,064 router violations, 2,456 shorts, 495 DRC markers in the 40 of 196
-  windows that the deck checked and 470 LVS shorts (run 16). A third of the
-  slice's violations lie in the 16 um rotator strip; a 22 um strip took
-  12% off the router's first pass (run 17, not adopted: utilization fell to
-  48.6%). The dense M5 grid's via stacks account for about 40% (run 13).
-- Slice timing at sign-off: setup -428 ps at SS (427 of 8,352 endpoints),
-  -122 ps at TT, made by the ECO stage; the routed slice before it read
-  -82.2 ps on the route stage's extraction. The ECO stage now keeps its
-  result only if setup and hold are both no more than 5 ps worse, and it
-  passed both levels through (run 16): an ECO that repairs without
-  breaking the other side is open. The routed top reads -157.1 ps.
-- Shift-mode hold at the slice's twelve scan inputs: -131 ps at SS, -107 ps
-  at FF.
-- Gatesim: the top's mask-builder assertion fires at the first clock edge
-  from a random start, since it is disabled by the synchronized reset and
-  not by the reset port. The fix (the same `checks_on` as the other top
-  assertions) changes the top's netlist and waits for the top's first
-  whole run.
-- The top is built on slice views written from the routed slice before its
-  ECO, with one extraction for every corner, so its boundary timing is an
-  estimate until views of the finished slice are used.
-- Cells total about 164,200 (4 x 27,077 finished slices and 55,850 in the
-  routed top) against the 113,000 of the requirements,
-  mostly because the ranker keeps the 16-entry list with its 127-bit
-  payloads in order.
+- Detailed routing does not converge at either level in the router's five
+  passes: the slice ends with 9,279 violations and 2,775 shorts (389 DRC
+  markers in 40 of 196 windows, 211 LVS shorts), the top with 8,693 and
+  2,391 shorts (12,733 DRC markers in 202 of 1,008 windows). A third of
+  the slice's violations lie in the 16 um rotator strip; a 22 um strip
+  took 12% off the router's first pass (run 17, not adopted: utilization
+  fell to 48.6%).
+- Setup at SS: slice -157 ps (331 of 8,352 endpoints, from the rotator
+  copies), top -147 ps (1,037 of 18,962, the mask builder); TT and FF are
+  met at both levels. The ECO stage repaired the top's setup to +37.9 ps
+  but its single router pass left paths without wire delay and broke hold
+  (-93.3 ps), and on the slice it lost setup (-325 ps); the guard
+  rejected both and passed the routed databases through.
+- Hold: slice -46.5 ps at FF (20 scan hops from the rotator's early
+  copies into the anchor entries, with 120 ps of clock skew), top
+  -20.9 ps at FF (29 scan hops into the register core); flat timing
+  -49.4 ps. The scan inputs' shift-mode hold is met since the flow stopped
+  inheriting the func SDC's hold cut (f9d38ad).
+- The top's crossing entries do not describe the register port's
+  handshake (49 unlisted crossings, scan_in to the slices among them);
+  clock slew of 128 ps at TT at 52 register-front clock pins; data slew
+  over 0.32 ns at 137 slice and 349 top pins.
+- Gatesim: the top's runs failed from seeds 2 and 3 on a slice check that
+  fired at time 0 (run 20); the slice checks now arm on the first reset
+  that they see (699b646), and `signoff run --only gatesim` on the top
+  with that RTL passed 22 of 22. The levels are rebuilt by the next run.
+- The grid note solves the slice's share of the drop at 1.26% (VDD) and
+  1.54% (VSS) under the top's bumps, against the 0.5% that the slice's
+  own sign-off reads (0.39%, with ideal supplies at its pins); the sum,
+  2.64% at 1.25 times peak, is within the note's 3.0%.
 - Mutant survivors, each judged unreachable or outside the specification by
   reading the RTL, with no proof run: three in the slice and two in its
-  control set in run 16, four in the top's control set (run 09).
+  control set, four in the top's control set (run 20).
 - The bench does not reach `CODEWORDS` wrapping or unsorted variable
-  lists, which software must not write, and takes about 30 s alone and up
-  to 42 s loaded, against the 40 s aimed for.
+  lists, which software must not write.
 - `runs/signoff.csv` has no row yet, so the sign-off's record check fails;
   it is written with `--record` once a baseline is accepted.
 
-![Clocked top](runs/tsr_top_cts.png)
+![Finished top](runs/tsr_top_final.png)
 
-The top after its tree (run 16), 358.128 x 277.83 um: four slices, their
+The finished top (run 20), 358.128 x 277.83 um: four slices, their
 10.812 um channel, the spine between them with its mask SRAMs, and the
 pins on the south edge.
 
@@ -91,29 +107,30 @@ Figures name the run in `runs/runs.rst` that gave them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.5 ps, top +31.5 ps | 13, 14 |
-| Core clock at SS, after the tree | >= 0 at sign-off | slice +2.4 ps, top +0.5 ps (placement parasitics) | 13, 16 |
-| Core clock at SS, global route | >= 0 at sign-off | slice -47.6 ps, top -36.9 ps; not extracted | 13, 16 |
-| Core clock, sign-off (extracted) | >= 0 | slice -428 ps SS, -122 ps TT, +50 ps FF; top's sign-off not reached (the flow's extraction of the routed top: -157.1 ps) | 16 |
-| Hold at FF, after the tree | >= 0 | slice +8.5 ps, top +7.1 ps; at global route -23.8 and -2.1 ps | 13, 16 |
-| Hold, sign-off (extracted) | >= 0 | slice func +4.4 ps FF; shift -131 ps SS, -107 ps FF at the scan inputs | 16 |
-| Routing violations | 0 | slice 8,064 and 2,456 shorts (sign-off), 495 DRC markers in 40 of 196 windows, 470 LVS shorts; top 2,164 (router's count, before its ECO) | 16 |
-| Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2) | 04, 15 |
+| Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.5 ps, top +9.4 ps | 20 |
+| Core clock at SS, after the tree | >= 0 at sign-off | slice +2.4 ps, top -10.3 ps (placement parasitics) | 20 |
+| Core clock at SS, global route | >= 0 at sign-off | slice -92.6 ps, top -39.1 ps; not extracted | 20 |
+| Core clock, sign-off (extracted) | >= 0 | slice -157 ps SS (331 of 8,352 endpoints), +130 ps TT, +252 ps FF; top -147 ps SS (1,037 of 18,962), +73 ps TT, +144 ps FF; flat -156.9 ps SS | 20 |
+| Hold at FF, after the tree | >= 0 | slice +8.5 ps, top +8.2 ps; at global route -32.7 and -16.3 ps | 20 |
+| Hold, sign-off (extracted) | >= 0 | slice -10 ps SS, -46.5 ps FF; top +2.2 ps SS, -20.9 ps FF; the same in shift mode (scan inputs met); flat -49.4 ps FF | 20 |
+| Routing violations | 0 | slice 9,279 and 2,775 shorts, 389 DRC markers in 40 of 196 windows, 211 LVS shorts; top 8,693 and 2,391 shorts, 12,733 DRC markers in 202 of 1,008 windows, LVS not traced (slice abstract from its tree stage) | 20 |
+| Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2), at both levels' sign-off bench | 20 |
 | Rotators per slice | 2 to 4 | 2 | 01 |
 | SRAM macros | 43 at R = 4 | 35 at R = 2 | 01 |
-| Cells, all levels | about 113,000 | 4 x 27,077 finished slices + 55,850 routed top = 164,158 | 16 |
-| Slice utilization | 53% | 49.5% placed, 53.2% after the tree (13); 55.5% finished (16) | 13, 16 |
-| Top utilization | 52% | 52.2% placed, 56.6% after the tree, 57.2% routed | 16 |
-| Top aspect ratio, long edge south | about 1.3:1 | 358.128 x 277.83 um (1.29:1) | 16 |
+| Cells, all levels | about 113,000 | 117,856 logic cells in the sign-off's count (4 x 18,813 + 42,604); placed with taps, tree and repair buffers 4 x 26,575 + 55,634 = 161,934 | 20 |
+| Slice utilization | 53% | 49.5% placed, 53.2% after the tree, 54.8% finished (own check: pass) | 20 |
+| Top utilization | 52% | 51.5% placed, 55.7% after the tree, 56.4% finished (own check: pass) | 20 |
+| Top aspect ratio, long edge south | about 1.3:1 | 358.128 x 277.83 um (1.29:1) | 20 |
 | Plain channel between slices | <= 12 um | 10.812 um | 16 |
-| SLVT share per level | <= 28% of cells | slice 5.8% finished, top 1.5% after the tree (flow reports; the own check not run) | 16 |
-| Scan chains | <= 400 flops, one clock each | slice 12, longest 302; top 24 of at most 365 | 13, 11 |
-| Bench | passes | 11 runs pass at both levels (15); at the slice's sign-off (16); gatesim fails (16) | 15, 16 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (16), top 30 of 30 and 16 of 20 (15) | 15, 16 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5% | 09 |
-| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | slice 0.396% at the sign-off's workload power (16; estimate, typical-only SRAM power); top 1.21% to 1.27% at the slices (estimates, old outline, plan) | 16, plan |
-| Register port, stream budgets | 3.6 ns, 375 ps | in the constraints; early checks pass; not timed on extracted wires | 15 |
-| Modes | func and shift | both timed on the finished slice: shift setup +7.18 ns, hold -131 ps | 16 |
+| SLVT share per level | <= 28% of cells | slice 5.5%, top 1.7% (own check: pass) | 20 |
+| Scan chains | <= 400 flops, one clock each | slice 12 of 301 to 302 flops; top 72 chains through the slices, 79 to 365 flops; all shift in the own simulation of the final netlists | 20 |
+| Bench | passes | 14 of 14 (slice), 15 of 15 (top) at sign-off; gatesim passes at the slice, fails at the top (fixed after the run, 699b646) | 20 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 90% and 90%, top 100% and 80% | 20 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5%; in CI | 20 |
+| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.390%, top 0.968% (estimates, typical-only SRAM power); grid note at 1.0 x: top share 1.55% VDD, 1.75% VSS, slice share 1.26% VDD, 1.54% VSS under the top's bumps, 2.11% summed (2.64% at 1.25 x) | 20 |
+| Power | | slice 54.6 mW, top 255.3 mW at the sign-off's workload (estimates: SRAMs 47.9 and 240.5 mW from typical-only views) | 20 |
+| Register port, stream budgets | 3.6 ns, 375 ps | in the constraints; at the top's sign-off output setup +0.221 ns and output hold +0.102 ns at SS; the input paths are within the setup figure and were not read out apart | 20 |
+| Modes | func and shift | both timed at both levels: shift setup +6.91 ns (slice), +5.71 ns (top) | 20 |
 
 Figures from the SRAMs' typical-only Liberty views (derated by 10%) are
 estimates.
@@ -147,18 +164,24 @@ estimates.
 inputs changes, or its thread count: `THREADS` sets every stage's count and
 `THREADS_<level>_<stage>` one stage's (results differ with the count, so
 the stamps record it). `SLICE_VIEWS_FROM` names the slice stage that the
-top's views come from (default `7_final`). Run 16 was made with:
+top's views come from (default `7_final`); with an earlier stage, such as
+`5_cts`, `make signoff` builds the top beside the rest of the slice. Run 20
+was made with:
 
-    make signoff THREADS=12 THREADS_tsr_slice_synth=6 THREADS_tsr_slice_floorplan=6 \
+    make signoff THREADS=10 THREADS_tsr_slice_synth=6 THREADS_tsr_slice_floorplan=6 \
       THREADS_tsr_slice_pdn=6 THREADS_tsr_slice_place=6 THREADS_tsr_slice_cts=6 \
-      SLICE_VIEWS_FROM=6_route
+      THREADS_tsr_slice_route=5 THREADS_tsr_slice_eco=5 THREADS_tsr_slice_final=5 \
+      THREADS_tsr_slice_views=5 THREADS_tsr_top_synth=6 SLICE_VIEWS_FROM=5_cts \
+      SIGNOFF_JOBS_tsr_slice=4 SIGNOFF_JOBS_tsr_top=8
 
-`make signoff` builds the slice and its views, then runs the slice's
-`signoff run` while the top is built, then the top's, then the project's
-own scripts; `build/signoff/summary.txt` lists every item. A whole run
-from an empty `build/` takes several hours: about 1.5 h for the slice to
-its route, 43 minutes for the slice's sign-off, and over 3 h for the top's
-detailed route at 12 threads.
+`make signoff` builds the slice to the stage that its views come from,
+writes the views and then builds the top beside the rest of the slice;
+the slice's `signoff run` follows the slice's final stage, the top's
+follows both, then the project's own scripts run;
+`build/signoff/summary.txt` lists every item. In run 20 the slice's route
+took 1 h 41 min at 5 threads, the top's 1 h 44 min at 10 threads (31.5 GB
+at its peak), the slice's sign-off about 25 minutes and the top's about
+36 minutes.
 
 ## Test command
 
