@@ -973,8 +973,14 @@ the top's gatesim had read the old RTL; the top's later items, mutants
 among them, may have read the new slice RTL, and its levels check saw the
 slice's RTL changed since the slice's run. ``signoff run
 signoff/tsr_top.toml --only gatesim`` with the change, in an output folder
-of its own, passed 22 of 22 runs. The change reruns both levels from
-synthesis in the next run.
+of its own, passed 22 of 22 runs. A CI trial of the commit (a fresh clone, empty
+HOME) then failed the floorplan check: the new slice netlist (20,275
+cells against 20,402, other Vt choices) placed at 50.1% against
+49.1% +- 1. Two variants that keep the checks out of synthesis (an
+``ifndef SYNTHESIS`` block, and a simulation-only flag inside the ignored
+assertions) also changed the netlist. The change was reverted, so that the
+landed RTL is the one that run 20 built (its synthesis was repeated and
+matched byte for byte), and it goes in with the next rebuild.
 
 The slice's GDS differs from the library cell that the top was built on
 because the abstract came from the slice's tree stage; the top's DRC

@@ -23,9 +23,10 @@ faces the top's spine. The red verticals are the M5 supply straps at a
 
 The design is **not signed off**. The RTL, the specification, the reference
 model and the testbench are complete at full size. The RTL is frozen at
-commit 699b646, the last RTL change, made for a failing test (the top's
-gatesim, run 20); after it an RTL change needs a reason from a report, a
-review or a failing test. The south-edge port order is frozen with the
+commit f9d38ad, the last RTL change that stands (the top's mask-builder
+assertion, for the slice's failing gatesim in run 16); after it an RTL
+change needs a reason from a report, a review or a failing test. The
+next one is known: the slice checks' reset guard (below). The south-edge port order is frozen with the
 outline in `doc/interface.rst`.
 
 Run 20 (`runs/runs.rst`) is the first whole `make signoff` run from an
@@ -79,10 +80,15 @@ Open, in order of weight:
   handshake (49 unlisted crossings, scan_in to the slices among them);
   clock slew of 128 ps at TT at 52 register-front clock pins; data slew
   over 0.32 ns at 137 slice and 349 top pins.
-- Gatesim: the top's runs failed from seeds 2 and 3 on a slice check that
-  fired at time 0 (run 20); the slice checks now arm on the first reset
-  that they see (699b646), and `signoff run --only gatesim` on the top
-  with that RTL passed 22 of 22. The levels are rebuilt by the next run.
+- Gatesim: the top's runs fail from seeds 2 and 3 on a slice check that
+  fires at time 0 (run 20), since the slice's rst comes from the top's
+  synchronizer. Arming the slice checks on the first reset that they see
+  (699b646) passed 22 of 22 top gatesim runs, but synthesis then gives
+  another slice netlist (the flag has no load, yet ABC's result and the
+  cells' thresholds moved), whose placement reads 50.1% against the
+  floorplan check's 49.1% +- 1, and CI failed on it. The change was
+  reverted, so the landed RTL is the one that run 20 built; it goes in
+  with the next rebuild, with the floorplan check judged on its result.
 - The grid note solves the slice's share of the drop at 1.26% (VDD) and
   1.54% (VSS) under the top's bumps, against the 0.5% that the slice's
   own sign-off reads (0.39%, with ideal supplies at its pins); the sum,
@@ -124,7 +130,7 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Plain channel between slices | <= 12 um | 10.812 um | 16 |
 | SLVT share per level | <= 28% of cells | slice 5.5%, top 1.7% (own check: pass) | 20 |
 | Scan chains | <= 400 flops, one clock each | slice 12 of 301 to 302 flops; top 72 chains through the slices, 79 to 365 flops; all shift in the own simulation of the final netlists | 20 |
-| Bench | passes | 14 of 14 (slice), 15 of 15 (top) at sign-off; gatesim passes at the slice, fails at the top (fixed after the run, 699b646) | 20 |
+| Bench | passes | 14 of 14 (slice), 15 of 15 (top) at sign-off; gatesim passes at the slice, fails at the top (a fix, 699b646, reverted; see Status) | 20 |
 | Mutants | 85% of 30, 70% of 20 in control | slice 90% and 90%, top 100% and 80% | 20 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5%; in CI | 20 |
 | Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.390%, top 0.968% (estimates, typical-only SRAM power); grid note at 1.0 x: top share 1.55% VDD, 1.75% VSS, slice share 1.26% VDD, 1.54% VSS under the top's bumps, 2.11% summed (2.64% at 1.25 x) | 20 |
