@@ -1016,3 +1016,11 @@ them, 2.9 ps worse than the slice alone. The grid note solves the slice's
 share of the drop at 1.26% and 1.54% under the top's bumps, above the
 slice's 0.5% target, which the slice's own sign-off reads as 0.39% with
 ideal supplies at its pins.
+
+Run 21: CI on a clean checkout
+------------------------------
+
+``.ci/run`` on a fresh clone of commit 84e74f9, with an empty HOME,
+passed every item in 13.7 minutes (exit code 0); the floorplan check
+passed at 49.5% against 49.1%. The same on 699b646 (the slice checks'
+reset guard) failed that check at 50.1%.
