@@ -278,8 +278,20 @@ set timing_line [format "ECO: setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f p
   [dict get $before_timing setup_wns] [dict get $after_timing setup_wns] \
   [worst_hold $before_timing] [worst_hold $after_timing]]
 puts $timing_line
+# The ECO is also kept only where its router leaves no more violations than
+# the route stage's did: in run 20 its single pass left three to four times
+# as many.
+set route_drc_file $report_dir/6_route.drc.rpt
+if { ![file exists $route_drc_file] } {
+  error "the route stage's violation report $route_drc_file is missing"
+}
+set route_drc_count [regexp -all -line {^\s*violation type:} [read_file $route_drc_file]]
+puts "ECO: router violations $route_drc_count -> $drc_count"
 if { $setup_loss > $eco_tolerance || $hold_loss > $eco_tolerance } {
   set verdict "ECO: rejected, it left timing worse; 6_route passed through unchanged"
+  file copy -force $level_dir/6_route.odb $level_dir/6_route_eco.odb
+} elseif { $drc_count > $route_drc_count } {
+  set verdict "ECO: rejected, its router left $drc_count violations against $route_drc_count; 6_route passed through unchanged"
   file copy -force $level_dir/6_route.odb $level_dir/6_route_eco.odb
 } else {
   set verdict "ECO: kept"

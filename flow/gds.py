@@ -39,16 +39,48 @@ for cell in layout.each_cell():
         cell.clear()
 
 # CELL LAYOUTS
-# A cell that an earlier GDS has filled is cleared in the later ones before
-# they are merged, so a hardened block does not add its standard cells a
-# second time.
+# A cell that an earlier GDS has filled with the same shapes is cleared in the
+# later ones before they are merged, so a hardened block does not add its
+# standard cells a second time. A cell of the same name that draws other
+# shapes is renamed in the later GDS instead: each DEF names its generated
+# vias by their cut and layer alone, and in run 20 the slice's
+# VIA_VIA45_1_2_58_58 was replaced by the top's, whose enclosures differ, so
+# that every slice instance in the top's GDS broke M4 rules and differed from
+# the slice's own GDS.
+def layer_regions(cell):
+    source = cell.layout()
+    scale = db.ICplxTrans(source.dbu / layout.dbu)
+    regions = {}
+    for index in source.layer_indexes():
+        info = source.get_info(index)
+        region = db.Region(cell.begin_shapes_rec(index)).transformed(scale)
+        if not region.is_empty():
+            regions[(info.layer, info.datatype)] = region
+    return regions
+
+
+def draws_same(cell, other):
+    mine, theirs = layer_regions(cell), layer_regions(other)
+    return mine.keys() == theirs.keys() and all((mine[key] ^ theirs[key]).is_empty() for key in mine)
+
+
 for number, path in enumerate(args.gds):
     library = db.Layout()
     library.read(path)
-    for cell in library.each_cell():
+    renamed = 0
+    for cell in list(library.each_cell()):
         existing = layout.cell(cell.name)
-        if existing is not None and not existing.is_empty():
+        if existing is None or existing.is_empty():
+            continue
+        if draws_same(existing, cell):
             cell.clear()
+        else:
+            name = f"{os.path.splitext(os.path.basename(path))[0]}_{number}_{cell.name}"
+            while layout.cell(name) is not None or library.cell(name) is not None:
+                name += "_"
+            print(f"cell {cell.name} of {path} draws other shapes than the cell of that name before it: renamed {name}")
+            library.rename_cell(cell.cell_index(), name)
+            renamed += 1
     merged = f"{args.output}.part{number}.gds"
     library.write(merged)
     layout.read(merged)

@@ -11,11 +11,15 @@ set synth_delay_target 943.4
 # top of about 1.3:1. Two slices and their channel fit the north-south pitch.
 set target_utilization 0.53
 set utilization_tolerance 0.01
-set repair_allowance 1.14
-# The tree and its hold cells took the routed slice from 53.0% to 57.0%, and
-# at 57% the detailed router could not clear the M2 to M5 tracks that the
-# dense supply straps leave.
-set tree_allowance 1.08
+# Placement's repair grew the synthesized cells by 15.0% in run 20, and by
+# 16.4% with the slice checks' reset guard, whose netlist then placed at
+# 50.1% against 49.1% +- 1.
+set repair_allowance 1.16
+# The tree, hold cells and routing repair took the slice from 49.5% placed
+# to 54.8% finished in run 20 (1.107), and at 54.8% the detailed router left
+# 9,260 violations, 71% of them in the rotator strip. The extra core width
+# goes to that strip, since every other column is placed from an edge.
+set tree_allowance 1.10
 set die_height 131.22
 set core_margin 2.16
 set macro_halo 2.0

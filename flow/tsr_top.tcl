@@ -15,7 +15,11 @@ set synth_delay_target 855
 set target_utilization 0.52
 set utilization_tolerance 0.01
 set repair_allowance 1.06
-set tree_allowance 1.0
+# The tree, hold cells and routing repair took the top from 51.5% placed to
+# 56.4% finished in run 20 (1.095), and the router's violations lay in the
+# spine. The allowance widens the spine, so that the top finishes nearer its
+# 52% with room left for the slices' port wiring.
+set tree_allowance 1.07
 set core_margin 2.16
 set macro_halo 2.0
 # North-south slice pitch, on the M4 track grid so that the slice pins lie

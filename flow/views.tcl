@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
 
 # One corner per session: with several loaded, every timing model would
 # take the slow corner's clock-to-output.
@@ -48,7 +49,37 @@ write_timing_model -library_name ${design_name}_$corner $views_dir/${design_name
 file rename -force $views_dir/${design_name}_$corner.lib.tmp $views_dir/${design_name}_$corner.lib
 
 if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef.tmp
+  # Each obstruction covers the whole outline. The abstract of a database
+  # before routing obstructs only the core and the pins, and the router later
+  # takes the margin too (run 20: the routed slice's wires reach 0.52 um from
+  # its west edge), so the top could route over the slice's own wires.
+  set die [[block_of] getDieArea]
+  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" \
+    [expr { [$die xMin] / 1e3 }] [expr { [$die yMin] / 1e3 }] \
+    [expr { [$die xMax] / 1e3 }] [expr { [$die yMax] / 1e3 }]]
+  set lines {}
+  set in_obs 0
+  set rects 0
+  foreach line [split [read_file $views_dir/$design_name.lef.tmp] \n] {
+    if { [regexp {^\s*OBS\s*$} $line] } {
+      set in_obs 1
+    } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
+      set in_obs 0
+    } elseif { $in_obs && [regexp {^(\s*)RECT\s} $line -> indent] } {
+      set line "$indent$outline"
+      incr rects
+    }
+    lappend lines $line
+  }
+  if { $rects == 0 } {
+    error "the abstract has no obstruction to widen"
+  }
+  set out [open $views_dir/$design_name.lef.tmp w]
+  puts -nonewline $out [join $lines \n]
+  close $out
+  file rename -force $views_dir/$design_name.lef.tmp $views_dir/$design_name.lef
+  puts "views: $rects obstructions widened to the outline"
   write_verilog $views_dir/$design_name.v
   write_sdc -no_timestamp $views_dir/$design_name.sdc
 }

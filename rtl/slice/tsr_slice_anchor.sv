@@ -164,8 +164,15 @@ module tsr_slice_anchor (
   assign tally_busy = count0_valid || count1_valid || count2_valid || tally_valid;
 
   // CHECKS
+  // From a random start, rst holds any value until the reset port of the
+  // level above has passed its synchronizer, so the checks wait for the
+  // first reset that they see. The flag has no other load.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (!(stored && !pop && count == 2'(DEPTH)));
       assert (!(pop && count == 2'd0));
     end

@@ -285,8 +285,15 @@ module tsr_slice_issue #(
     end
   end
 
+  // From a random start, rst holds any value until the reset port of the
+  // level above has passed its synchronizer, so the checks wait for the
+  // first reset that they see. The flag has no other load.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (!(do_end && end_age != 3'd7));
       assert (!(do_scan && end_pending));
       assert (!(scan_done && scans_in_flight == 2'd0));

@@ -175,8 +175,15 @@ module tsr_slice_lookup (
   end
 
   // CHECKS
+  // From a random start, rst holds any value until the reset port of the
+  // level above has passed its synchronizer, so the checks wait for the
+  // first reset that they see. The flag has no other load.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (!(probe_valid && |way_write));
       assert (!((hits[0] || hits[1]) && list_write[0]));
       assert (!((hits[2] || hits[3]) && list_write[1]));

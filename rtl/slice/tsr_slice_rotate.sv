@@ -284,8 +284,15 @@ module tsr_slice_rotate #(
   assign probe_folds = {folds_q[0], folds_q[1], folds_q[2], folds_q[3]};
 
   // CHECKS
+  // From a random start, rst holds any value until the reset port of the
+  // level above has passed its synchronizer, so the checks wait for the
+  // first reset that they see. The flag has no other load.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (!(row_write && read));
     end
   end
