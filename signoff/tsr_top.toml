@@ -102,8 +102,14 @@ reason = "register request level, caught by a two-flop synchronizer on clk"
 [[crossing]]
 scheme = "synchroniser"
 to = ["u_reg_front.u_ack_sync.meta*"]
-from = ["u_reg_core.state*"]
-reason = "register acknowledge level from the core state, caught by a two-flop synchronizer on reg_clk"
+from = ["u_reg_core.core_ack"]
+reason = "register acknowledge level, a register of the core on clk, caught by a two-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "the slices' scan inputs are read only in shift mode, where scan_in is timed on clk; in func mode scan_en holds each slice's scan muxes on their functional inputs, inside the slice, where the search does not look"
 
 [[crossing]]
 scheme = "qualified"
