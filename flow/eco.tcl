@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 set ::clock_tree_built 1
 load_stage 6_route
 
@@ -136,9 +137,9 @@ set_dont_use $register_masters
 puts "ECO: [llength $clock_nets] clock nets and [llength $clock_drivers] clock buffers held, registers and clock gates kept at their size"
 
 # REPAIR
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold
+with_wide_legalization { repair_design -slew_margin 10 -cap_margin 10 }
+with_wide_legalization { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
+with_wide_legalization { repair_hold }
 
 foreach net $clock_nets {
   $net setDoNotTouch 0
@@ -157,7 +158,7 @@ foreach inst [[block_of] getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement -max_displacement $wide_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 set ::clock_tree_built 1
 load_stage 5_cts
 
@@ -54,10 +55,10 @@ if { $overflow > 0 } {
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold
-detailed_placement
+with_wide_legalization { repair_design -slew_margin 10 -cap_margin 10 }
+with_wide_legalization { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
+with_wide_legalization { repair_hold }
+detailed_placement -max_displacement $wide_displacement
 global_route -end_incremental
 
 # The incremental route prints no congestion table, so the repaired
@@ -88,9 +89,9 @@ if { [worst_global_hold $global_timing] < $route_hold_margin } {
   puts [format "global route: hold WNS %.1f ps before its second repair" [worst_global_hold $global_timing]]
   global_route -start_incremental
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 30
+  with_wide_legalization { repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 30 }
   set_dont_use $hold_cells
-  detailed_placement
+  detailed_placement -max_displacement $wide_displacement
   global_route -end_incremental
   estimate_parasitics -global_routing
   set global_timing [timing_figures]
