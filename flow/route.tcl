@@ -73,29 +73,6 @@ if { $overflow > 0 } {
 estimate_parasitics -global_routing
 set global_timing [timing_figures]
 
-# HOLD ON THE FINAL GLOBAL ROUTES
-# The full route above takes the clock nets again, and in run 20 the fast
-# corner's hold went from +8.9 ps (slice) and +7.2 ps (top) at the end of the
-# repair to -32.7 and -16.3 ps on these routes, at scan hops between
-# registers whose clocks arrive far apart; sign-off then read -46.5 and
-# -20.9 ps on the extracted wires. A second hold repair runs here on the
-# incremental router, which keeps the clock routes, with a margin that allows
-# for the change from global routes to extracted wires.
-set route_hold_margin 25
-proc worst_global_hold { figures } {
-  return [expr { min([dict get $figures hold_wns_slow], [dict get $figures hold_wns_fast]) }]
-}
-if { [worst_global_hold $global_timing] < $route_hold_margin } {
-  puts [format "global route: hold WNS %.1f ps before its second repair" [worst_global_hold $global_timing]]
-  global_route -start_incremental
-  unset_dont_use $hold_cells
-  with_wide_legalization { repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 30 }
-  set_dont_use $hold_cells
-  detailed_placement -max_displacement $wide_displacement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  set global_timing [timing_figures]
-}
 # Setup read on global routes is 20 to 45 ps worse than on the detailed
 # wires on this kit, and the ECO stage repairs what is left, so the router
 # starts at up to 100 ps of miss.
