@@ -155,9 +155,13 @@ port and test pins are on the west edge, from south to north: ``reg_clk``,
 ``scan_out``.
 
 This order is frozen with the outline at RTL freeze (commit f556479). The
-top is 358.128 x 277.83 um and each slice instance 134.136 x 131.22 um.
+top is 365.904 x 277.83 um and each slice instance 136.08 x 131.22 um.
 After the freeze, either changes only for a reason from a report, a review
-or a failing test.
+or a failing test. The outline changed once since (commit ae75efd, from
+358.128 x 277.83 and 134.136 x 131.22 um): run 20's finished layouts stood
+at 54.8% and 56.4% against the 53% and 52% targets, and most of their
+router violations lay in the slice's rotator strip and the top's spine,
+which the wider outline widens. The port order did not change.
 
 Syndrome stream
 ---------------

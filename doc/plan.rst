@@ -579,13 +579,20 @@ With both columns flush with the north edge, every such net ran down the
 port strip to the south band, and global routing ended with 15,347
 overflows. Centred, it ends with 2.
 
-The slice is sized for its finished cells. The clock tree and its hold
-cells add about 8% to the placed cell area, so the core is sized for the
-synthesized area times 1.14 for repair and 1.08 for the tree, at 53%. It
-is placed at 49.5% and reaches 53.2% after the tree. Sized for 53% at
-placement, it reached 57% after the tree, and the detailed router could not
-clear the M2 to M5 tracks that the dense supply straps leave. The extra
-area went into height (131.22 um), which also brings the top to 1.29:1.
+The slice is sized for its finished cells. The core is sized for the
+synthesized area times a repair allowance and a tree allowance, at 53%.
+Sized for 53% at placement, an early slice reached 57% after the tree, and
+the detailed router could not clear the M2 to M5 tracks that the dense
+supply straps leave; that extra area went into height (131.22 um). Run 20,
+with allowances of 1.14 and 1.08, placed at 49.5% and finished at 54.8%:
+the tree, its hold cells and the routing repair grew the placed cells by
+10.7%, not 8%, and 71% of the router's violations lay in the rotator
+strip. The allowances are now 1.16 and 1.10 (repair grew the cells by
+15.0% in run 20 and by 16.4% with the slice checks' reset guard), which
+widens the die to 136.08 um; the extra width goes to the rotator strip,
+since every other column is placed from an edge. Run 22 placed at 48.5%.
+The top's tree allowance is 1.07 (run 20: 51.5% placed, 56.4% finished),
+which widens the spine; run 22 placed the top at 48.4%.
 
 .. list-table::
    :header-rows: 1
@@ -594,24 +601,25 @@ area went into height (131.22 um), which also brings the top to 1.29:1.
      - Slice
      - Top
    * - Die
-     - 134.136 x 131.22 um
-     - 358.128 x 277.83 um (1.29:1)
+     - 136.08 x 131.22 um
+     - 365.904 x 277.83 um (1.32:1)
    * - Macro area with halos and cut rows
      - 9,241 um2
      - four slices, three SRAMs
    * - Cell area after placement
-     - 3,577 um2
-     - 7,721 um2
+     - 3,624 um2 (run 22)
+     - 7,668 um2 (run 22)
    * - Utilization (cells and taps over free rows)
-     - 49.5% placed, 53.2% after the tree
-     - 52.2% placed
+     - 48.5% placed (run 22)
+     - 48.4% placed (run 22)
    * - Slice pitch
      -
-     - 142.032 um north-south (10.812 um channel), 219.648 um west-east
+     - 142.032 um north-south (10.812 um channel), 225.504 um west-east
 
-The spine width follows from the top's cells at floorplan (7,145 um2), a
-6% allowance for repair and 52% utilization, plus the spine SRAMs with
-their halos, over the 273.5 um core height: 81.5 um. The
+The spine width follows from the top's cells at floorplan (7,180 um2 in
+run 22), a 6% allowance for repair, 7% for the tree and 52% utilization,
+plus the spine SRAMs with their halos, over the 273.5 um core height:
+85.4 um. The
 north-south pitch is put on the M4 track grid so that the slice pins lie on
 the top's tracks. A 50 um multiple is not reached: a west-east offset of
 200 um would fill the spine to 83%, and 250 um would leave it at 34%.
