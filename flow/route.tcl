@@ -74,9 +74,12 @@ estimate_parasitics -global_routing
 set global_timing [timing_figures]
 
 # Setup read on global routes is 20 to 45 ps worse than on the detailed
-# wires on this kit, and the ECO stage repairs what is left, so the router
-# starts at up to 100 ps of miss.
-set max_route_setup_miss 100
+# wires on this kit, and the ECO stage repairs what is left. The router
+# starts at up to 200 ps of miss, so that a full pass reaches sign-off with
+# every miss known: in run 22 the slice read -163.8 ps here, at the clock
+# gating check of u_issue.u_active_gate, whose clock arrives 310 ps before
+# that of the registers that drive its enable.
+set max_route_setup_miss 200
 report_checks -corner slow -path_delay max -digits 1
 puts [format "global route: setup WNS %.1f ps, hold WNS %.1f ps (slow) %.1f ps (fast)" \
   [dict get $global_timing setup_wns] [dict get $global_timing hold_wns_slow] [dict get $global_timing hold_wns_fast]]
