@@ -124,846 +124,846 @@ reason = "the read data is stable while the acknowledge is high, and reg_rdata l
 # Written by signoff/gen_bumps.tcl from build/tsr_top/3_pdn.odb.
 [power.sources]
 VDD = [
-  ["M9", 35.997, 82.692],
-  ["M9", 35.997, 84.470],
-  ["M9", 35.997, 86.248],
-  ["M9", 35.997, 88.026],
-  ["M9", 35.997, 89.804],
-  ["M9", 35.997, 91.582],
-  ["M9", 35.997, 93.360],
-  ["M9", 35.997, 95.138],
-  ["M9", 30.441, 82.692],
-  ["M9", 30.441, 84.470],
-  ["M9", 30.441, 86.248],
-  ["M9", 30.441, 88.026],
-  ["M9", 30.441, 89.804],
-  ["M9", 30.441, 91.582],
-  ["M9", 30.441, 93.360],
-  ["M9", 30.441, 95.138],
-  ["M9", 24.885, 82.692],
-  ["M9", 24.885, 84.470],
-  ["M9", 24.885, 86.248],
-  ["M9", 24.885, 88.026],
-  ["M9", 24.885, 89.804],
-  ["M9", 24.885, 91.582],
-  ["M9", 24.885, 93.360],
-  ["M9", 24.885, 95.138],
-  ["M9", 35.997, 182.692],
-  ["M9", 35.997, 184.470],
-  ["M9", 35.997, 186.248],
-  ["M9", 35.997, 188.026],
-  ["M9", 35.997, 189.804],
-  ["M9", 35.997, 191.582],
-  ["M9", 35.997, 193.360],
-  ["M9", 35.997, 195.138],
-  ["M9", 30.441, 182.692],
-  ["M9", 30.441, 184.470],
-  ["M9", 30.441, 186.248],
-  ["M9", 30.441, 188.026],
-  ["M9", 30.441, 189.804],
-  ["M9", 30.441, 191.582],
-  ["M9", 30.441, 193.360],
-  ["M9", 30.441, 195.138],
-  ["M9", 24.885, 182.692],
-  ["M9", 24.885, 184.470],
-  ["M9", 24.885, 186.248],
-  ["M9", 24.885, 188.026],
-  ["M9", 24.885, 189.804],
-  ["M9", 24.885, 191.582],
-  ["M9", 24.885, 193.360],
-  ["M9", 24.885, 195.138],
-  ["M9", 86.001, 32.692],
-  ["M9", 86.001, 34.470],
-  ["M9", 86.001, 36.248],
-  ["M9", 86.001, 38.026],
-  ["M9", 86.001, 39.804],
-  ["M9", 86.001, 41.582],
-  ["M9", 86.001, 43.360],
-  ["M9", 86.001, 45.138],
-  ["M9", 80.445, 32.692],
-  ["M9", 80.445, 34.470],
-  ["M9", 80.445, 36.248],
-  ["M9", 80.445, 38.026],
-  ["M9", 80.445, 39.804],
-  ["M9", 80.445, 41.582],
-  ["M9", 80.445, 43.360],
-  ["M9", 80.445, 45.138],
-  ["M9", 74.889, 32.692],
-  ["M9", 74.889, 34.470],
-  ["M9", 74.889, 36.248],
-  ["M9", 74.889, 38.026],
-  ["M9", 74.889, 39.804],
-  ["M9", 74.889, 41.582],
-  ["M9", 74.889, 43.360],
-  ["M9", 74.889, 45.138],
-  ["M9", 86.001, 132.692],
-  ["M9", 86.001, 134.470],
-  ["M9", 86.001, 136.248],
-  ["M9", 86.001, 138.026],
-  ["M9", 86.001, 139.804],
-  ["M9", 86.001, 141.582],
-  ["M9", 86.001, 143.360],
-  ["M9", 86.001, 145.138],
-  ["M9", 80.445, 132.692],
-  ["M9", 80.445, 134.470],
-  ["M9", 80.445, 136.248],
-  ["M9", 80.445, 138.026],
-  ["M9", 80.445, 139.804],
-  ["M9", 80.445, 141.582],
-  ["M9", 80.445, 143.360],
-  ["M9", 80.445, 145.138],
-  ["M9", 74.889, 132.692],
-  ["M9", 74.889, 134.470],
-  ["M9", 74.889, 136.248],
-  ["M9", 74.889, 138.026],
-  ["M9", 74.889, 139.804],
-  ["M9", 74.889, 141.582],
-  ["M9", 74.889, 143.360],
-  ["M9", 74.889, 145.138],
-  ["M9", 86.001, 232.692],
-  ["M9", 86.001, 234.470],
-  ["M9", 86.001, 236.248],
-  ["M9", 86.001, 238.026],
-  ["M9", 86.001, 239.804],
-  ["M9", 86.001, 241.582],
-  ["M9", 86.001, 243.360],
-  ["M9", 86.001, 245.138],
-  ["M9", 80.445, 232.692],
-  ["M9", 80.445, 234.470],
-  ["M9", 80.445, 236.248],
-  ["M9", 80.445, 238.026],
-  ["M9", 80.445, 239.804],
-  ["M9", 80.445, 241.582],
-  ["M9", 80.445, 243.360],
-  ["M9", 80.445, 245.138],
-  ["M9", 74.889, 232.692],
-  ["M9", 74.889, 234.470],
-  ["M9", 74.889, 236.248],
-  ["M9", 74.889, 238.026],
-  ["M9", 74.889, 239.804],
-  ["M9", 74.889, 241.582],
-  ["M9", 74.889, 243.360],
-  ["M9", 74.889, 245.138],
-  ["M9", 136.005, 82.692],
-  ["M9", 136.005, 84.470],
-  ["M9", 136.005, 86.248],
-  ["M9", 136.005, 88.026],
-  ["M9", 136.005, 89.804],
-  ["M9", 136.005, 91.582],
-  ["M9", 136.005, 93.360],
-  ["M9", 136.005, 95.138],
-  ["M9", 130.449, 82.692],
-  ["M9", 130.449, 84.470],
-  ["M9", 130.449, 86.248],
-  ["M9", 130.449, 88.026],
-  ["M9", 130.449, 89.804],
-  ["M9", 130.449, 91.582],
-  ["M9", 130.449, 93.360],
-  ["M9", 130.449, 95.138],
-  ["M9", 124.893, 82.692],
-  ["M9", 124.893, 84.470],
-  ["M9", 124.893, 86.248],
-  ["M9", 124.893, 88.026],
-  ["M9", 124.893, 89.804],
-  ["M9", 124.893, 91.582],
-  ["M9", 124.893, 93.360],
-  ["M9", 124.893, 95.138],
-  ["M9", 136.005, 182.692],
-  ["M9", 136.005, 184.470],
-  ["M9", 136.005, 186.248],
-  ["M9", 136.005, 188.026],
-  ["M9", 136.005, 189.804],
-  ["M9", 136.005, 191.582],
-  ["M9", 136.005, 193.360],
-  ["M9", 136.005, 195.138],
-  ["M9", 130.449, 182.692],
-  ["M9", 130.449, 184.470],
-  ["M9", 130.449, 186.248],
-  ["M9", 130.449, 188.026],
-  ["M9", 130.449, 189.804],
-  ["M9", 130.449, 191.582],
-  ["M9", 130.449, 193.360],
-  ["M9", 130.449, 195.138],
-  ["M9", 124.893, 182.692],
-  ["M9", 124.893, 184.470],
-  ["M9", 124.893, 186.248],
-  ["M9", 124.893, 188.026],
-  ["M9", 124.893, 189.804],
-  ["M9", 124.893, 191.582],
-  ["M9", 124.893, 193.360],
-  ["M9", 124.893, 195.138],
-  ["M9", 186.009, 32.692],
-  ["M9", 186.009, 34.470],
-  ["M9", 186.009, 36.248],
-  ["M9", 186.009, 38.026],
-  ["M9", 186.009, 39.804],
-  ["M9", 186.009, 41.582],
-  ["M9", 186.009, 43.360],
-  ["M9", 186.009, 45.138],
-  ["M9", 180.453, 32.692],
-  ["M9", 180.453, 34.470],
-  ["M9", 180.453, 36.248],
-  ["M9", 180.453, 38.026],
-  ["M9", 180.453, 39.804],
-  ["M9", 180.453, 41.582],
-  ["M9", 180.453, 43.360],
-  ["M9", 180.453, 45.138],
-  ["M9", 174.897, 32.692],
-  ["M9", 174.897, 34.470],
-  ["M9", 174.897, 36.248],
-  ["M9", 174.897, 38.026],
-  ["M9", 174.897, 39.804],
-  ["M9", 174.897, 41.582],
-  ["M9", 174.897, 43.360],
-  ["M9", 174.897, 45.138],
-  ["M9", 186.009, 132.692],
-  ["M9", 186.009, 134.470],
-  ["M9", 186.009, 136.248],
-  ["M9", 186.009, 138.026],
-  ["M9", 186.009, 139.804],
-  ["M9", 186.009, 141.582],
-  ["M9", 186.009, 143.360],
-  ["M9", 186.009, 145.138],
-  ["M9", 180.453, 132.692],
-  ["M9", 180.453, 134.470],
-  ["M9", 180.453, 136.248],
-  ["M9", 180.453, 138.026],
-  ["M9", 180.453, 139.804],
-  ["M9", 180.453, 141.582],
-  ["M9", 180.453, 143.360],
-  ["M9", 180.453, 145.138],
-  ["M9", 174.897, 132.692],
-  ["M9", 174.897, 134.470],
-  ["M9", 174.897, 136.248],
-  ["M9", 174.897, 138.026],
-  ["M9", 174.897, 139.804],
-  ["M9", 174.897, 141.582],
-  ["M9", 174.897, 143.360],
-  ["M9", 174.897, 145.138],
-  ["M9", 186.009, 232.692],
-  ["M9", 186.009, 234.470],
-  ["M9", 186.009, 236.248],
-  ["M9", 186.009, 238.026],
-  ["M9", 186.009, 239.804],
-  ["M9", 186.009, 241.582],
-  ["M9", 186.009, 243.360],
-  ["M9", 186.009, 245.138],
-  ["M9", 180.453, 232.692],
-  ["M9", 180.453, 234.470],
-  ["M9", 180.453, 236.248],
-  ["M9", 180.453, 238.026],
-  ["M9", 180.453, 239.804],
-  ["M9", 180.453, 241.582],
-  ["M9", 180.453, 243.360],
-  ["M9", 180.453, 245.138],
-  ["M9", 174.897, 232.692],
-  ["M9", 174.897, 234.470],
-  ["M9", 174.897, 236.248],
-  ["M9", 174.897, 238.026],
-  ["M9", 174.897, 239.804],
-  ["M9", 174.897, 241.582],
-  ["M9", 174.897, 243.360],
-  ["M9", 174.897, 245.138],
-  ["M9", 236.013, 82.692],
-  ["M9", 236.013, 84.470],
-  ["M9", 236.013, 86.248],
-  ["M9", 236.013, 88.026],
-  ["M9", 236.013, 89.804],
-  ["M9", 236.013, 91.582],
-  ["M9", 236.013, 93.360],
-  ["M9", 236.013, 95.138],
-  ["M9", 230.457, 82.692],
-  ["M9", 230.457, 84.470],
-  ["M9", 230.457, 86.248],
-  ["M9", 230.457, 88.026],
-  ["M9", 230.457, 89.804],
-  ["M9", 230.457, 91.582],
-  ["M9", 230.457, 93.360],
-  ["M9", 230.457, 95.138],
-  ["M9", 224.901, 82.692],
-  ["M9", 224.901, 84.470],
-  ["M9", 224.901, 86.248],
-  ["M9", 224.901, 88.026],
-  ["M9", 224.901, 89.804],
-  ["M9", 224.901, 91.582],
-  ["M9", 224.901, 93.360],
-  ["M9", 224.901, 95.138],
-  ["M9", 236.013, 182.692],
-  ["M9", 236.013, 184.470],
-  ["M9", 236.013, 186.248],
-  ["M9", 236.013, 188.026],
-  ["M9", 236.013, 189.804],
-  ["M9", 236.013, 191.582],
-  ["M9", 236.013, 193.360],
-  ["M9", 236.013, 195.138],
-  ["M9", 230.457, 182.692],
-  ["M9", 230.457, 184.470],
-  ["M9", 230.457, 186.248],
-  ["M9", 230.457, 188.026],
-  ["M9", 230.457, 189.804],
-  ["M9", 230.457, 191.582],
-  ["M9", 230.457, 193.360],
-  ["M9", 230.457, 195.138],
-  ["M9", 224.901, 182.692],
-  ["M9", 224.901, 184.470],
-  ["M9", 224.901, 186.248],
-  ["M9", 224.901, 188.026],
-  ["M9", 224.901, 189.804],
-  ["M9", 224.901, 191.582],
-  ["M9", 224.901, 193.360],
-  ["M9", 224.901, 195.138],
-  ["M9", 286.017, 32.692],
-  ["M9", 286.017, 34.470],
-  ["M9", 286.017, 36.248],
-  ["M9", 286.017, 38.026],
-  ["M9", 286.017, 39.804],
-  ["M9", 286.017, 41.582],
-  ["M9", 286.017, 43.360],
-  ["M9", 286.017, 45.138],
-  ["M9", 280.461, 32.692],
-  ["M9", 280.461, 34.470],
-  ["M9", 280.461, 36.248],
-  ["M9", 280.461, 38.026],
-  ["M9", 280.461, 39.804],
-  ["M9", 280.461, 41.582],
-  ["M9", 280.461, 43.360],
-  ["M9", 280.461, 45.138],
-  ["M9", 274.905, 32.692],
-  ["M9", 274.905, 34.470],
-  ["M9", 274.905, 36.248],
-  ["M9", 274.905, 38.026],
-  ["M9", 274.905, 39.804],
-  ["M9", 274.905, 41.582],
-  ["M9", 274.905, 43.360],
-  ["M9", 274.905, 45.138],
-  ["M9", 286.017, 132.692],
-  ["M9", 286.017, 134.470],
-  ["M9", 286.017, 136.248],
-  ["M9", 286.017, 138.026],
-  ["M9", 286.017, 139.804],
-  ["M9", 286.017, 141.582],
-  ["M9", 286.017, 143.360],
-  ["M9", 286.017, 145.138],
-  ["M9", 280.461, 132.692],
-  ["M9", 280.461, 134.470],
-  ["M9", 280.461, 136.248],
-  ["M9", 280.461, 138.026],
-  ["M9", 280.461, 139.804],
-  ["M9", 280.461, 141.582],
-  ["M9", 280.461, 143.360],
-  ["M9", 280.461, 145.138],
-  ["M9", 274.905, 132.692],
-  ["M9", 274.905, 134.470],
-  ["M9", 274.905, 136.248],
-  ["M9", 274.905, 138.026],
-  ["M9", 274.905, 139.804],
-  ["M9", 274.905, 141.582],
-  ["M9", 274.905, 143.360],
-  ["M9", 274.905, 145.138],
-  ["M9", 286.017, 232.692],
-  ["M9", 286.017, 234.470],
-  ["M9", 286.017, 236.248],
-  ["M9", 286.017, 238.026],
-  ["M9", 286.017, 239.804],
-  ["M9", 286.017, 241.582],
-  ["M9", 286.017, 243.360],
-  ["M9", 286.017, 245.138],
-  ["M9", 280.461, 232.692],
-  ["M9", 280.461, 234.470],
-  ["M9", 280.461, 236.248],
-  ["M9", 280.461, 238.026],
-  ["M9", 280.461, 239.804],
-  ["M9", 280.461, 241.582],
-  ["M9", 280.461, 243.360],
-  ["M9", 280.461, 245.138],
-  ["M9", 274.905, 232.692],
-  ["M9", 274.905, 234.470],
-  ["M9", 274.905, 236.248],
-  ["M9", 274.905, 238.026],
-  ["M9", 274.905, 239.804],
-  ["M9", 274.905, 241.582],
-  ["M9", 274.905, 243.360],
-  ["M9", 274.905, 245.138],
-  ["M9", 336.021, 82.692],
-  ["M9", 336.021, 84.470],
-  ["M9", 336.021, 86.248],
-  ["M9", 336.021, 88.026],
-  ["M9", 336.021, 89.804],
-  ["M9", 336.021, 91.582],
-  ["M9", 336.021, 93.360],
-  ["M9", 336.021, 95.138],
-  ["M9", 330.465, 82.692],
-  ["M9", 330.465, 84.470],
-  ["M9", 330.465, 86.248],
-  ["M9", 330.465, 88.026],
-  ["M9", 330.465, 89.804],
-  ["M9", 330.465, 91.582],
-  ["M9", 330.465, 93.360],
-  ["M9", 330.465, 95.138],
-  ["M9", 324.909, 82.692],
-  ["M9", 324.909, 84.470],
-  ["M9", 324.909, 86.248],
-  ["M9", 324.909, 88.026],
-  ["M9", 324.909, 89.804],
-  ["M9", 324.909, 91.582],
-  ["M9", 324.909, 93.360],
-  ["M9", 324.909, 95.138],
-  ["M9", 336.021, 182.692],
-  ["M9", 336.021, 184.470],
-  ["M9", 336.021, 186.248],
-  ["M9", 336.021, 188.026],
-  ["M9", 336.021, 189.804],
-  ["M9", 336.021, 191.582],
-  ["M9", 336.021, 193.360],
-  ["M9", 336.021, 195.138],
-  ["M9", 330.465, 182.692],
-  ["M9", 330.465, 184.470],
-  ["M9", 330.465, 186.248],
-  ["M9", 330.465, 188.026],
-  ["M9", 330.465, 189.804],
-  ["M9", 330.465, 191.582],
-  ["M9", 330.465, 193.360],
-  ["M9", 330.465, 195.138],
-  ["M9", 324.909, 182.692],
-  ["M9", 324.909, 184.470],
-  ["M9", 324.909, 186.248],
-  ["M9", 324.909, 188.026],
-  ["M9", 324.909, 189.804],
-  ["M9", 324.909, 191.582],
-  ["M9", 324.909, 193.360],
-  ["M9", 324.909, 195.138],
+  ["M9", 39.885, 82.692],
+  ["M9", 39.885, 84.470],
+  ["M9", 39.885, 86.248],
+  ["M9", 39.885, 88.026],
+  ["M9", 39.885, 89.804],
+  ["M9", 39.885, 91.582],
+  ["M9", 39.885, 93.360],
+  ["M9", 39.885, 95.138],
+  ["M9", 34.329, 82.692],
+  ["M9", 34.329, 84.470],
+  ["M9", 34.329, 86.248],
+  ["M9", 34.329, 88.026],
+  ["M9", 34.329, 89.804],
+  ["M9", 34.329, 91.582],
+  ["M9", 34.329, 93.360],
+  ["M9", 34.329, 95.138],
+  ["M9", 28.773, 82.692],
+  ["M9", 28.773, 84.470],
+  ["M9", 28.773, 86.248],
+  ["M9", 28.773, 88.026],
+  ["M9", 28.773, 89.804],
+  ["M9", 28.773, 91.582],
+  ["M9", 28.773, 93.360],
+  ["M9", 28.773, 95.138],
+  ["M9", 39.885, 182.692],
+  ["M9", 39.885, 184.470],
+  ["M9", 39.885, 186.248],
+  ["M9", 39.885, 188.026],
+  ["M9", 39.885, 189.804],
+  ["M9", 39.885, 191.582],
+  ["M9", 39.885, 193.360],
+  ["M9", 39.885, 195.138],
+  ["M9", 34.329, 182.692],
+  ["M9", 34.329, 184.470],
+  ["M9", 34.329, 186.248],
+  ["M9", 34.329, 188.026],
+  ["M9", 34.329, 189.804],
+  ["M9", 34.329, 191.582],
+  ["M9", 34.329, 193.360],
+  ["M9", 34.329, 195.138],
+  ["M9", 28.773, 182.692],
+  ["M9", 28.773, 184.470],
+  ["M9", 28.773, 186.248],
+  ["M9", 28.773, 188.026],
+  ["M9", 28.773, 189.804],
+  ["M9", 28.773, 191.582],
+  ["M9", 28.773, 193.360],
+  ["M9", 28.773, 195.138],
+  ["M9", 89.889, 32.692],
+  ["M9", 89.889, 34.470],
+  ["M9", 89.889, 36.248],
+  ["M9", 89.889, 38.026],
+  ["M9", 89.889, 39.804],
+  ["M9", 89.889, 41.582],
+  ["M9", 89.889, 43.360],
+  ["M9", 89.889, 45.138],
+  ["M9", 84.333, 32.692],
+  ["M9", 84.333, 34.470],
+  ["M9", 84.333, 36.248],
+  ["M9", 84.333, 38.026],
+  ["M9", 84.333, 39.804],
+  ["M9", 84.333, 41.582],
+  ["M9", 84.333, 43.360],
+  ["M9", 84.333, 45.138],
+  ["M9", 78.777, 32.692],
+  ["M9", 78.777, 34.470],
+  ["M9", 78.777, 36.248],
+  ["M9", 78.777, 38.026],
+  ["M9", 78.777, 39.804],
+  ["M9", 78.777, 41.582],
+  ["M9", 78.777, 43.360],
+  ["M9", 78.777, 45.138],
+  ["M9", 89.889, 132.692],
+  ["M9", 89.889, 134.470],
+  ["M9", 89.889, 136.248],
+  ["M9", 89.889, 138.026],
+  ["M9", 89.889, 139.804],
+  ["M9", 89.889, 141.582],
+  ["M9", 89.889, 143.360],
+  ["M9", 89.889, 145.138],
+  ["M9", 84.333, 132.692],
+  ["M9", 84.333, 134.470],
+  ["M9", 84.333, 136.248],
+  ["M9", 84.333, 138.026],
+  ["M9", 84.333, 139.804],
+  ["M9", 84.333, 141.582],
+  ["M9", 84.333, 143.360],
+  ["M9", 84.333, 145.138],
+  ["M9", 78.777, 132.692],
+  ["M9", 78.777, 134.470],
+  ["M9", 78.777, 136.248],
+  ["M9", 78.777, 138.026],
+  ["M9", 78.777, 139.804],
+  ["M9", 78.777, 141.582],
+  ["M9", 78.777, 143.360],
+  ["M9", 78.777, 145.138],
+  ["M9", 89.889, 232.692],
+  ["M9", 89.889, 234.470],
+  ["M9", 89.889, 236.248],
+  ["M9", 89.889, 238.026],
+  ["M9", 89.889, 239.804],
+  ["M9", 89.889, 241.582],
+  ["M9", 89.889, 243.360],
+  ["M9", 89.889, 245.138],
+  ["M9", 84.333, 232.692],
+  ["M9", 84.333, 234.470],
+  ["M9", 84.333, 236.248],
+  ["M9", 84.333, 238.026],
+  ["M9", 84.333, 239.804],
+  ["M9", 84.333, 241.582],
+  ["M9", 84.333, 243.360],
+  ["M9", 84.333, 245.138],
+  ["M9", 78.777, 232.692],
+  ["M9", 78.777, 234.470],
+  ["M9", 78.777, 236.248],
+  ["M9", 78.777, 238.026],
+  ["M9", 78.777, 239.804],
+  ["M9", 78.777, 241.582],
+  ["M9", 78.777, 243.360],
+  ["M9", 78.777, 245.138],
+  ["M9", 139.893, 82.692],
+  ["M9", 139.893, 84.470],
+  ["M9", 139.893, 86.248],
+  ["M9", 139.893, 88.026],
+  ["M9", 139.893, 89.804],
+  ["M9", 139.893, 91.582],
+  ["M9", 139.893, 93.360],
+  ["M9", 139.893, 95.138],
+  ["M9", 134.337, 82.692],
+  ["M9", 134.337, 84.470],
+  ["M9", 134.337, 86.248],
+  ["M9", 134.337, 88.026],
+  ["M9", 134.337, 89.804],
+  ["M9", 134.337, 91.582],
+  ["M9", 134.337, 93.360],
+  ["M9", 134.337, 95.138],
+  ["M9", 128.781, 82.692],
+  ["M9", 128.781, 84.470],
+  ["M9", 128.781, 86.248],
+  ["M9", 128.781, 88.026],
+  ["M9", 128.781, 89.804],
+  ["M9", 128.781, 91.582],
+  ["M9", 128.781, 93.360],
+  ["M9", 128.781, 95.138],
+  ["M9", 139.893, 182.692],
+  ["M9", 139.893, 184.470],
+  ["M9", 139.893, 186.248],
+  ["M9", 139.893, 188.026],
+  ["M9", 139.893, 189.804],
+  ["M9", 139.893, 191.582],
+  ["M9", 139.893, 193.360],
+  ["M9", 139.893, 195.138],
+  ["M9", 134.337, 182.692],
+  ["M9", 134.337, 184.470],
+  ["M9", 134.337, 186.248],
+  ["M9", 134.337, 188.026],
+  ["M9", 134.337, 189.804],
+  ["M9", 134.337, 191.582],
+  ["M9", 134.337, 193.360],
+  ["M9", 134.337, 195.138],
+  ["M9", 128.781, 182.692],
+  ["M9", 128.781, 184.470],
+  ["M9", 128.781, 186.248],
+  ["M9", 128.781, 188.026],
+  ["M9", 128.781, 189.804],
+  ["M9", 128.781, 191.582],
+  ["M9", 128.781, 193.360],
+  ["M9", 128.781, 195.138],
+  ["M9", 189.897, 32.692],
+  ["M9", 189.897, 34.470],
+  ["M9", 189.897, 36.248],
+  ["M9", 189.897, 38.026],
+  ["M9", 189.897, 39.804],
+  ["M9", 189.897, 41.582],
+  ["M9", 189.897, 43.360],
+  ["M9", 189.897, 45.138],
+  ["M9", 184.341, 32.692],
+  ["M9", 184.341, 34.470],
+  ["M9", 184.341, 36.248],
+  ["M9", 184.341, 38.026],
+  ["M9", 184.341, 39.804],
+  ["M9", 184.341, 41.582],
+  ["M9", 184.341, 43.360],
+  ["M9", 184.341, 45.138],
+  ["M9", 178.785, 32.692],
+  ["M9", 178.785, 34.470],
+  ["M9", 178.785, 36.248],
+  ["M9", 178.785, 38.026],
+  ["M9", 178.785, 39.804],
+  ["M9", 178.785, 41.582],
+  ["M9", 178.785, 43.360],
+  ["M9", 178.785, 45.138],
+  ["M9", 189.897, 132.692],
+  ["M9", 189.897, 134.470],
+  ["M9", 189.897, 136.248],
+  ["M9", 189.897, 138.026],
+  ["M9", 189.897, 139.804],
+  ["M9", 189.897, 141.582],
+  ["M9", 189.897, 143.360],
+  ["M9", 189.897, 145.138],
+  ["M9", 184.341, 132.692],
+  ["M9", 184.341, 134.470],
+  ["M9", 184.341, 136.248],
+  ["M9", 184.341, 138.026],
+  ["M9", 184.341, 139.804],
+  ["M9", 184.341, 141.582],
+  ["M9", 184.341, 143.360],
+  ["M9", 184.341, 145.138],
+  ["M9", 178.785, 132.692],
+  ["M9", 178.785, 134.470],
+  ["M9", 178.785, 136.248],
+  ["M9", 178.785, 138.026],
+  ["M9", 178.785, 139.804],
+  ["M9", 178.785, 141.582],
+  ["M9", 178.785, 143.360],
+  ["M9", 178.785, 145.138],
+  ["M9", 189.897, 232.692],
+  ["M9", 189.897, 234.470],
+  ["M9", 189.897, 236.248],
+  ["M9", 189.897, 238.026],
+  ["M9", 189.897, 239.804],
+  ["M9", 189.897, 241.582],
+  ["M9", 189.897, 243.360],
+  ["M9", 189.897, 245.138],
+  ["M9", 184.341, 232.692],
+  ["M9", 184.341, 234.470],
+  ["M9", 184.341, 236.248],
+  ["M9", 184.341, 238.026],
+  ["M9", 184.341, 239.804],
+  ["M9", 184.341, 241.582],
+  ["M9", 184.341, 243.360],
+  ["M9", 184.341, 245.138],
+  ["M9", 178.785, 232.692],
+  ["M9", 178.785, 234.470],
+  ["M9", 178.785, 236.248],
+  ["M9", 178.785, 238.026],
+  ["M9", 178.785, 239.804],
+  ["M9", 178.785, 241.582],
+  ["M9", 178.785, 243.360],
+  ["M9", 178.785, 245.138],
+  ["M9", 239.901, 82.692],
+  ["M9", 239.901, 84.470],
+  ["M9", 239.901, 86.248],
+  ["M9", 239.901, 88.026],
+  ["M9", 239.901, 89.804],
+  ["M9", 239.901, 91.582],
+  ["M9", 239.901, 93.360],
+  ["M9", 239.901, 95.138],
+  ["M9", 234.345, 82.692],
+  ["M9", 234.345, 84.470],
+  ["M9", 234.345, 86.248],
+  ["M9", 234.345, 88.026],
+  ["M9", 234.345, 89.804],
+  ["M9", 234.345, 91.582],
+  ["M9", 234.345, 93.360],
+  ["M9", 234.345, 95.138],
+  ["M9", 228.789, 82.692],
+  ["M9", 228.789, 84.470],
+  ["M9", 228.789, 86.248],
+  ["M9", 228.789, 88.026],
+  ["M9", 228.789, 89.804],
+  ["M9", 228.789, 91.582],
+  ["M9", 228.789, 93.360],
+  ["M9", 228.789, 95.138],
+  ["M9", 239.901, 182.692],
+  ["M9", 239.901, 184.470],
+  ["M9", 239.901, 186.248],
+  ["M9", 239.901, 188.026],
+  ["M9", 239.901, 189.804],
+  ["M9", 239.901, 191.582],
+  ["M9", 239.901, 193.360],
+  ["M9", 239.901, 195.138],
+  ["M9", 234.345, 182.692],
+  ["M9", 234.345, 184.470],
+  ["M9", 234.345, 186.248],
+  ["M9", 234.345, 188.026],
+  ["M9", 234.345, 189.804],
+  ["M9", 234.345, 191.582],
+  ["M9", 234.345, 193.360],
+  ["M9", 234.345, 195.138],
+  ["M9", 228.789, 182.692],
+  ["M9", 228.789, 184.470],
+  ["M9", 228.789, 186.248],
+  ["M9", 228.789, 188.026],
+  ["M9", 228.789, 189.804],
+  ["M9", 228.789, 191.582],
+  ["M9", 228.789, 193.360],
+  ["M9", 228.789, 195.138],
+  ["M9", 289.905, 32.692],
+  ["M9", 289.905, 34.470],
+  ["M9", 289.905, 36.248],
+  ["M9", 289.905, 38.026],
+  ["M9", 289.905, 39.804],
+  ["M9", 289.905, 41.582],
+  ["M9", 289.905, 43.360],
+  ["M9", 289.905, 45.138],
+  ["M9", 284.349, 32.692],
+  ["M9", 284.349, 34.470],
+  ["M9", 284.349, 36.248],
+  ["M9", 284.349, 38.026],
+  ["M9", 284.349, 39.804],
+  ["M9", 284.349, 41.582],
+  ["M9", 284.349, 43.360],
+  ["M9", 284.349, 45.138],
+  ["M9", 278.793, 32.692],
+  ["M9", 278.793, 34.470],
+  ["M9", 278.793, 36.248],
+  ["M9", 278.793, 38.026],
+  ["M9", 278.793, 39.804],
+  ["M9", 278.793, 41.582],
+  ["M9", 278.793, 43.360],
+  ["M9", 278.793, 45.138],
+  ["M9", 289.905, 132.692],
+  ["M9", 289.905, 134.470],
+  ["M9", 289.905, 136.248],
+  ["M9", 289.905, 138.026],
+  ["M9", 289.905, 139.804],
+  ["M9", 289.905, 141.582],
+  ["M9", 289.905, 143.360],
+  ["M9", 289.905, 145.138],
+  ["M9", 284.349, 132.692],
+  ["M9", 284.349, 134.470],
+  ["M9", 284.349, 136.248],
+  ["M9", 284.349, 138.026],
+  ["M9", 284.349, 139.804],
+  ["M9", 284.349, 141.582],
+  ["M9", 284.349, 143.360],
+  ["M9", 284.349, 145.138],
+  ["M9", 278.793, 132.692],
+  ["M9", 278.793, 134.470],
+  ["M9", 278.793, 136.248],
+  ["M9", 278.793, 138.026],
+  ["M9", 278.793, 139.804],
+  ["M9", 278.793, 141.582],
+  ["M9", 278.793, 143.360],
+  ["M9", 278.793, 145.138],
+  ["M9", 289.905, 232.692],
+  ["M9", 289.905, 234.470],
+  ["M9", 289.905, 236.248],
+  ["M9", 289.905, 238.026],
+  ["M9", 289.905, 239.804],
+  ["M9", 289.905, 241.582],
+  ["M9", 289.905, 243.360],
+  ["M9", 289.905, 245.138],
+  ["M9", 284.349, 232.692],
+  ["M9", 284.349, 234.470],
+  ["M9", 284.349, 236.248],
+  ["M9", 284.349, 238.026],
+  ["M9", 284.349, 239.804],
+  ["M9", 284.349, 241.582],
+  ["M9", 284.349, 243.360],
+  ["M9", 284.349, 245.138],
+  ["M9", 278.793, 232.692],
+  ["M9", 278.793, 234.470],
+  ["M9", 278.793, 236.248],
+  ["M9", 278.793, 238.026],
+  ["M9", 278.793, 239.804],
+  ["M9", 278.793, 241.582],
+  ["M9", 278.793, 243.360],
+  ["M9", 278.793, 245.138],
+  ["M9", 339.909, 82.692],
+  ["M9", 339.909, 84.470],
+  ["M9", 339.909, 86.248],
+  ["M9", 339.909, 88.026],
+  ["M9", 339.909, 89.804],
+  ["M9", 339.909, 91.582],
+  ["M9", 339.909, 93.360],
+  ["M9", 339.909, 95.138],
+  ["M9", 334.353, 82.692],
+  ["M9", 334.353, 84.470],
+  ["M9", 334.353, 86.248],
+  ["M9", 334.353, 88.026],
+  ["M9", 334.353, 89.804],
+  ["M9", 334.353, 91.582],
+  ["M9", 334.353, 93.360],
+  ["M9", 334.353, 95.138],
+  ["M9", 328.797, 82.692],
+  ["M9", 328.797, 84.470],
+  ["M9", 328.797, 86.248],
+  ["M9", 328.797, 88.026],
+  ["M9", 328.797, 89.804],
+  ["M9", 328.797, 91.582],
+  ["M9", 328.797, 93.360],
+  ["M9", 328.797, 95.138],
+  ["M9", 339.909, 182.692],
+  ["M9", 339.909, 184.470],
+  ["M9", 339.909, 186.248],
+  ["M9", 339.909, 188.026],
+  ["M9", 339.909, 189.804],
+  ["M9", 339.909, 191.582],
+  ["M9", 339.909, 193.360],
+  ["M9", 339.909, 195.138],
+  ["M9", 334.353, 182.692],
+  ["M9", 334.353, 184.470],
+  ["M9", 334.353, 186.248],
+  ["M9", 334.353, 188.026],
+  ["M9", 334.353, 189.804],
+  ["M9", 334.353, 191.582],
+  ["M9", 334.353, 193.360],
+  ["M9", 334.353, 195.138],
+  ["M9", 328.797, 182.692],
+  ["M9", 328.797, 184.470],
+  ["M9", 328.797, 186.248],
+  ["M9", 328.797, 188.026],
+  ["M9", 328.797, 189.804],
+  ["M9", 328.797, 191.582],
+  ["M9", 328.797, 193.360],
+  ["M9", 328.797, 195.138],
 ]
 VSS = [
-  ["M9", 33.219, 32.692],
-  ["M9", 33.219, 34.470],
-  ["M9", 33.219, 36.248],
-  ["M9", 33.219, 38.026],
-  ["M9", 33.219, 39.804],
-  ["M9", 33.219, 41.582],
-  ["M9", 33.219, 43.360],
-  ["M9", 33.219, 45.138],
-  ["M9", 27.663, 32.692],
-  ["M9", 27.663, 34.470],
-  ["M9", 27.663, 36.248],
-  ["M9", 27.663, 38.026],
-  ["M9", 27.663, 39.804],
-  ["M9", 27.663, 41.582],
-  ["M9", 27.663, 43.360],
-  ["M9", 27.663, 45.138],
-  ["M9", 22.107, 32.692],
-  ["M9", 22.107, 34.470],
-  ["M9", 22.107, 36.248],
-  ["M9", 22.107, 38.026],
-  ["M9", 22.107, 39.804],
-  ["M9", 22.107, 41.582],
-  ["M9", 22.107, 43.360],
-  ["M9", 22.107, 45.138],
-  ["M9", 33.219, 132.692],
-  ["M9", 33.219, 134.470],
-  ["M9", 33.219, 136.248],
-  ["M9", 33.219, 138.026],
-  ["M9", 33.219, 139.804],
-  ["M9", 33.219, 141.582],
-  ["M9", 33.219, 143.360],
-  ["M9", 33.219, 145.138],
-  ["M9", 27.663, 132.692],
-  ["M9", 27.663, 134.470],
-  ["M9", 27.663, 136.248],
-  ["M9", 27.663, 138.026],
-  ["M9", 27.663, 139.804],
-  ["M9", 27.663, 141.582],
-  ["M9", 27.663, 143.360],
-  ["M9", 27.663, 145.138],
-  ["M9", 22.107, 132.692],
-  ["M9", 22.107, 134.470],
-  ["M9", 22.107, 136.248],
-  ["M9", 22.107, 138.026],
-  ["M9", 22.107, 139.804],
-  ["M9", 22.107, 141.582],
-  ["M9", 22.107, 143.360],
-  ["M9", 22.107, 145.138],
-  ["M9", 33.219, 232.692],
-  ["M9", 33.219, 234.470],
-  ["M9", 33.219, 236.248],
-  ["M9", 33.219, 238.026],
-  ["M9", 33.219, 239.804],
-  ["M9", 33.219, 241.582],
-  ["M9", 33.219, 243.360],
-  ["M9", 33.219, 245.138],
-  ["M9", 27.663, 232.692],
-  ["M9", 27.663, 234.470],
-  ["M9", 27.663, 236.248],
-  ["M9", 27.663, 238.026],
-  ["M9", 27.663, 239.804],
-  ["M9", 27.663, 241.582],
-  ["M9", 27.663, 243.360],
-  ["M9", 27.663, 245.138],
-  ["M9", 22.107, 232.692],
-  ["M9", 22.107, 234.470],
-  ["M9", 22.107, 236.248],
-  ["M9", 22.107, 238.026],
-  ["M9", 22.107, 239.804],
-  ["M9", 22.107, 241.582],
-  ["M9", 22.107, 243.360],
-  ["M9", 22.107, 245.138],
-  ["M9", 83.223, 82.692],
-  ["M9", 83.223, 84.470],
-  ["M9", 83.223, 86.248],
-  ["M9", 83.223, 88.026],
-  ["M9", 83.223, 89.804],
-  ["M9", 83.223, 91.582],
-  ["M9", 83.223, 93.360],
-  ["M9", 83.223, 95.138],
-  ["M9", 77.667, 82.692],
-  ["M9", 77.667, 84.470],
-  ["M9", 77.667, 86.248],
-  ["M9", 77.667, 88.026],
-  ["M9", 77.667, 89.804],
-  ["M9", 77.667, 91.582],
-  ["M9", 77.667, 93.360],
-  ["M9", 77.667, 95.138],
-  ["M9", 72.111, 82.692],
-  ["M9", 72.111, 84.470],
-  ["M9", 72.111, 86.248],
-  ["M9", 72.111, 88.026],
-  ["M9", 72.111, 89.804],
-  ["M9", 72.111, 91.582],
-  ["M9", 72.111, 93.360],
-  ["M9", 72.111, 95.138],
-  ["M9", 83.223, 182.692],
-  ["M9", 83.223, 184.470],
-  ["M9", 83.223, 186.248],
-  ["M9", 83.223, 188.026],
-  ["M9", 83.223, 189.804],
-  ["M9", 83.223, 191.582],
-  ["M9", 83.223, 193.360],
-  ["M9", 83.223, 195.138],
-  ["M9", 77.667, 182.692],
-  ["M9", 77.667, 184.470],
-  ["M9", 77.667, 186.248],
-  ["M9", 77.667, 188.026],
-  ["M9", 77.667, 189.804],
-  ["M9", 77.667, 191.582],
-  ["M9", 77.667, 193.360],
-  ["M9", 77.667, 195.138],
-  ["M9", 72.111, 182.692],
-  ["M9", 72.111, 184.470],
-  ["M9", 72.111, 186.248],
-  ["M9", 72.111, 188.026],
-  ["M9", 72.111, 189.804],
-  ["M9", 72.111, 191.582],
-  ["M9", 72.111, 193.360],
-  ["M9", 72.111, 195.138],
-  ["M9", 133.227, 32.692],
-  ["M9", 133.227, 34.470],
-  ["M9", 133.227, 36.248],
-  ["M9", 133.227, 38.026],
-  ["M9", 133.227, 39.804],
-  ["M9", 133.227, 41.582],
-  ["M9", 133.227, 43.360],
-  ["M9", 133.227, 45.138],
-  ["M9", 127.671, 32.692],
-  ["M9", 127.671, 34.470],
-  ["M9", 127.671, 36.248],
-  ["M9", 127.671, 38.026],
-  ["M9", 127.671, 39.804],
-  ["M9", 127.671, 41.582],
-  ["M9", 127.671, 43.360],
-  ["M9", 127.671, 45.138],
-  ["M9", 122.115, 32.692],
-  ["M9", 122.115, 34.470],
-  ["M9", 122.115, 36.248],
-  ["M9", 122.115, 38.026],
-  ["M9", 122.115, 39.804],
-  ["M9", 122.115, 41.582],
-  ["M9", 122.115, 43.360],
-  ["M9", 122.115, 45.138],
-  ["M9", 133.227, 132.692],
-  ["M9", 133.227, 134.470],
-  ["M9", 133.227, 136.248],
-  ["M9", 133.227, 138.026],
-  ["M9", 133.227, 139.804],
-  ["M9", 133.227, 141.582],
-  ["M9", 133.227, 143.360],
-  ["M9", 133.227, 145.138],
-  ["M9", 127.671, 132.692],
-  ["M9", 127.671, 134.470],
-  ["M9", 127.671, 136.248],
-  ["M9", 127.671, 138.026],
-  ["M9", 127.671, 139.804],
-  ["M9", 127.671, 141.582],
-  ["M9", 127.671, 143.360],
-  ["M9", 127.671, 145.138],
-  ["M9", 122.115, 132.692],
-  ["M9", 122.115, 134.470],
-  ["M9", 122.115, 136.248],
-  ["M9", 122.115, 138.026],
-  ["M9", 122.115, 139.804],
-  ["M9", 122.115, 141.582],
-  ["M9", 122.115, 143.360],
-  ["M9", 122.115, 145.138],
-  ["M9", 133.227, 232.692],
-  ["M9", 133.227, 234.470],
-  ["M9", 133.227, 236.248],
-  ["M9", 133.227, 238.026],
-  ["M9", 133.227, 239.804],
-  ["M9", 133.227, 241.582],
-  ["M9", 133.227, 243.360],
-  ["M9", 133.227, 245.138],
-  ["M9", 127.671, 232.692],
-  ["M9", 127.671, 234.470],
-  ["M9", 127.671, 236.248],
-  ["M9", 127.671, 238.026],
-  ["M9", 127.671, 239.804],
-  ["M9", 127.671, 241.582],
-  ["M9", 127.671, 243.360],
-  ["M9", 127.671, 245.138],
-  ["M9", 122.115, 232.692],
-  ["M9", 122.115, 234.470],
-  ["M9", 122.115, 236.248],
-  ["M9", 122.115, 238.026],
-  ["M9", 122.115, 239.804],
-  ["M9", 122.115, 241.582],
-  ["M9", 122.115, 243.360],
-  ["M9", 122.115, 245.138],
-  ["M9", 183.231, 82.692],
-  ["M9", 183.231, 84.470],
-  ["M9", 183.231, 86.248],
-  ["M9", 183.231, 88.026],
-  ["M9", 183.231, 89.804],
-  ["M9", 183.231, 91.582],
-  ["M9", 183.231, 93.360],
-  ["M9", 183.231, 95.138],
-  ["M9", 177.675, 82.692],
-  ["M9", 177.675, 84.470],
-  ["M9", 177.675, 86.248],
-  ["M9", 177.675, 88.026],
-  ["M9", 177.675, 89.804],
-  ["M9", 177.675, 91.582],
-  ["M9", 177.675, 93.360],
-  ["M9", 177.675, 95.138],
-  ["M9", 172.119, 82.692],
-  ["M9", 172.119, 84.470],
-  ["M9", 172.119, 86.248],
-  ["M9", 172.119, 88.026],
-  ["M9", 172.119, 89.804],
-  ["M9", 172.119, 91.582],
-  ["M9", 172.119, 93.360],
-  ["M9", 172.119, 95.138],
-  ["M9", 183.231, 182.692],
-  ["M9", 183.231, 184.470],
-  ["M9", 183.231, 186.248],
-  ["M9", 183.231, 188.026],
-  ["M9", 183.231, 189.804],
-  ["M9", 183.231, 191.582],
-  ["M9", 183.231, 193.360],
-  ["M9", 183.231, 195.138],
-  ["M9", 177.675, 182.692],
-  ["M9", 177.675, 184.470],
-  ["M9", 177.675, 186.248],
-  ["M9", 177.675, 188.026],
-  ["M9", 177.675, 189.804],
-  ["M9", 177.675, 191.582],
-  ["M9", 177.675, 193.360],
-  ["M9", 177.675, 195.138],
-  ["M9", 172.119, 182.692],
-  ["M9", 172.119, 184.470],
-  ["M9", 172.119, 186.248],
-  ["M9", 172.119, 188.026],
-  ["M9", 172.119, 189.804],
-  ["M9", 172.119, 191.582],
-  ["M9", 172.119, 193.360],
-  ["M9", 172.119, 195.138],
-  ["M9", 233.235, 32.692],
-  ["M9", 233.235, 34.470],
-  ["M9", 233.235, 36.248],
-  ["M9", 233.235, 38.026],
-  ["M9", 233.235, 39.804],
-  ["M9", 233.235, 41.582],
-  ["M9", 233.235, 43.360],
-  ["M9", 233.235, 45.138],
-  ["M9", 227.679, 32.692],
-  ["M9", 227.679, 34.470],
-  ["M9", 227.679, 36.248],
-  ["M9", 227.679, 38.026],
-  ["M9", 227.679, 39.804],
-  ["M9", 227.679, 41.582],
-  ["M9", 227.679, 43.360],
-  ["M9", 227.679, 45.138],
-  ["M9", 222.123, 32.692],
-  ["M9", 222.123, 34.470],
-  ["M9", 222.123, 36.248],
-  ["M9", 222.123, 38.026],
-  ["M9", 222.123, 39.804],
-  ["M9", 222.123, 41.582],
-  ["M9", 222.123, 43.360],
-  ["M9", 222.123, 45.138],
-  ["M9", 233.235, 132.692],
-  ["M9", 233.235, 134.470],
-  ["M9", 233.235, 136.248],
-  ["M9", 233.235, 138.026],
-  ["M9", 233.235, 139.804],
-  ["M9", 233.235, 141.582],
-  ["M9", 233.235, 143.360],
-  ["M9", 233.235, 145.138],
-  ["M9", 227.679, 132.692],
-  ["M9", 227.679, 134.470],
-  ["M9", 227.679, 136.248],
-  ["M9", 227.679, 138.026],
-  ["M9", 227.679, 139.804],
-  ["M9", 227.679, 141.582],
-  ["M9", 227.679, 143.360],
-  ["M9", 227.679, 145.138],
-  ["M9", 222.123, 132.692],
-  ["M9", 222.123, 134.470],
-  ["M9", 222.123, 136.248],
-  ["M9", 222.123, 138.026],
-  ["M9", 222.123, 139.804],
-  ["M9", 222.123, 141.582],
-  ["M9", 222.123, 143.360],
-  ["M9", 222.123, 145.138],
-  ["M9", 233.235, 232.692],
-  ["M9", 233.235, 234.470],
-  ["M9", 233.235, 236.248],
-  ["M9", 233.235, 238.026],
-  ["M9", 233.235, 239.804],
-  ["M9", 233.235, 241.582],
-  ["M9", 233.235, 243.360],
-  ["M9", 233.235, 245.138],
-  ["M9", 227.679, 232.692],
-  ["M9", 227.679, 234.470],
-  ["M9", 227.679, 236.248],
-  ["M9", 227.679, 238.026],
-  ["M9", 227.679, 239.804],
-  ["M9", 227.679, 241.582],
-  ["M9", 227.679, 243.360],
-  ["M9", 227.679, 245.138],
-  ["M9", 222.123, 232.692],
-  ["M9", 222.123, 234.470],
-  ["M9", 222.123, 236.248],
-  ["M9", 222.123, 238.026],
-  ["M9", 222.123, 239.804],
-  ["M9", 222.123, 241.582],
-  ["M9", 222.123, 243.360],
-  ["M9", 222.123, 245.138],
-  ["M9", 283.239, 82.692],
-  ["M9", 283.239, 84.470],
-  ["M9", 283.239, 86.248],
-  ["M9", 283.239, 88.026],
-  ["M9", 283.239, 89.804],
-  ["M9", 283.239, 91.582],
-  ["M9", 283.239, 93.360],
-  ["M9", 283.239, 95.138],
-  ["M9", 277.683, 82.692],
-  ["M9", 277.683, 84.470],
-  ["M9", 277.683, 86.248],
-  ["M9", 277.683, 88.026],
-  ["M9", 277.683, 89.804],
-  ["M9", 277.683, 91.582],
-  ["M9", 277.683, 93.360],
-  ["M9", 277.683, 95.138],
-  ["M9", 272.127, 82.692],
-  ["M9", 272.127, 84.470],
-  ["M9", 272.127, 86.248],
-  ["M9", 272.127, 88.026],
-  ["M9", 272.127, 89.804],
-  ["M9", 272.127, 91.582],
-  ["M9", 272.127, 93.360],
-  ["M9", 272.127, 95.138],
-  ["M9", 283.239, 182.692],
-  ["M9", 283.239, 184.470],
-  ["M9", 283.239, 186.248],
-  ["M9", 283.239, 188.026],
-  ["M9", 283.239, 189.804],
-  ["M9", 283.239, 191.582],
-  ["M9", 283.239, 193.360],
-  ["M9", 283.239, 195.138],
-  ["M9", 277.683, 182.692],
-  ["M9", 277.683, 184.470],
-  ["M9", 277.683, 186.248],
-  ["M9", 277.683, 188.026],
-  ["M9", 277.683, 189.804],
-  ["M9", 277.683, 191.582],
-  ["M9", 277.683, 193.360],
-  ["M9", 277.683, 195.138],
-  ["M9", 272.127, 182.692],
-  ["M9", 272.127, 184.470],
-  ["M9", 272.127, 186.248],
-  ["M9", 272.127, 188.026],
-  ["M9", 272.127, 189.804],
-  ["M9", 272.127, 191.582],
-  ["M9", 272.127, 193.360],
-  ["M9", 272.127, 195.138],
-  ["M9", 333.243, 32.692],
-  ["M9", 333.243, 34.470],
-  ["M9", 333.243, 36.248],
-  ["M9", 333.243, 38.026],
-  ["M9", 333.243, 39.804],
-  ["M9", 333.243, 41.582],
-  ["M9", 333.243, 43.360],
-  ["M9", 333.243, 45.138],
-  ["M9", 327.687, 32.692],
-  ["M9", 327.687, 34.470],
-  ["M9", 327.687, 36.248],
-  ["M9", 327.687, 38.026],
-  ["M9", 327.687, 39.804],
-  ["M9", 327.687, 41.582],
-  ["M9", 327.687, 43.360],
-  ["M9", 327.687, 45.138],
-  ["M9", 322.131, 32.692],
-  ["M9", 322.131, 34.470],
-  ["M9", 322.131, 36.248],
-  ["M9", 322.131, 38.026],
-  ["M9", 322.131, 39.804],
-  ["M9", 322.131, 41.582],
-  ["M9", 322.131, 43.360],
-  ["M9", 322.131, 45.138],
-  ["M9", 333.243, 132.692],
-  ["M9", 333.243, 134.470],
-  ["M9", 333.243, 136.248],
-  ["M9", 333.243, 138.026],
-  ["M9", 333.243, 139.804],
-  ["M9", 333.243, 141.582],
-  ["M9", 333.243, 143.360],
-  ["M9", 333.243, 145.138],
-  ["M9", 327.687, 132.692],
-  ["M9", 327.687, 134.470],
-  ["M9", 327.687, 136.248],
-  ["M9", 327.687, 138.026],
-  ["M9", 327.687, 139.804],
-  ["M9", 327.687, 141.582],
-  ["M9", 327.687, 143.360],
-  ["M9", 327.687, 145.138],
-  ["M9", 322.131, 132.692],
-  ["M9", 322.131, 134.470],
-  ["M9", 322.131, 136.248],
-  ["M9", 322.131, 138.026],
-  ["M9", 322.131, 139.804],
-  ["M9", 322.131, 141.582],
-  ["M9", 322.131, 143.360],
-  ["M9", 322.131, 145.138],
-  ["M9", 333.243, 232.692],
-  ["M9", 333.243, 234.470],
-  ["M9", 333.243, 236.248],
-  ["M9", 333.243, 238.026],
-  ["M9", 333.243, 239.804],
-  ["M9", 333.243, 241.582],
-  ["M9", 333.243, 243.360],
-  ["M9", 333.243, 245.138],
-  ["M9", 327.687, 232.692],
-  ["M9", 327.687, 234.470],
-  ["M9", 327.687, 236.248],
-  ["M9", 327.687, 238.026],
-  ["M9", 327.687, 239.804],
-  ["M9", 327.687, 241.582],
-  ["M9", 327.687, 243.360],
-  ["M9", 327.687, 245.138],
-  ["M9", 322.131, 232.692],
-  ["M9", 322.131, 234.470],
-  ["M9", 322.131, 236.248],
-  ["M9", 322.131, 238.026],
-  ["M9", 322.131, 239.804],
-  ["M9", 322.131, 241.582],
-  ["M9", 322.131, 243.360],
-  ["M9", 322.131, 245.138],
+  ["M9", 37.107, 32.692],
+  ["M9", 37.107, 34.470],
+  ["M9", 37.107, 36.248],
+  ["M9", 37.107, 38.026],
+  ["M9", 37.107, 39.804],
+  ["M9", 37.107, 41.582],
+  ["M9", 37.107, 43.360],
+  ["M9", 37.107, 45.138],
+  ["M9", 31.551, 32.692],
+  ["M9", 31.551, 34.470],
+  ["M9", 31.551, 36.248],
+  ["M9", 31.551, 38.026],
+  ["M9", 31.551, 39.804],
+  ["M9", 31.551, 41.582],
+  ["M9", 31.551, 43.360],
+  ["M9", 31.551, 45.138],
+  ["M9", 25.995, 32.692],
+  ["M9", 25.995, 34.470],
+  ["M9", 25.995, 36.248],
+  ["M9", 25.995, 38.026],
+  ["M9", 25.995, 39.804],
+  ["M9", 25.995, 41.582],
+  ["M9", 25.995, 43.360],
+  ["M9", 25.995, 45.138],
+  ["M9", 37.107, 132.692],
+  ["M9", 37.107, 134.470],
+  ["M9", 37.107, 136.248],
+  ["M9", 37.107, 138.026],
+  ["M9", 37.107, 139.804],
+  ["M9", 37.107, 141.582],
+  ["M9", 37.107, 143.360],
+  ["M9", 37.107, 145.138],
+  ["M9", 31.551, 132.692],
+  ["M9", 31.551, 134.470],
+  ["M9", 31.551, 136.248],
+  ["M9", 31.551, 138.026],
+  ["M9", 31.551, 139.804],
+  ["M9", 31.551, 141.582],
+  ["M9", 31.551, 143.360],
+  ["M9", 31.551, 145.138],
+  ["M9", 25.995, 132.692],
+  ["M9", 25.995, 134.470],
+  ["M9", 25.995, 136.248],
+  ["M9", 25.995, 138.026],
+  ["M9", 25.995, 139.804],
+  ["M9", 25.995, 141.582],
+  ["M9", 25.995, 143.360],
+  ["M9", 25.995, 145.138],
+  ["M9", 37.107, 232.692],
+  ["M9", 37.107, 234.470],
+  ["M9", 37.107, 236.248],
+  ["M9", 37.107, 238.026],
+  ["M9", 37.107, 239.804],
+  ["M9", 37.107, 241.582],
+  ["M9", 37.107, 243.360],
+  ["M9", 37.107, 245.138],
+  ["M9", 31.551, 232.692],
+  ["M9", 31.551, 234.470],
+  ["M9", 31.551, 236.248],
+  ["M9", 31.551, 238.026],
+  ["M9", 31.551, 239.804],
+  ["M9", 31.551, 241.582],
+  ["M9", 31.551, 243.360],
+  ["M9", 31.551, 245.138],
+  ["M9", 25.995, 232.692],
+  ["M9", 25.995, 234.470],
+  ["M9", 25.995, 236.248],
+  ["M9", 25.995, 238.026],
+  ["M9", 25.995, 239.804],
+  ["M9", 25.995, 241.582],
+  ["M9", 25.995, 243.360],
+  ["M9", 25.995, 245.138],
+  ["M9", 87.111, 82.692],
+  ["M9", 87.111, 84.470],
+  ["M9", 87.111, 86.248],
+  ["M9", 87.111, 88.026],
+  ["M9", 87.111, 89.804],
+  ["M9", 87.111, 91.582],
+  ["M9", 87.111, 93.360],
+  ["M9", 87.111, 95.138],
+  ["M9", 81.555, 82.692],
+  ["M9", 81.555, 84.470],
+  ["M9", 81.555, 86.248],
+  ["M9", 81.555, 88.026],
+  ["M9", 81.555, 89.804],
+  ["M9", 81.555, 91.582],
+  ["M9", 81.555, 93.360],
+  ["M9", 81.555, 95.138],
+  ["M9", 75.999, 82.692],
+  ["M9", 75.999, 84.470],
+  ["M9", 75.999, 86.248],
+  ["M9", 75.999, 88.026],
+  ["M9", 75.999, 89.804],
+  ["M9", 75.999, 91.582],
+  ["M9", 75.999, 93.360],
+  ["M9", 75.999, 95.138],
+  ["M9", 87.111, 182.692],
+  ["M9", 87.111, 184.470],
+  ["M9", 87.111, 186.248],
+  ["M9", 87.111, 188.026],
+  ["M9", 87.111, 189.804],
+  ["M9", 87.111, 191.582],
+  ["M9", 87.111, 193.360],
+  ["M9", 87.111, 195.138],
+  ["M9", 81.555, 182.692],
+  ["M9", 81.555, 184.470],
+  ["M9", 81.555, 186.248],
+  ["M9", 81.555, 188.026],
+  ["M9", 81.555, 189.804],
+  ["M9", 81.555, 191.582],
+  ["M9", 81.555, 193.360],
+  ["M9", 81.555, 195.138],
+  ["M9", 75.999, 182.692],
+  ["M9", 75.999, 184.470],
+  ["M9", 75.999, 186.248],
+  ["M9", 75.999, 188.026],
+  ["M9", 75.999, 189.804],
+  ["M9", 75.999, 191.582],
+  ["M9", 75.999, 193.360],
+  ["M9", 75.999, 195.138],
+  ["M9", 137.115, 32.692],
+  ["M9", 137.115, 34.470],
+  ["M9", 137.115, 36.248],
+  ["M9", 137.115, 38.026],
+  ["M9", 137.115, 39.804],
+  ["M9", 137.115, 41.582],
+  ["M9", 137.115, 43.360],
+  ["M9", 137.115, 45.138],
+  ["M9", 131.559, 32.692],
+  ["M9", 131.559, 34.470],
+  ["M9", 131.559, 36.248],
+  ["M9", 131.559, 38.026],
+  ["M9", 131.559, 39.804],
+  ["M9", 131.559, 41.582],
+  ["M9", 131.559, 43.360],
+  ["M9", 131.559, 45.138],
+  ["M9", 126.003, 32.692],
+  ["M9", 126.003, 34.470],
+  ["M9", 126.003, 36.248],
+  ["M9", 126.003, 38.026],
+  ["M9", 126.003, 39.804],
+  ["M9", 126.003, 41.582],
+  ["M9", 126.003, 43.360],
+  ["M9", 126.003, 45.138],
+  ["M9", 137.115, 132.692],
+  ["M9", 137.115, 134.470],
+  ["M9", 137.115, 136.248],
+  ["M9", 137.115, 138.026],
+  ["M9", 137.115, 139.804],
+  ["M9", 137.115, 141.582],
+  ["M9", 137.115, 143.360],
+  ["M9", 137.115, 145.138],
+  ["M9", 131.559, 132.692],
+  ["M9", 131.559, 134.470],
+  ["M9", 131.559, 136.248],
+  ["M9", 131.559, 138.026],
+  ["M9", 131.559, 139.804],
+  ["M9", 131.559, 141.582],
+  ["M9", 131.559, 143.360],
+  ["M9", 131.559, 145.138],
+  ["M9", 126.003, 132.692],
+  ["M9", 126.003, 134.470],
+  ["M9", 126.003, 136.248],
+  ["M9", 126.003, 138.026],
+  ["M9", 126.003, 139.804],
+  ["M9", 126.003, 141.582],
+  ["M9", 126.003, 143.360],
+  ["M9", 126.003, 145.138],
+  ["M9", 137.115, 232.692],
+  ["M9", 137.115, 234.470],
+  ["M9", 137.115, 236.248],
+  ["M9", 137.115, 238.026],
+  ["M9", 137.115, 239.804],
+  ["M9", 137.115, 241.582],
+  ["M9", 137.115, 243.360],
+  ["M9", 137.115, 245.138],
+  ["M9", 131.559, 232.692],
+  ["M9", 131.559, 234.470],
+  ["M9", 131.559, 236.248],
+  ["M9", 131.559, 238.026],
+  ["M9", 131.559, 239.804],
+  ["M9", 131.559, 241.582],
+  ["M9", 131.559, 243.360],
+  ["M9", 131.559, 245.138],
+  ["M9", 126.003, 232.692],
+  ["M9", 126.003, 234.470],
+  ["M9", 126.003, 236.248],
+  ["M9", 126.003, 238.026],
+  ["M9", 126.003, 239.804],
+  ["M9", 126.003, 241.582],
+  ["M9", 126.003, 243.360],
+  ["M9", 126.003, 245.138],
+  ["M9", 187.119, 82.692],
+  ["M9", 187.119, 84.470],
+  ["M9", 187.119, 86.248],
+  ["M9", 187.119, 88.026],
+  ["M9", 187.119, 89.804],
+  ["M9", 187.119, 91.582],
+  ["M9", 187.119, 93.360],
+  ["M9", 187.119, 95.138],
+  ["M9", 181.563, 82.692],
+  ["M9", 181.563, 84.470],
+  ["M9", 181.563, 86.248],
+  ["M9", 181.563, 88.026],
+  ["M9", 181.563, 89.804],
+  ["M9", 181.563, 91.582],
+  ["M9", 181.563, 93.360],
+  ["M9", 181.563, 95.138],
+  ["M9", 176.007, 82.692],
+  ["M9", 176.007, 84.470],
+  ["M9", 176.007, 86.248],
+  ["M9", 176.007, 88.026],
+  ["M9", 176.007, 89.804],
+  ["M9", 176.007, 91.582],
+  ["M9", 176.007, 93.360],
+  ["M9", 176.007, 95.138],
+  ["M9", 187.119, 182.692],
+  ["M9", 187.119, 184.470],
+  ["M9", 187.119, 186.248],
+  ["M9", 187.119, 188.026],
+  ["M9", 187.119, 189.804],
+  ["M9", 187.119, 191.582],
+  ["M9", 187.119, 193.360],
+  ["M9", 187.119, 195.138],
+  ["M9", 181.563, 182.692],
+  ["M9", 181.563, 184.470],
+  ["M9", 181.563, 186.248],
+  ["M9", 181.563, 188.026],
+  ["M9", 181.563, 189.804],
+  ["M9", 181.563, 191.582],
+  ["M9", 181.563, 193.360],
+  ["M9", 181.563, 195.138],
+  ["M9", 176.007, 182.692],
+  ["M9", 176.007, 184.470],
+  ["M9", 176.007, 186.248],
+  ["M9", 176.007, 188.026],
+  ["M9", 176.007, 189.804],
+  ["M9", 176.007, 191.582],
+  ["M9", 176.007, 193.360],
+  ["M9", 176.007, 195.138],
+  ["M9", 237.123, 32.692],
+  ["M9", 237.123, 34.470],
+  ["M9", 237.123, 36.248],
+  ["M9", 237.123, 38.026],
+  ["M9", 237.123, 39.804],
+  ["M9", 237.123, 41.582],
+  ["M9", 237.123, 43.360],
+  ["M9", 237.123, 45.138],
+  ["M9", 231.567, 32.692],
+  ["M9", 231.567, 34.470],
+  ["M9", 231.567, 36.248],
+  ["M9", 231.567, 38.026],
+  ["M9", 231.567, 39.804],
+  ["M9", 231.567, 41.582],
+  ["M9", 231.567, 43.360],
+  ["M9", 231.567, 45.138],
+  ["M9", 226.011, 32.692],
+  ["M9", 226.011, 34.470],
+  ["M9", 226.011, 36.248],
+  ["M9", 226.011, 38.026],
+  ["M9", 226.011, 39.804],
+  ["M9", 226.011, 41.582],
+  ["M9", 226.011, 43.360],
+  ["M9", 226.011, 45.138],
+  ["M9", 237.123, 132.692],
+  ["M9", 237.123, 134.470],
+  ["M9", 237.123, 136.248],
+  ["M9", 237.123, 138.026],
+  ["M9", 237.123, 139.804],
+  ["M9", 237.123, 141.582],
+  ["M9", 237.123, 143.360],
+  ["M9", 237.123, 145.138],
+  ["M9", 231.567, 132.692],
+  ["M9", 231.567, 134.470],
+  ["M9", 231.567, 136.248],
+  ["M9", 231.567, 138.026],
+  ["M9", 231.567, 139.804],
+  ["M9", 231.567, 141.582],
+  ["M9", 231.567, 143.360],
+  ["M9", 231.567, 145.138],
+  ["M9", 226.011, 132.692],
+  ["M9", 226.011, 134.470],
+  ["M9", 226.011, 136.248],
+  ["M9", 226.011, 138.026],
+  ["M9", 226.011, 139.804],
+  ["M9", 226.011, 141.582],
+  ["M9", 226.011, 143.360],
+  ["M9", 226.011, 145.138],
+  ["M9", 237.123, 232.692],
+  ["M9", 237.123, 234.470],
+  ["M9", 237.123, 236.248],
+  ["M9", 237.123, 238.026],
+  ["M9", 237.123, 239.804],
+  ["M9", 237.123, 241.582],
+  ["M9", 237.123, 243.360],
+  ["M9", 237.123, 245.138],
+  ["M9", 231.567, 232.692],
+  ["M9", 231.567, 234.470],
+  ["M9", 231.567, 236.248],
+  ["M9", 231.567, 238.026],
+  ["M9", 231.567, 239.804],
+  ["M9", 231.567, 241.582],
+  ["M9", 231.567, 243.360],
+  ["M9", 231.567, 245.138],
+  ["M9", 226.011, 232.692],
+  ["M9", 226.011, 234.470],
+  ["M9", 226.011, 236.248],
+  ["M9", 226.011, 238.026],
+  ["M9", 226.011, 239.804],
+  ["M9", 226.011, 241.582],
+  ["M9", 226.011, 243.360],
+  ["M9", 226.011, 245.138],
+  ["M9", 287.127, 82.692],
+  ["M9", 287.127, 84.470],
+  ["M9", 287.127, 86.248],
+  ["M9", 287.127, 88.026],
+  ["M9", 287.127, 89.804],
+  ["M9", 287.127, 91.582],
+  ["M9", 287.127, 93.360],
+  ["M9", 287.127, 95.138],
+  ["M9", 281.571, 82.692],
+  ["M9", 281.571, 84.470],
+  ["M9", 281.571, 86.248],
+  ["M9", 281.571, 88.026],
+  ["M9", 281.571, 89.804],
+  ["M9", 281.571, 91.582],
+  ["M9", 281.571, 93.360],
+  ["M9", 281.571, 95.138],
+  ["M9", 276.015, 82.692],
+  ["M9", 276.015, 84.470],
+  ["M9", 276.015, 86.248],
+  ["M9", 276.015, 88.026],
+  ["M9", 276.015, 89.804],
+  ["M9", 276.015, 91.582],
+  ["M9", 276.015, 93.360],
+  ["M9", 276.015, 95.138],
+  ["M9", 287.127, 182.692],
+  ["M9", 287.127, 184.470],
+  ["M9", 287.127, 186.248],
+  ["M9", 287.127, 188.026],
+  ["M9", 287.127, 189.804],
+  ["M9", 287.127, 191.582],
+  ["M9", 287.127, 193.360],
+  ["M9", 287.127, 195.138],
+  ["M9", 281.571, 182.692],
+  ["M9", 281.571, 184.470],
+  ["M9", 281.571, 186.248],
+  ["M9", 281.571, 188.026],
+  ["M9", 281.571, 189.804],
+  ["M9", 281.571, 191.582],
+  ["M9", 281.571, 193.360],
+  ["M9", 281.571, 195.138],
+  ["M9", 276.015, 182.692],
+  ["M9", 276.015, 184.470],
+  ["M9", 276.015, 186.248],
+  ["M9", 276.015, 188.026],
+  ["M9", 276.015, 189.804],
+  ["M9", 276.015, 191.582],
+  ["M9", 276.015, 193.360],
+  ["M9", 276.015, 195.138],
+  ["M9", 337.131, 32.692],
+  ["M9", 337.131, 34.470],
+  ["M9", 337.131, 36.248],
+  ["M9", 337.131, 38.026],
+  ["M9", 337.131, 39.804],
+  ["M9", 337.131, 41.582],
+  ["M9", 337.131, 43.360],
+  ["M9", 337.131, 45.138],
+  ["M9", 331.575, 32.692],
+  ["M9", 331.575, 34.470],
+  ["M9", 331.575, 36.248],
+  ["M9", 331.575, 38.026],
+  ["M9", 331.575, 39.804],
+  ["M9", 331.575, 41.582],
+  ["M9", 331.575, 43.360],
+  ["M9", 331.575, 45.138],
+  ["M9", 326.019, 32.692],
+  ["M9", 326.019, 34.470],
+  ["M9", 326.019, 36.248],
+  ["M9", 326.019, 38.026],
+  ["M9", 326.019, 39.804],
+  ["M9", 326.019, 41.582],
+  ["M9", 326.019, 43.360],
+  ["M9", 326.019, 45.138],
+  ["M9", 337.131, 132.692],
+  ["M9", 337.131, 134.470],
+  ["M9", 337.131, 136.248],
+  ["M9", 337.131, 138.026],
+  ["M9", 337.131, 139.804],
+  ["M9", 337.131, 141.582],
+  ["M9", 337.131, 143.360],
+  ["M9", 337.131, 145.138],
+  ["M9", 331.575, 132.692],
+  ["M9", 331.575, 134.470],
+  ["M9", 331.575, 136.248],
+  ["M9", 331.575, 138.026],
+  ["M9", 331.575, 139.804],
+  ["M9", 331.575, 141.582],
+  ["M9", 331.575, 143.360],
+  ["M9", 331.575, 145.138],
+  ["M9", 326.019, 132.692],
+  ["M9", 326.019, 134.470],
+  ["M9", 326.019, 136.248],
+  ["M9", 326.019, 138.026],
+  ["M9", 326.019, 139.804],
+  ["M9", 326.019, 141.582],
+  ["M9", 326.019, 143.360],
+  ["M9", 326.019, 145.138],
+  ["M9", 337.131, 232.692],
+  ["M9", 337.131, 234.470],
+  ["M9", 337.131, 236.248],
+  ["M9", 337.131, 238.026],
+  ["M9", 337.131, 239.804],
+  ["M9", 337.131, 241.582],
+  ["M9", 337.131, 243.360],
+  ["M9", 337.131, 245.138],
+  ["M9", 331.575, 232.692],
+  ["M9", 331.575, 234.470],
+  ["M9", 331.575, 236.248],
+  ["M9", 331.575, 238.026],
+  ["M9", 331.575, 239.804],
+  ["M9", 331.575, 241.582],
+  ["M9", 331.575, 243.360],
+  ["M9", 331.575, 245.138],
+  ["M9", 326.019, 232.692],
+  ["M9", 326.019, 234.470],
+  ["M9", 326.019, 236.248],
+  ["M9", 326.019, 238.026],
+  ["M9", 326.019, 239.804],
+  ["M9", 326.019, 241.582],
+  ["M9", 326.019, 243.360],
+  ["M9", 326.019, 245.138],
 ]

@@ -12,7 +12,7 @@ times.
 
 ![Finished rescue slice](runs/tsr_slice_final.png)
 
-The finished slice (run 20 in `runs/runs.rst`), 134.136 x 131.22 um: two
+The finished slice (run 22 in `runs/runs.rst`), 136.08 x 131.22 um: two
 syndrome SRAMs on the west side, the rotator strip east of them, the four
 way SRAMs and two variable-list SRAMs centred in height, facing each other
 across the compare logic, and every signal pin on the east edge, which
@@ -23,79 +23,76 @@ faces the top's spine. The red verticals are the M5 supply straps at a
 
 The design is **not signed off**. The RTL, the specification, the reference
 model and the testbench are complete at full size. The RTL is frozen at
-commit f9d38ad, the last RTL change that stands (the top's mask-builder
-assertion, for the slice's failing gatesim in run 16); after it an RTL
-change needs a reason from a report, a review or a failing test. The
-next one is known: the slice checks' reset guard (below). The south-edge port order is frozen with the
-outline in `doc/interface.rst`.
+commit ae75efd, whose change is the last one that the runs called for: the
+slice checks arm on the first reset that they see, for the top's gatesim,
+which failed from seeds 2 and 3 in run 20 and passes 22 of 22 runs in
+run 22. After it, an RTL change needs a reason from a report, a review or
+a failing test. The south-edge port order is frozen with the outline in
+`doc/interface.rst`; the outline grew once since (136.08 and 365.904 um
+wide, was 134.136 and 358.128 um), for the reason written there.
 
-Run 20 (`runs/runs.rst`) is the first whole `make signoff` run from an
-empty build folder that reached every item: both levels were synthesized,
-placed, stitched, clocked, routed, passed through the ECO stage, filled,
-extracted and streamed to GDS; `signoff run` ran on the slice and on the
-top, in func and shift mode at SS, TT and FF; and the project's own
-scripts ran on the final databases. Both levels end **SIGNOFF FAIL**:
+Run 22 (`runs/runs.rst`, commit a0615cb) is the second whole
+`make signoff` run from an empty build folder: both levels were
+synthesized, placed, stitched, clocked, routed, passed through the ECO
+stage (rejected at both levels), filled, extracted and streamed to GDS;
+`signoff run` ran on the slice in func and shift mode at SS, TT and FF;
+the own scripts ran on the final databases. The top's `signoff run` was
+killed by the kernel for memory (46.8 GB of 47 GB) after 24 of its
+checks; the others were run again apart, lvs excepted (see run 22 and
+`signoff/pending`).
 
-- slice (commit c318c23): 21 passed; failed gatesim (the run-16 pending
-  row that no longer fails); open routing, drc, lvs, slack, electrical,
-  record;
-- top (commit c318c23): 20 passed; failed gatesim, crossings, routing,
-  drc, lvs, slack, clocks, electrical, levels, record.
+- slice: **SIGNOFF FAIL**, 21 passed; failed clocks (port skew); open
+  routing, drc, lvs, slack, electrical, record;
+- top: no verdict as one run. Passed lock, size, placement, design,
+  structure, grid, crossings, equiv, coverage, corners, bench, macros, rtl,
+  gatesim, clocks, constrained, exceptions, sdc, power, mutants, and ir
+  (apart, with the bumps written again for the new outline); failed
+  parasitics (27 open nets into a mask SRAM); open routing, drc, slack,
+  electrical, levels, record; lvs not judged.
 
-Every miss stands in `signoff/pending` with its figure. The own scripts:
-scan shift through every chain of both final netlists, reset X at both
-levels, utilization and SLVT share at both levels, the grid note and the
-clear-time check pass, and each of the scan, reset and clear-time checks
-failed its bad input as it should; flat timing fails (setup -156.9 ps at
-SS, hold -49.4 ps at FF). From an empty build folder the run took
-4 h 40 min across its three starts (see run 20).
+Every miss stands in `signoff/pending` with its figure. Own scripts: scan
+shift through every chain of both final netlists, reset X at both levels,
+utilization (53.6% and 52.4%, at least 53% and 52%), SLVT share (5.3% and
+1.6%), the clear-time check (381 cycles) and the three bad-input runs
+pass; flat timing fails (setup -301.7 ps at SS, hold -91.4 ps at FF) and
+the grid note fails (3.14% at 1.25 times peak, against 3.0%).
 
-The top was built on views of the slice after its tree
-(`SLICE_VIEWS_FROM=5_cts`), so that it could be routed while the slice was
-routed. Its boundary timing is therefore an estimate, and the slice's GDS
-in the top's layout is not drawn as in the abstract that the top was
-built on, so the top's LVS was not traced and its DRC counts that too.
+Against run 20, the top improved (setup -84.7 ps from -147 ps, router
+violations 4,566 from 8,693, gatesim, crossings and clock slew passing)
+and the slice fell back (setup -293 ps from -157 ps, router violations
+14,762 from 9,260).
 
 Open, in order of weight:
 
-- Detailed routing does not converge at either level in the router's five
-  passes: the slice ends with 9,279 violations and 2,775 shorts (389 DRC
-  markers in 40 of 196 windows, 211 LVS shorts), the top with 8,693 and
-  2,391 shorts (12,733 DRC markers in 202 of 1,008 windows). A third of
-  the slice's violations lie in the 16 um rotator strip; a 22 um strip
-  took 12% off the router's first pass (run 17, not adopted: utilization
-  fell to 48.6%).
-- Setup at SS: slice -157 ps (331 of 8,352 endpoints, from the rotator
-  copies), top -147 ps (1,037 of 18,962, the mask builder); TT and FF are
-  met at both levels. The ECO stage repaired the top's setup to +37.9 ps
-  but its single router pass left paths without wire delay and broke hold
-  (-93.3 ps), and on the slice it lost setup (-325 ps); the guard
-  rejected both and passed the routed databases through.
-- Hold: slice -46.5 ps at FF (20 scan hops from the rotator's early
-  copies into the anchor entries, with 120 ps of clock skew), top
-  -20.9 ps at FF (29 scan hops into the register core); flat timing
-  -49.4 ps. The scan inputs' shift-mode hold is met since the flow stopped
-  inheriting the func SDC's hold cut (f9d38ad).
-- The top's crossing entries do not describe the register port's
-  handshake (49 unlisted crossings, scan_in to the slices among them);
-  clock slew of 128 ps at TT at 52 register-front clock pins; data slew
-  over 0.32 ns at 137 slice and 349 top pins.
-- Gatesim: the top's runs fail from seeds 2 and 3 on a slice check that
-  fires at time 0 (run 20), since the slice's rst comes from the top's
-  synchronizer. Arming the slice checks on the first reset that they see
-  (699b646) passed 22 of 22 top gatesim runs, but synthesis then gives
-  another slice netlist (the flag has no load, yet ABC's result and the
-  cells' thresholds moved), whose placement reads 50.1% against the
-  floorplan check's 49.1% +- 1, and CI failed on it. The change was
-  reverted, so the landed RTL is the one that run 20 built; it goes in
-  with the next rebuild, with the floorplan check judged on its result.
-- The grid note solves the slice's share of the drop at 1.26% (VDD) and
-  1.54% (VSS) under the top's bumps, against the 0.5% that the slice's
-  own sign-off reads (0.39%, with ideal supplies at its pins); the sum,
-  2.64% at 1.25 times peak, is within the note's 3.0%.
+- Slice setup at SS, -293 ps: the clock gating check of
+  `u_issue.u_active_gate`, whose enable comes from the 256-bit
+  lowest-anchor reduction of `u_issue.active_vector`, and whose clock
+  arrives 306 ps before the vector's registers, since the gate sits high
+  in the tree that it feeds. It is also the TT miss (-44 ps).
+- Clock wires: the tree is built on an M5 estimate, and the router takes
+  the clock nets on M2 to M5, so the slice's insertion rose from 334 ps
+  (tree stage) to 460 ps (routed, SS). The top was balanced to the tree
+  stage's views, and flat timing finds -91.4 ps of hold at FF from the
+  top's write bus into the slices' input registers; the slice's port skew
+  is 95 ps against 47 ps.
+- Routing does not converge in the router's five passes: slice 14,762
+  violations (9,100 in the port strip beside the variable-list SRAMs'
+  corners, 4,030 in the rotator strip, which the wider outline relieved
+  by about 40%), top 4,566 and 27 open nets into a mask SRAM's write-data
+  pins. Slice: 1,002 DRC markers, 213 LVS shorts.
+- The ECO stage: its single router pass leaves three to six times the
+  violations; on the top it met setup (+76.2 ps) but broke hold (-47.3 ps).
+- Hold: slice -47 ps at FF (631 endpoints, queue entries into
+  `u_issue.issue_shifts`), top -12.5 ps at FF (24 scan hops).
+- Data slew over 0.32 ns at 183 slice and 171 top pins.
+- The grid note: VSS at the top's own cells reads 2.52% at peak (run 20:
+  1.75%), 3.14% at 1.25 times.
+- The top's sign-off does not fit in the machine's memory as one run;
+  its lvs has not been judged.
 - Mutant survivors, each judged unreachable or outside the specification by
   reading the RTL, with no proof run: three in the slice and two in its
-  control set, four in the top's control set (run 20).
+  control set, four in the top's control set (read in run 20; the scores
+  are the same in run 22).
 - The bench does not reach `CODEWORDS` wrapping or unsorted variable
   lists, which software must not write.
 - `runs/signoff.csv` has no row yet, so the sign-off's record check fails;
@@ -103,7 +100,7 @@ Open, in order of weight:
 
 ![Finished top](runs/tsr_top_final.png)
 
-The finished top (run 20), 358.128 x 277.83 um: four slices, their
+The finished top (run 22), 365.904 x 277.83 um: four slices, their
 10.812 um channel, the spine between them with its mask SRAMs, and the
 pins on the south edge.
 
@@ -113,30 +110,30 @@ Figures name the run in `runs/runs.rst` that gave them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.5 ps, top +9.4 ps | 20 |
-| Core clock at SS, after the tree | >= 0 at sign-off | slice +2.4 ps, top -10.3 ps (placement parasitics) | 20 |
-| Core clock at SS, global route | >= 0 at sign-off | slice -92.6 ps, top -39.1 ps; not extracted | 20 |
-| Core clock, sign-off (extracted) | >= 0 | slice -157 ps SS (331 of 8,352 endpoints), +130 ps TT, +252 ps FF; top -147 ps SS (1,037 of 18,962), +73 ps TT, +144 ps FF; flat -156.9 ps SS | 20 |
-| Hold at FF, after the tree | >= 0 | slice +8.5 ps, top +8.2 ps; at global route -32.7 and -16.3 ps | 20 |
-| Hold, sign-off (extracted) | >= 0 | slice -10 ps SS, -46.5 ps FF; top +2.2 ps SS, -20.9 ps FF; the same in shift mode (scan inputs met); flat -49.4 ps FF | 20 |
-| Routing violations | 0 | slice 9,279 and 2,775 shorts, 389 DRC markers in 40 of 196 windows, 211 LVS shorts; top 8,693 and 2,391 shorts, 12,733 DRC markers in 202 of 1,008 windows, LVS not traced (slice abstract from its tree stage) | 20 |
-| Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2), at both levels' sign-off bench | 20 |
+| Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.4 ps, top +5.2 ps | 22 |
+| Core clock at SS, after the tree | >= 0 at sign-off | slice +2.8 ps, top +5.2 ps (placement parasitics) | 22 |
+| Core clock at SS, global route | >= 0 at sign-off | slice -163.8 ps, top -24.6 ps; not extracted | 22 |
+| Core clock, sign-off (extracted) | >= 0 | slice -293 ps SS (536 of 8,352 endpoints), -44 ps TT, +90 ps FF; top -84.7 ps SS (427 of 18,962), TT and FF met; flat -301.7 ps SS | 22 |
+| Hold at FF, after the tree | >= 0 | slice +9.0 ps, top +4.2 ps; at global route -51.1 and -19.0 ps | 22 |
+| Hold, sign-off (extracted) | >= 0 | slice -11 ps SS, -47 ps FF; top +1.7 ps SS, -12.5 ps FF; the same in shift mode; flat -91.4 ps FF | 22 |
+| Routing violations | 0 | slice 14,788 and 4,277 shorts, 1,002 DRC markers, 213 LVS shorts; top 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows, LVS not judged | 22 |
+| Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2), at both levels' sign-off bench | 22 |
 | Rotators per slice | 2 to 4 | 2 | 01 |
 | SRAM macros | 43 at R = 4 | 35 at R = 2 | 01 |
-| Cells, all levels | about 113,000 | 117,856 logic cells in the sign-off's count (4 x 18,813 + 42,604); placed with taps, tree and repair buffers 4 x 26,575 + 55,634 = 161,934 | 20 |
-| Slice utilization | 53% | 49.5% placed, 53.2% after the tree, 54.8% finished (own check: pass) | 20 |
-| Top utilization | 52% | 51.5% placed, 55.7% after the tree, 56.4% finished (own check: pass) | 20 |
-| Top aspect ratio, long edge south | about 1.3:1 | 358.128 x 277.83 um (1.29:1) | 20 |
+| Cells, all levels | about 113,000 | slice 18,689 logic cells (sign-off's count), the top's count lost with its killed run (run 20: 117,856 at all levels); placed with taps, tree and repair buffers 4 x 26,965 + 54,863 = 162,723 | 22 |
+| Slice utilization | 53% | 48.5% placed, 52.1% after the tree, 53.6% finished (own check: pass) | 22 |
+| Top utilization | 52% | 48.4% placed, 51.6% after the tree, 52.4% finished (own check: pass) | 22 |
+| Top aspect ratio, long edge south | about 1.3:1 | 365.904 x 277.83 um (1.32:1) | 22 |
 | Plain channel between slices | <= 12 um | 10.812 um | 16 |
-| SLVT share per level | <= 28% of cells | slice 5.5%, top 1.7% (own check: pass) | 20 |
-| Scan chains | <= 400 flops, one clock each | slice 12 of 301 to 302 flops; top 72 chains through the slices, 79 to 365 flops; all shift in the own simulation of the final netlists | 20 |
-| Bench | passes | 14 of 14 (slice), 15 of 15 (top) at sign-off; gatesim passes at the slice, fails at the top (a fix, 699b646, reverted; see Status) | 20 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 90% and 90%, top 100% and 80% | 20 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.5%; in CI | 20 |
-| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.390%, top 0.968% (estimates, typical-only SRAM power); grid note at 1.0 x: top share 1.55% VDD, 1.75% VSS, slice share 1.26% VDD, 1.54% VSS under the top's bumps, 2.11% summed (2.64% at 1.25 x) | 20 |
-| Power | | slice 54.6 mW, top 255.3 mW at the sign-off's workload (estimates: SRAMs 47.9 and 240.5 mW from typical-only views) | 20 |
-| Register port, stream budgets | 3.6 ns, 375 ps | in the constraints; at the top's sign-off output setup +0.221 ns and output hold +0.102 ns at SS; the input paths are within the setup figure and were not read out apart | 20 |
-| Modes | func and shift | both timed at both levels: shift setup +6.91 ns (slice), +5.71 ns (top) | 20 |
+| SLVT share per level | <= 28% of cells | slice 5.3%, top 1.6% (own check: pass) | 22 |
+| Scan chains | <= 400 flops, one clock each | slice 12 of 301 to 302 flops; top 72 chains through the slices, 79 to 365 flops; all shift in the own simulation of the final netlists | 22 |
+| Bench | passes | 14 of 14 (slice), 15 of 15 (top); gatesim passes at both levels (22 of 22 items each) | 22 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 90% and 90%, top 100% and 80% | 22 |
+| Coverage | 90% of lines and branches | slice 100% and 100% (run 22), top passes (run 22); in CI | 22 |
+| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.338%, top 1.060% (estimates, typical-only SRAM power); grid note: top's own cells 1.46% VDD, 2.52% VSS at 1.0 x, worst 3.14% at 1.25 x (fails 3.0%) | 22 |
+| Power | | slice 54.6 mW, top 255.2 mW at the sign-off's workload (estimates: SRAMs 47.9 and 240.5 mW from typical-only views) | 22 |
+| Register port, stream budgets | 3.6 ns, 375 ps | in the constraints; the top's port budgets pass in the slack check at all corners in run 22 | 22 |
+| Modes | func and shift | both timed at both levels: slice shift setup +6.92 ns SS | 22 |
 
 Figures from the SRAMs' typical-only Liberty views (derated by 10%) are
 estimates.
@@ -171,8 +168,8 @@ inputs changes, or its thread count: `THREADS` sets every stage's count and
 `THREADS_<level>_<stage>` one stage's (results differ with the count, so
 the stamps record it). `SLICE_VIEWS_FROM` names the slice stage that the
 top's views come from (default `7_final`); with an earlier stage, such as
-`5_cts`, `make signoff` builds the top beside the rest of the slice. Run 20
-was made with:
+`5_cts`, `make signoff` builds the top beside the rest of the slice. Runs 20
+and 22 were made with:
 
     make signoff THREADS=10 THREADS_tsr_slice_synth=6 THREADS_tsr_slice_floorplan=6 \
       THREADS_tsr_slice_pdn=6 THREADS_tsr_slice_place=6 THREADS_tsr_slice_cts=6 \
@@ -184,10 +181,13 @@ was made with:
 writes the views and then builds the top beside the rest of the slice;
 the slice's `signoff run` follows the slice's final stage, the top's
 follows both, then the project's own scripts run;
-`build/signoff/summary.txt` lists every item. In run 20 the slice's route
-took 1 h 41 min at 5 threads, the top's 1 h 44 min at 10 threads (31.5 GB
-at its peak), the slice's sign-off about 25 minutes and the top's about
-36 minutes.
+`build/signoff/summary.txt` lists every item. In run 22 the slice's route
+stage took 1 h 56 min at 5 threads, the top's 1 h 51 min at 10 threads
+(about 31 GB at its peak, beside the slice's 13 GB), the ECO stages about
+40 minutes, the slice's sign-off about 28 minutes. The top's sign-off
+outgrew the machine's 47 GB in run 22 (the kernel killed it with drc,
+routing and lvs running at -j 8); its remaining checks ran apart at -j 4
+and -j 1 (`signoff run --only ... --out`), lvs excepted.
 
 ## Test command
 
