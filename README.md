@@ -38,8 +38,9 @@ stage (rejected at both levels), filled, extracted and streamed to GDS;
 `signoff run` ran on the slice in func and shift mode at SS, TT and FF;
 the own scripts ran on the final databases. The top's `signoff run` was
 killed by the kernel for memory (46.8 GB of 47 GB) after 24 of its
-checks; the others were run again apart, lvs excepted (see run 22 and
-`signoff/pending`).
+checks; the others were run again apart. lvs, run alone, was killed
+at 49 GB in turn: it does not fit in this machine, and its pending row
+says so (`tool:`); no own check stands in yet.
 
 - slice: **SIGNOFF FAIL**, 21 passed; failed clocks (port skew); open
   routing, drc, lvs, slack, electrical, record;
@@ -87,8 +88,9 @@ Open, in order of weight:
 - Data slew over 0.32 ns at 183 slice and 171 top pins.
 - The grid note: VSS at the top's own cells reads 2.52% at peak (run 20:
   1.75%), 3.14% at 1.25 times.
-- The top's sign-off does not fit in the machine's memory as one run;
-  its lvs has not been judged.
+- The top's sign-off does not fit in the machine's memory as one run,
+  and its lvs not even alone (killed at 49 GB): a `tool:` row, with no
+  own stand-in yet.
 - Mutant survivors, each judged unreachable or outside the specification by
   reading the RTL, with no proof run: three in the slice and two in its
   control set, four in the top's control set (read in run 20; the scores
@@ -187,7 +189,7 @@ stage took 1 h 56 min at 5 threads, the top's 1 h 51 min at 10 threads
 40 minutes, the slice's sign-off about 28 minutes. The top's sign-off
 outgrew the machine's 47 GB in run 22 (the kernel killed it with drc,
 routing and lvs running at -j 8); its remaining checks ran apart at -j 4
-and -j 1 (`signoff run --only ... --out`), lvs excepted.
+and -j 1 (`signoff run --only ... --out`); lvs alone was killed at 49 GB.
 
 ## Test command
 
