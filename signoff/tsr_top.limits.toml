@@ -45,3 +45,7 @@ output_ns = [0.0, 3.6]
 [[goal]]
 figure = "bench_clear_cycles"
 max = 400
+
+[[goal]]
+figure = "die_area_um2"
+max = 101660
