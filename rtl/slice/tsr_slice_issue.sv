@@ -74,10 +74,17 @@ module tsr_slice_issue #(
   // lowest anchor of the active column
   logic found [9][256];
   logic several [9][256];
+  logic many [9][256];
   logic [7:0] position [9][256];
   logic [7:0] offset;
   logic more;
   logic [255:0] remaining;
+
+  // two or more anchors in the vector of the queue head, and in the active
+  // vector after its lowest anchor is probed
+  logic load_found [9][256];
+  logic load_several [9][256];
+  logic active_more;
 
   // codeword state
   logic [7:0] probes;
@@ -101,11 +108,13 @@ module tsr_slice_issue #(
 
   // LOWEST ANCHOR
   // Binary tree over the vector: each node keeps whether it has an anchor,
-  // whether it has two or more, and the offset of its lowest one.
+  // whether it has two or more, whether it has three or more, and the offset
+  // of its lowest one.
   always_comb begin
     for (int i = 0; i < 256; i++) begin
       found[0][i] = active_vector[i];
       several[0][i] = 1'b0;
+      many[0][i] = 1'b0;
       position[0][i] = '0;
     end
     for (int l = 1; l <= 8; l++) begin
@@ -113,10 +122,12 @@ module tsr_slice_issue #(
         if (n < (256 >> l)) begin
           found[l][n] = found[l-1][2*n] | found[l-1][2*n+1];
           several[l][n] = several[l-1][2*n] | several[l-1][2*n+1] | (found[l-1][2*n] & found[l-1][2*n+1]);
+          many[l][n] = many[l-1][2*n] | many[l-1][2*n+1] | (several[l-1][2*n] & found[l-1][2*n+1]) | (found[l-1][2*n] & several[l-1][2*n+1]);
           position[l][n] = found[l-1][2*n] ? position[l-1][2*n] : (position[l-1][2*n+1] | 8'(1 << (l-1)));
         end else begin
           found[l][n] = 1'b0;
           several[l][n] = 1'b0;
+          many[l][n] = 1'b0;
           position[l][n] = '0;
         end
       end
@@ -124,7 +135,40 @@ module tsr_slice_issue #(
   end
 
   assign offset = position[8][0];
-  assign more = several[8][0];
+
+  // The same count over the queue head's vector.
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      load_found[0][i] = anchor_vector[i];
+      load_several[0][i] = 1'b0;
+    end
+    for (int l = 1; l <= 8; l++) begin
+      for (int n = 0; n < 256; n++) begin
+        if (n < (256 >> l)) begin
+          load_found[l][n] = load_found[l-1][2*n] | load_found[l-1][2*n+1];
+          load_several[l][n] = load_several[l-1][2*n] | load_several[l-1][2*n+1] | (load_found[l-1][2*n] & load_found[l-1][2*n+1]);
+        end else begin
+          load_found[l][n] = 1'b0;
+          load_several[l][n] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Whether the active vector has anchors left after this probe is kept in
+  // a register, loaded beside the vector, so that the enable of the active
+  // column's clock gate comes from registered state through a few gates
+  // rather than through the tree above. It equals several[8][0] whenever
+  // the active column is valid, which the checks below assert.
+  always_ff @(posedge clk) begin
+    if (active_load) begin
+      active_more <= load_several[8][0];
+    end else if (do_probe) begin
+      active_more <= many[8][0];
+    end
+  end
+
+  assign more = active_more;
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
@@ -298,6 +342,7 @@ module tsr_slice_issue #(
       assert (!(do_scan && end_pending));
       assert (!(scan_done && scans_in_flight == 2'd0));
       assert (!(tally_valid && do_end));
+      assert (!(active_valid && active_more != several[8][0]));
     end
   end
 
