@@ -12,8 +12,10 @@ foreach port $free_test_ports {
 }
 
 set_dont_use $dont_use_cells
-# The same layers and adjustment as in the route stage.
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+# The same layers and adjustment as in the route stage, which wrote the
+# clock's layers beside its database.
+set clock_layers [string trim [read_file $level_dir/6_route.clock_layers]]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.0
 set_propagated_clock [all_clocks]
 
@@ -207,9 +209,10 @@ puts "ECO: global route overflow $eco_overflow"
 
 set drc_file $report_dir/6_route_eco.drc.rpt
 file delete -force $drc_file
-# One pass routes the rewired nets. Every further pass reworks the whole
-# layout's remaining violations, about ten minutes each on the slice.
-set route_iterations 1
+# The first pass routes the rewired nets, and the further passes rework
+# the layout's remaining violations. In run 22 a single pass left three to
+# six times the route stage's violations at both levels.
+set route_iterations 5
 # The router can stop with DRT-1231 on a pin left without an access point
 # by a new neighbour, on a net that was not rewired. The nets of that pin's
 # cell then lose their wires too and the router runs again, up to five times.

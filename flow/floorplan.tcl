@@ -32,7 +32,7 @@ puts [format "cell area %.1f um2, logic area %.1f um2, die %.2f x %.2f um" \
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin \
-    [expr { $die_width - $core_margin }] [expr { $die_height - $core_margin }]]
+    [expr { $die_width - $core_margin - $pin_channel }] [expr { $die_height - $core_margin }]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # MACROS AND PINS

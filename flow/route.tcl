@@ -12,10 +12,12 @@ foreach port $free_test_ports {
 }
 
 set_dont_use $dont_use_cells
-# The clock may use M2 and M3 here, and no track is held back: on the slice
-# after its tree, M4 and M5 alone for the clock left 9 overflows and a 10%
-# adjustment kept the router iterating, where this left 1 after 20 rounds.
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+# The clock is routed on the layers that the tree was built for (M4 and M5,
+# estimated with M5's resistance, which M4's is within 5% of). Run 22 let the
+# clock take M2 and M3 here: the slice's insertion rose from 334 ps at the
+# tree to 460 ps routed, which gave the port skew (95 ps against 47 ps) and
+# most of the hold misses. No track is held back.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.0
 set_propagated_clock [all_clocks]
 
@@ -47,10 +49,25 @@ foreach net [[block_of] getNets] {
 tee -variable route_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $report_dir/6_route.congestion.rpt]
 set overflow [global_overflow $route_log]
+set clock_layers $min_clock_layer-$max_route_layer
+# On an overflow the clock is given M2 and M3 as well, which the stage
+# report then names, since the routed clock no longer follows its estimate.
 if { $overflow > 0 } {
+  puts "global route left an overflow of $overflow with the clock on $clock_layers: routing again with the clock on $min_route_layer-$max_route_layer"
   write_db $level_dir/6_route.congested.odb
+  set clock_layers $min_route_layer-$max_route_layer
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_layers
+  tee -variable route_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/6_route.congestion.rpt]
+  set overflow [global_overflow $route_log]
+}
+if { $overflow > 0 } {
   error "global route left an overflow of $overflow, see $report_dir/6_route.congestion.rpt"
 }
+# The ECO stage routes the clock on the same layers.
+set clock_layers_file [open $level_dir/6_route.clock_layers w]
+puts $clock_layers_file $clock_layers
+close $clock_layers_file
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -99,9 +116,11 @@ if { $global_antennas > 0 } {
 # DETAILED ROUTE
 set drc_file $report_dir/6_route.drc.rpt
 file delete -force $drc_file
-# The router stops after five passes, and the sign-off counts what is left.
-# On the slice each pass takes 15 to 20 minutes.
-set route_iterations 5
+# The router stops after ten passes, and the sign-off counts what is left.
+# In run 22 each of the slice's five passes took 15 to 20 minutes at five
+# threads, and the count still fell at the fifth (15,728 to 14,762). The
+# log gives the count after each pass.
+set route_iterations 10
 detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $route_iterations
 if { ![file exists $drc_file] } {
   error "the router wrote no violation report"
@@ -115,7 +134,7 @@ save_stage 6_route
 # Extraction follows the save, because it drops the router's patches.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/6_route.spef
-stage_report 6_route 1 [list "global route overflow 0" \
+stage_report 6_route 1 [list "global route overflow 0" "clock routed on $clock_layers" \
   [format "global route setup WNS %.1f ps" [dict get $global_timing setup_wns]] \
   "router violations $drc_count" "antenna violations $antennas"]
 stage_image 6_route

@@ -64,6 +64,8 @@ set hold_margin 10
 # repair, where one stands in for two or three buffers.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set place_density_margin 0.08
+# Width of a channel without rows between the core and the pin edge.
+set pin_channel 0.0
 set placement_layer_adjustment 0.10
 set min_route_layer M2
 set min_clock_layer M4

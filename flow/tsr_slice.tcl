@@ -21,10 +21,25 @@ set repair_allowance 1.16
 # goes to that strip, since every other column is placed from an edge.
 set tree_allowance 1.10
 set die_height 131.22
+# The outline is frozen at 136.08 x 131.22 um (the specification's size goal
+# for the slice, 17,860 um2). The width that the cell area asks for is
+# printed beside it, and the core is never widened past the frozen outline.
+set die_width 136.08
 set core_margin 2.16
 set macro_halo 2.0
 set compare_strip 12.0
+# The two variable lists stand back to back, 1 um apart: their backs carry no
+# pins and no row fits between their halos. In run 22 they stood 4 um apart
+# and the port strip, 10 um wide, took 9,100 of the slice's 14,762 router
+# violations beside the list corners, where list 1's pins and the slice's
+# ports turn into the bands north and south of the lists. The 3 um go to a
+# channel without rows between the core and the port edge (56 sites), where
+# the ports' nets run north and south on M2 to M5 free of cell pins and
+# rails. As rows, they lowered the placed utilization to 47.1%, below the
+# 48.2% that the finished 53% asks.
+set list_gap 1.0
 set port_strip 10.0
+set pin_channel 3.024
 set min_rotator_strip 16.0
 set pin_edge right
 set pin_layer M4

@@ -28,7 +28,7 @@ proc sorted_macros { master } {
 
 # Lower-left corners of the macros for a given core size, in core coordinates.
 proc slice_macro_plan { core_width core_height } {
-  global macro_halo compare_strip port_strip
+  global macro_halo compare_strip port_strip list_gap
   lassign [macro_size fakeram7_64x256] syndrome_width syndrome_height
   lassign [macro_size fakeram7_128x64] way_width way_height
   lassign [macro_size fakeram_256x128] list_width list_height
@@ -39,7 +39,7 @@ proc slice_macro_plan { core_width core_height } {
 
   # East part, placed from the port edge inward.
   set list1_x [expr { $core_width - $port_strip - $list_width }]
-  set list0_x [expr { $list1_x - 2 * $macro_halo - $list_width }]
+  set list0_x [expr { $list1_x - $list_gap - $list_width }]
   set way_x [expr { $list0_x - $compare_strip - $way_width }]
   set list_y [expr { ($core_height - $list_height) / 2 }]
 
@@ -95,7 +95,7 @@ proc rotator_strip { plan } {
 }
 
 proc level_outline { logic_area } {
-  global die_height core_margin site min_rotator_strip
+  global die_height die_width core_margin site min_rotator_strip pin_channel
   set core_height [expr { $die_height - 2 * $core_margin }]
   set trial_width 200.0
   set trial_plan [slice_macro_plan $trial_width $core_height]
@@ -107,7 +107,8 @@ proc level_outline { logic_area } {
     set core_width $min_width
   }
   set site_width 0.054
-  set die_width [expr { ceil(($core_width + 2 * $core_margin) / (4 * $site_width)) * 4 * $site_width }]
+  set asked_width [expr { ceil(($core_width + 2 * $core_margin + $pin_channel) / (4 * $site_width)) * 4 * $site_width }]
+  puts [format "die width %.2f um asked by the cell area, %.2f um frozen" $asked_width $die_width]
   return [list $die_width $die_height]
 }
 
