@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had only the
-requirements and the plan, and who worked concrete cases through it. A
-second reading of the plan against the requirements added five cases
+Before design work, concrete cases were worked through the plan with only
+the requirements and the plan at hand. A second reading of the plan against the requirements added five cases
 (R9 to R13). Each row gives the failing case, its severity, the fix taken
 into the specification, and the test or run that covers it. The bench runs
 are named as ``tsr_tb`` takes them (``+test=NAME``).

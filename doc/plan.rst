@@ -366,6 +366,16 @@ payload. The plan's estimate (24,000 per slice and 17,000 at the top) is
 replaced by these figures, and they are updated from the placed design in
 the run records.
 
+Measured sizes. Run 20 counted 117,856 logic cells at both levels (the
+sign-off's count, without taps, tree and repair buffers) against the
+requirements' 113,000, 4.3% over. The excess is the top: 42,010 synthesized
+cells against the plan's 17,000, of which the ranker alone is 29,195,
+because its sorted list of matches is built from registers and comparators
+rather than an SRAM, so that a match can be inserted in one cycle at any
+place of the list. Run 22 placed 4 x 23,987 + 49,748 = 145,696 cells, and
+finished 4 x 26,965 + 54,863 = 162,723, taps, tree, hold and repair buffers
+included.
+
 Slice pipeline
 --------------
 
