@@ -32,14 +32,15 @@ set compare_strip 12.0
 # pins and no row fits between their halos. In run 22 they stood 4 um apart
 # and the port strip, 10 um wide, took 9,100 of the slice's 14,762 router
 # violations beside the list corners, where list 1's pins and the slice's
-# ports turn into the bands north and south of the lists. The 3 um go to a
-# channel without rows between the core and the port edge (56 sites), where
-# the ports' nets run north and south on M2 to M5 free of cell pins and
-# rails. As rows, they lowered the placed utilization to 47.1%, below the
-# 48.2% that the finished 53% asks.
+# ports turn into the bands north and south of the lists. Half of the 3 um
+# goes to a channel without rows between the core and the port edge (28
+# sites), where the ports' nets reach their pins free of cell pins and
+# rails, and half to the port strip's rows. As rows, the whole 3 um lowered
+# the placed utilization to 47.1% (run 24a), and as a channel raised it to
+# 49.9% (run 24c), either side of the 48.2% +- 1 that the finished 53% asks.
 set list_gap 1.0
-set port_strip 10.0
-set pin_channel 3.024
+set port_strip 11.5
+set pin_channel 1.512
 set min_rotator_strip 16.0
 set pin_edge right
 set pin_layer M4
