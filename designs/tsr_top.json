@@ -74,6 +74,7 @@
       "+test=reg_reset +seed=5",
       "+test=gaps +seed=6",
       "+test=limits +seed=7",
+      "+test=anchor_tree +seed=8",
       "+test=workload",
       "+test=register_map"
     ]

@@ -947,6 +947,217 @@ task automatic test_limits();
   check_counters("neighbouring anchors");
 endtask
 
+// ANCHOR TREE
+// Columns whose anchors at T = 4 are exactly a planned set. Whether a column
+// has anchors left after a probe is decided over halves, quarters and so on
+// of its 256 offsets, and its last three anchors reach that decision through
+// few of them. The sets below split three anchors at every such part of the
+// offsets, so a column whose probes stop early or late changes DROPPED.
+int row_column [BLOCK_ROWS][$];
+int row_shift [BLOCK_ROWS][$];
+row_t planned [COLUMNS];
+
+function automatic void list_row_users();
+  for (int r = 0; r < BLOCK_ROWS; r++) begin
+    row_column[r].delete();
+    row_shift[r].delete();
+  end
+  for (int c = 0; c < COLUMNS; c++)
+    for (int k = 0; k < 4; k++) begin
+      row_column[row_of(shadow.columns[c], k)].push_back(c);
+      row_shift[row_of(shadow.columns[c], k)].push_back(shift_of(shadow.columns[c], k));
+    end
+endfunction
+
+function automatic bit all_checks(syndrome_t rows, int column, int offset);
+  for (int k = 0; k < 4; k++)
+    if (!rows[row_of(shadow.columns[column], k)][(offset + shift_of(shadow.columns[column], k)) % CIRCULANT])
+      return 0;
+  return 1;
+endfunction
+
+// Sets the checks of the anchors in an empty column, unless they make an anchor
+// that no column plans
+function automatic bit place_anchors(ref syndrome_t rows, input int column, input row_t anchors);
+  syndrome_t trial;
+  if (planned[column] != '0)
+    return 0;
+  trial = rows;
+  for (int j = 0; j < CIRCULANT; j++)
+    if (anchors[j])
+      set_checks(trial, shadow.columns[column], j);
+  planned[column] = anchors;
+  for (int j = 0; j < CIRCULANT; j++) begin
+    if (!anchors[j])
+      continue;
+    for (int k = 0; k < 4; k++) begin
+      int r;
+      int check;
+      r = row_of(shadow.columns[column], k);
+      check = (j + shift_of(shadow.columns[column], k)) % CIRCULANT;
+      foreach (row_column[r][u]) begin
+        int other;
+        int offset;
+        other = row_column[r][u];
+        offset = (check - row_shift[r][u] + CIRCULANT) % CIRCULANT;
+        if (!planned[other][offset] && all_checks(trial, other, offset)) begin
+          planned[column] = '0;
+          return 0;
+        end
+      end
+    end
+  end
+  rows = trial;
+  return 1;
+endfunction
+
+// Two anchors split at their own node and one in the sibling of the node at
+// this level. The pair is split at the node itself, or lies in its lower or
+// its upper half.
+function automatic row_t three_anchors(int level, int node, int pair_at);
+  row_t anchors;
+  int size;
+  int low;
+  int span;
+  size = 1 << level;
+  low = node * size;
+  span = size;
+  if (pair_at != 0)
+    span = size / 2;
+  if (pair_at == 2)
+    low += size / 2;
+  anchors = '0;
+  anchors[low + random_below(span / 2)] = 1'b1;
+  anchors[low + span / 2 + random_below(span / 2)] = 1'b1;
+  anchors[(node ^ 1) * size + random_below(size)] = 1'b1;
+  return anchors;
+endfunction
+
+function automatic row_t anchor_run(int start, int length, int step);
+  row_t anchors;
+  anchors = '0;
+  for (int i = 0; i < length; i++)
+    anchors[(start + step * i) % CIRCULANT] = 1'b1;
+  return anchors;
+endfunction
+
+// One codeword of planned columns: the shadow's anchors per slice against the
+// plan, then the masks and the dropped count of every slice against the shadow
+task automatic send_planned(string label, syndrome_t rows, int hit_columns [$]);
+  tsr_result result;
+  int expected [SLICES];
+  foreach (hit_columns[h]) begin
+    int column;
+    int offset;
+    column = hit_columns[h];
+    offset = CIRCULANT - 1;
+    while (!planned[column][offset])
+      offset--;
+    hit(rows, column, offset, single(200 + 37 * h, (5 * column + h) % COLUMNS, offset));
+  end
+  reg_wait(reg_posted - 1);
+  for (int s = 0; s < SLICES; s++)
+    expected[s] = 0;
+  for (int c = 0; c < COLUMNS; c++)
+    expected[c % SLICES] += $countones(planned[c]);
+  result = shadow.evaluate(rows);
+  for (int s = 0; s < SLICES; s++)
+    if (result.anchors[s] != expected[s] || result.dropped[s] != 0)
+      fail($sformatf("testbench: %s has %0d anchors in slice %0d, %0d dropped, planned %0d", label, result.anchors[s], s, result.dropped[s],
+                     expected[s]));
+  // Anchors 14 apart in a dense run can share a signature, so a hit may match more than once.
+  if (result.hits.size() < hit_columns.size())
+    fail($sformatf("testbench: %s has %0d matches, planned at least %0d", label, result.hits.size(), hit_columns.size()));
+  void'(send(label, rows));
+  wait_quiet();
+  for (int s = 0; s < SLICES; s++)
+    reg_expect(ADDR_DROPPED0 + 8'(s), 32'(result.dropped[s]), 32'h0000_3FFF, $sformatf("%s: DROPPED%0d", label, s));
+endtask
+
+task automatic test_anchor_tree();
+  row_t unplaced [SLICES][$];
+  row_t dense [SLICES][$];
+  syndrome_t rows;
+  int hit_columns [$];
+  int placed;
+  int sets;
+  int codewords;
+  watchdog_ns = 90000.0;
+  start_up();
+  load_all();
+  reg_write(ADDR_CTRL, 32'h0000_FF04);
+  list_row_users();
+
+  // Every slice has the same decision logic, so the sets are dealt out in turn
+  sets = 0;
+  for (int level = 1; level < 8; level++)
+    for (int node = 0; node < (CIRCULANT >> level); node++)
+      for (int pair_at = 0; pair_at < (level == 1 ? 1 : 3); pair_at++) begin
+        unplaced[sets % SLICES].push_back(three_anchors(level, node, pair_at));
+        sets++;
+      end
+  codewords = 0;
+  while (unplaced[0].size() + unplaced[1].size() + unplaced[2].size() + unplaced[3].size() > 0) begin
+    rows = '0;
+    for (int c = 0; c < COLUMNS; c++)
+      planned[c] = '0;
+    hit_columns.delete();
+    placed = 0;
+    for (int c = 0; c < COLUMNS; c++)
+      for (int attempt = 0; attempt < 6 && attempt < unplaced[c % SLICES].size(); attempt++)
+        if (place_anchors(rows, c, unplaced[c % SLICES][attempt])) begin
+          unplaced[c % SLICES].delete(attempt);
+          placed++;
+          if (hit_columns.size() < 2 && c % SLICES == (codewords + hit_columns.size()) % SLICES)
+            hit_columns.push_back(c);
+          break;
+        end
+    if (placed == 0) begin
+      fail("testbench: no planned anchor set fits in an empty codeword");
+      break;
+    end
+    send_planned($sformatf("three anchors %0d, %0d columns", codewords, placed), rows, hit_columns);
+    codewords++;
+  end
+  $display("three anchors: %0d sets in %0d codewords", sets, codewords);
+
+  // Dense runs and spread patterns, 211 anchors in each slice over a few codewords
+  for (int s = 0; s < SLICES; s++) begin
+    dense[s].push_back(anchor_run(random_below(192), 64, 1));
+    dense[s].push_back(anchor_run(random_below(CIRCULANT), 64, 4));
+    dense[s].push_back(anchor_run(96 + random_below(32), 33, 1));
+    dense[s].push_back(anchor_run(random_below(CIRCULANT), 37, 7));
+    dense[s].push_back(anchor_run(random_below(240), 5, 3));
+    dense[s].push_back(anchor_run(0, 2, 255));
+    dense[s].push_back(anchor_run(CIRCULANT - 2, 2, 1));
+    dense[s].push_back(anchor_run(0, 1, 1) | anchor_run(CIRCULANT - 1, 1, 1) | anchor_run(127, 2, 1));
+  end
+  for (int d = 0; d < 8 && dense[0].size() + dense[1].size() + dense[2].size() + dense[3].size() > 0; d++) begin
+    rows = '0;
+    for (int c = 0; c < COLUMNS; c++)
+      planned[c] = '0;
+    hit_columns.delete();
+    placed = 0;
+    for (int c = 0; c < COLUMNS; c++)
+      for (int attempt = 0; attempt < 4 && attempt < dense[c % SLICES].size(); attempt++)
+        if (place_anchors(rows, c, dense[c % SLICES][attempt])) begin
+          dense[c % SLICES].delete(attempt);
+          placed++;
+          if (hit_columns.size() < 4)
+            hit_columns.push_back(c);
+          break;
+        end
+    if (placed == 0) begin
+      fail("testbench: no dense anchor set fits in an empty codeword");
+      break;
+    end
+    send_planned($sformatf("dense %0d, %0d columns", d, placed), rows, hit_columns);
+  end
+  if (dense[0].size() + dense[1].size() + dense[2].size() + dense[3].size() > 0)
+    fail("testbench: dense anchor sets left unplaced");
+  check_counters("anchor tree");
+endtask
+
 // WORKLOAD
 task automatic test_workload();
   syndrome_t rows [4];
@@ -1088,6 +1299,7 @@ task automatic run_test();
     "reg_reset": test_reg_reset();
     "gaps": test_gaps();
     "limits": test_limits();
+    "anchor_tree": test_anchor_tree();
     "workload": test_workload();
     "register_map": test_register_map();
     default: fail({"no test named ", test_name});
