@@ -31,6 +31,20 @@ a failing test. The south-edge port order is frozen with the outline in
 `doc/interface.rst`; the outline grew once since (136.08 and 365.904 um
 wide, was 134.136 and 358.128 um), for the reason written there.
 
+Since run 22 the RTL changed once, for a reason from run 22's report
+(dd53b71): the slice's active-column clock gate takes its enable from a
+registered anchor count, since its clock gating check missed setup by
+293 ps. Bench, coverage and mutants pass at both levels on it (slice 90% and
+90%, top 100% and 85%), after a bench test of columns with three or more
+anchors (`anchor_tree`) that catches the new count trees' mutants;
+equivalence and the layout sign-off have not been run on it. The slice's floorplan,
+clock layers and router passes changed too (25f6410, 8b2d3d4). Run 24
+took the slice to global route only, as trials (`runs/runs.rst`): the
+figures in the table below are still run 22's, built at a0615cb, and
+`signoff/pending` holds run 22's rows. `runs/tsr_slice_run24_place.png`
+shows run 24d's placed slice: the two variable lists back to back and the
+channel without rows along the port edge.
+
 Run 22 (`runs/runs.rst`, commit a0615cb) is the second whole
 `make signoff` run from an empty build folder: both levels were
 synthesized, placed, stitched, clocked, routed, passed through the ECO
@@ -65,18 +79,25 @@ and the slice fell back (setup -293 ps from -157 ps, router violations
 
 Open, in order of weight:
 
-- Slice setup at SS, -293 ps: the clock gating check of
-  `u_issue.u_active_gate`, whose enable comes from the 256-bit
-  lowest-anchor reduction of `u_issue.active_vector`, and whose clock
-  arrives 306 ps before the vector's registers, since the gate sits high
-  in the tree that it feeds. It is also the TT miss (-44 ps).
-- Clock wires: the tree is built on an M5 estimate, and the router takes
-  the clock nets on M2 to M5, so the slice's insertion rose from 334 ps
-  (tree stage) to 460 ps (routed, SS). The top was balanced to the tree
+- Slice setup at SS, -293 ps in run 22: the clock gating check of
+  `u_issue.u_active_gate`, whose enable came from the 256-bit
+  lowest-anchor reduction of `u_issue.active_vector`. The RTL change of
+  dd53b71 takes that reduction out of the enable; at run 24a's global
+  route the worst path is then the anchor count from the rotators
+  (-173.5 ps, with 83 ps of clock skew against it), and -86.1 ps in run
+24d (run 22: -163.8 ps), not yet extracted.
+- Clock wires: the tree is built on an M5 estimate, and the router took
+  the clock nets on M2 to M5 in run 22, so the slice's insertion rose from
+  334 ps (tree stage) to 460 ps (routed, SS). The route stage now keeps
+  the clock on M4 and M5 (run 24a: 385.5 ps at global route against
+  330.1 ps estimated; 415.4 ps on M2 to M5), and the estimate still
+  leaves out the leaf wires' via stacks. The top was balanced to the tree
   stage's views, and flat timing finds -91.4 ps of hold at FF from the
   top's write bus into the slices' input registers; the slice's port skew
   is 95 ps against 47 ps.
 - Routing does not converge in the router's five passes: slice 14,762
+  (run 24d, after the port edge's change: 16,741 after five passes, no
+  lower than run 22's, and stopped in its sixth with the session)
   violations (9,100 in the port strip beside the variable-list SRAMs'
   corners, 4,030 in the rotator strip, which the wider outline relieved
   by about 40%), top 4,566 and 27 open nets into a mask SRAM's write-data
