@@ -96,12 +96,12 @@ Open, in order of weight:
   top's write bus into the slices' input registers; the slice's port skew
   is 95 ps against 47 ps.
 - Routing does not converge in the router's five passes: slice 14,762
-  (run 24d, after the port edge's change: 16,741 after five passes, no
-  lower than run 22's, and stopped in its sixth with the session)
   violations (9,100 in the port strip beside the variable-list SRAMs'
   corners, 4,030 in the rotator strip, which the wider outline relieved
   by about 40%), top 4,566 and 27 open nets into a mask SRAM's write-data
-  pins. Slice: 1,002 DRC markers, 213 LVS shorts.
+  pins. Slice: 1,002 DRC markers, 213 LVS shorts. Run 24d, after the port
+  edge's change, counted 16,741 after five passes, no lower than run 22,
+  and was stopped in its sixth with the session.
 - The ECO stage: its single router pass leaves three to six times the
   violations; on the top it met setup (+76.2 ps) but broke hold (-47.3 ps).
 - Hold: slice -47 ps at FF (631 endpoints, queue entries into
