@@ -115,13 +115,17 @@ if { $global_antennas > 0 } {
 
 # DETAILED ROUTE
 set drc_file $report_dir/6_route.drc.rpt
-file delete -force $drc_file
-# The router stops after ten passes, and the sign-off counts what is left.
-# In run 22 each of the slice's five passes took 15 to 20 minutes at five
-# threads, and the count still fell at the fifth (15,728 to 14,762). The
-# log gives the count after each pass.
-set route_iterations 10
-detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $route_iterations
+file delete -force $drc_file {*}[glob -nocomplain $drc_file-*]
+# The globally routed and repaired database is kept, so that a detailed
+# route can be started again from it without the 15 minutes before.
+write_db $level_dir/6_route.grt.odb
+# The router runs up to twenty passes and writes its violations after each
+# one, so that where the count stops falling can be read. In run 22 the
+# slice's count still fell at the fifth pass (15,698 to 14,762), and in
+# run 24d at its fifth (18,653 to 16,741). The log gives the count after
+# each pass.
+set route_iterations 20
+detailed_route -output_drc $drc_file -drc_report_iter_step 1 -verbose 1 -droute_end_iter $route_iterations
 if { ![file exists $drc_file] } {
   error "the router wrote no violation report"
 }
