@@ -16,8 +16,19 @@ source [file join [file dirname [info script]] tsr_top_common.sdc]
 # SCAN PORTS
 set scan_budget 2000
 set scan_inputs [get_ports {scan_en test_mode scan_in*}]
-set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_reference -max $scan_budget $scan_inputs
 set_input_delay {*}$core_reference -min 0 $scan_inputs
+
+# The register chain's output counts from reg_clk, which shifts that chain.
+# Against clk, the held access's crossing exceptions took the chain's last
+# hop, which then had no hold check.
+set scan_outputs {}
+foreach port [get_ports scan_out*] {
+  if { [get_name $port] != "scan_out\[23\]" } {
+    lappend scan_outputs $port
+  }
+}
 set_output_delay {*}$core_reference -max $scan_budget $scan_outputs
 set_output_delay {*}$core_reference -min 0 $scan_outputs
+set_output_delay {*}$register_reference -max $scan_budget [get_ports {scan_out[23]}]
+set_output_delay {*}$register_reference -min 0 [get_ports {scan_out[23]}]
