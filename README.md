@@ -155,7 +155,7 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Coverage | 90% of lines and branches | slice 100% and 100% (run 22), top passes (run 22); in CI | 22 |
 | Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.338%, top 1.060% (estimates, typical-only SRAM power); grid note: top's own cells 1.46% VDD, 2.52% VSS at 1.0 x, worst 3.14% at 1.25 x (fails 3.0%) | 22 |
 | Power | | slice 54.6 mW, top 255.2 mW at the sign-off's workload (estimates: SRAMs 47.9 and 240.5 mW from typical-only views) | 22 |
-| Register port, stream budgets | 3.6 ns, 375 ps | in the constraints; the top's port budgets pass in the slack check at all corners in run 22 | 22 |
+| Register port, stream budgets | 3.6 ns, 375 ps | in the constraints; at the top's sign-off the stream inputs miss at SS (`synd_valid` -80.9 ps into `u_intake.row_slot`, `mask_ready` -21.1 ps, 58 endpoints), TT and FF met | 22 |
 | Modes | func and shift | both timed at both levels: slice shift setup +6.92 ns SS | 22 |
 
 Figures from the SRAMs' typical-only Liberty views (derated by 10%) are
