@@ -63,6 +63,6 @@ set free_test_min_delay -60
 set free_test_max_delay 7500
 
 # CHECKS
-set macro_orientations {R0 MY}
+set macro_orientations {R0 MY MX R180}
 set slice_pitch 142.0
 set max_channel 12.0

@@ -1,7 +1,7 @@
 # Macro columns from the outer (west) edge to the port edge:
-#   syndromes (MY) | rotator strip | ways (MY) | compare | list 0 (R0), list 1 (MY) | ports
+#   syndromes (MY, R180) | rotator strip | ways (MY) | compare | list 0 (R0), list 1 (MY) | ports
 # The syndrome SRAMs stand flush with the north and south edges and face the
-# rotator strip. The four ways face the compare strip, as does variable list
+# rotator strip, with their read data pins at the slice's outer edges. The four ways face the compare strip, as does variable list
 # 0. Variable list 1 stands back to back with list 0 and faces the port strip.
 # The SRAMs block M1 to M4, so the slice's only horizontal tracks past the way
 # and list columns run in the bands above and below them. Both columns are
@@ -48,10 +48,16 @@ proc slice_macro_plan { core_width core_height } {
   if { [llength $syndromes] == 4 } {
     lappend columns [list R0 [expr { $way_x - 2 * $macro_halo - $syndrome_width }] [lrange $syndromes 2 3]]
   }
+  # The north member of a column is flipped upside down, so that its read
+  # data pins lie at its north end, beside the rotator logic that the placer
+  # puts in the north band. Upright, its read data nets ran 37 um on average
+  # (run 25, against 9 um for the south member) and the router's worst spot
+  # lay along its pin edge.
+  set flipped {MY R180 R0 MX}
   foreach column $columns {
     lassign $column orient x members
     lappend plan [list [lindex $members 0] $orient $x 0]
-    lappend plan [list [lindex $members 1] $orient $x [expr { $core_height - $syndrome_height }]]
+    lappend plan [list [lindex $members 1] [dict get $flipped $orient] $x [expr { $core_height - $syndrome_height }]]
   }
 
   set stack_height [expr { [llength $ways] * ($way_height + 2 * $macro_halo) - 2 * $macro_halo }]
