@@ -133,6 +133,32 @@ proc place_level_macros { } {
     lassign $entry name orient x y
     place_macro -macro_name $name -orientation $orient -exact \
       -location [list [snap [expr { $x + $core_margin }]] [snap [expr { $y + $core_margin }]]]
+    align_pins_to_tracks [[block_of] findInst $name]
+  }
+}
+
+# A flipped SRAM's pins lie half an M4 pitch off the tracks at a snapped
+# corner (the router found no path to seven of them in run 26), so the
+# macro is moved down onto the tracks.
+proc align_pins_to_tracks { inst } {
+  set layer [[[block_of] getTech] findLayer M4]
+  set tracks [[[block_of] findTrackGrid $layer] getGridY]
+  set pitch [expr { [lindex $tracks 1] - [lindex $tracks 0] }]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] == "SIGNAL" } {
+      set box [$iterm getBBox]
+      break
+    }
+  }
+  set centre [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set offset [expr { ($centre - [lindex $tracks 0]) % $pitch }]
+  if { $offset != 0 } {
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr { $y - $offset }]
+    $inst setPlacementStatus $status
+    puts "[$inst getName] moved down [expr { $offset / 1e3 }] um onto the M4 tracks"
   }
 }
 
