@@ -126,14 +126,18 @@ check-utilization-top:
 	$(call signoff_item,utilization-top,LEVEL=tsr_top CHECK_DB=$(abspath $(FINAL_TOP)) \
 	  openroad -no_init -no_splash -threads 1 -exit checks/utilization.tcl,^(utilization|slvt_share): )
 
-# Power comes from the sign-off's workload run where both levels have one,
-# and from the estimate otherwise.
-WORKLOAD_POWER = $(if $(wildcard $(SIGNOFF_DIR)/tsr_slice/power/instances.tsv),$(if $(wildcard \
-  $(SIGNOFF_DIR)/tsr_top/power/instances.tsv),--slice-activity $(SIGNOFF_DIR)/tsr_slice/power/instances.tsv \
-  --top-activity $(SIGNOFF_DIR)/tsr_top/power/instances.tsv))
+# Power comes from each level's sign-off workload run where it has one, and
+# from the estimate otherwise. RUN_NAME names the run in the note.
+RUN_NAME ?= make signoff
+WORKLOAD_POWER = $(if $(wildcard $(SIGNOFF_DIR)/tsr_slice/power/instances.tsv),--slice-activity \
+  $(SIGNOFF_DIR)/tsr_slice/power/instances.tsv) $(if $(wildcard $(SIGNOFF_DIR)/tsr_top/power/instances.tsv),\
+  --top-activity $(SIGNOFF_DIR)/tsr_top/power/instances.tsv)
+SIGNOFF_REPORTS = $(foreach report,$(wildcard $(SIGNOFF_DIR)/tsr_top/report.json $(SIGNOFF_DIR)/tsr_slice/report.json),\
+  --signoff-report $(report))
 check-grid:
 	$(call signoff_item,grid-note,$(CHECK_PYTHON) checks/grid_note.py --slice-database $(FINAL_SLICE) \
-	  --top-database $(FINAL_TOP) $(WORKLOAD_POWER) --work $(CHECKS_DIR)/grid-note,^grid_note: (PASS|FAIL))
+	  --top-database $(FINAL_TOP) $(WORKLOAD_POWER) $(SIGNOFF_REPORTS) --run '$(RUN_NAME)' \
+	  --commit $$(git rev-parse --short HEAD) --work $(CHECKS_DIR)/grid-note,^grid_note: (PASS|FAIL))
 
 check-clear-time:
 	$(call signoff_item,clear-time,$(CHECK_PYTHON) checks/clear_time.py --work $(CHECKS_DIR)/clear-time,^clear_time: (PASS|FAIL))

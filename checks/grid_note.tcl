@@ -3,22 +3,84 @@ source $::env(FLOW_DIR)/settings.tcl
 set work $::env(GRID_WORK)
 file mkdir $work
 
-# LIBRARIES AND DATABASE
-# Power is taken at the typical corner.
-foreach lib [cell_libraries TT] {
-  read_liberty $lib
+# The power step writes each instance's power, and the grid step solves in
+# a session of its own with no Liberty loaded. With Liberty loaded the solver
+# drew more current than it was given: one slice cell at 1 mW and every other
+# instance at zero gave 25 times the mean drop of the same solve without
+# Liberty, and the slice's worst drop ranged from 0.59% to 9.3% with the
+# timing setup of the session.
+if { $::env(GRID_STEP) == "power" } {
+  # LIBRARIES AND DATABASE
+  # Power is taken at the typical corner.
+  if { $::env(GRID_ACTIVITY) == "estimate" } {
+    foreach lib [cell_libraries TT] {
+      read_liberty $lib
+    }
+    foreach macro $sram_masters {
+      read_liberty $lib_dir/$macro.lib
+    }
+  }
+  read_db $::env(GRID_DB)
+  set block [ord::get_db_block]
+  if { $::env(GRID_ACTIVITY) == "estimate" } {
+    read_sdc constraints/$::env(LEVEL)_func.sdc
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    set_power_activity -input -activity $::env(GRID_ESTIMATE_ACTIVITY)
+    set_power_activity -global -activity $::env(GRID_ESTIMATE_ACTIVITY)
+  }
+
+  # INSTANCE POWER
+  # Every instance is given its power, fill and taps too. With a workload,
+  # each cell draws what the workload's run measured. For the estimate,
+  # every net takes one activity, as for the grid plan. Each SRAM is charged
+  # as the specification gives, and each slice instance draws the slice's
+  # own peak power.
+  set macro_watts {fakeram7_64x256 3e-3 fakeram7_128x64 3e-3 fakeram_256x128 3e-3 fakeram_256x64 3e-3 fakeram7_256x256 5e-3}
+  set measured [dict create]
+  if { $::env(GRID_ACTIVITY) != "estimate" } {
+    set handle [open $::env(GRID_ACTIVITY)]
+    gets $handle
+    while { [gets $handle line] >= 0 } {
+      set fields [split $line \t]
+      dict set measured [lindex $fields 0] [lindex $fields 5]
+    }
+    close $handle
+  }
+  set handle [open $work/power.tsv w]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [string map {\\ {}} [$inst getName]]
+    if { [dict exists $macro_watts $master] } {
+      set group sram
+      set watts [dict get $macro_watts $master]
+    } elseif { $master == "tsr_slice" } {
+      set group slice
+      set watts [expr { $::env(GRID_SLICE_MW) / 1e3 }]
+    } elseif { $::env(GRID_ACTIVITY) != "estimate" } {
+      if { ![dict exists $measured $name] } {
+        error "the workload gives no power for $name"
+      }
+      set group cell
+      set watts [dict get $measured $name]
+    } else {
+      set group cell
+      set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+    }
+    puts $handle [join [list [$inst getName] $name $master $group $watts] \t]
+  }
+  close $handle
+  exit
 }
-foreach macro $sram_masters {
-  read_liberty $lib_dir/$macro.lib
-}
+
+# DATABASE
 read_db $::env(GRID_DB)
-read_sdc constraints/$::env(LEVEL)_func.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
+puts "UNITS $units"
 
+# LAYER RESISTANCE
 # The kit gives M8 and M9 no resistance, so they take M7's sheet resistance.
 set m7 [[$tech findLayer M7] getResistance]
 foreach layer {M8 M9} {
@@ -26,56 +88,72 @@ foreach layer {M8 M9} {
     [$tech findLayer $layer] setResistance $m7
   }
 }
+set resistance [dict create]
+set handle [open $work/layers.tsv w]
+foreach layer [$tech getLayers] {
+  if { [$layer getType] == "ROUTING" || [$layer getType] == "CUT" } {
+    dict set resistance [$layer getName] [$layer getResistance]
+    puts $handle [join [list [$layer getName] [$layer getType] [$layer getResistance]] \t]
+  }
+}
+close $handle
+
+# SUPPLY WIRES
+# Written before the top's pins are turned into feed squares below.
+set handle [open $work/wires.tsv w]
+foreach name $::env(GRID_NETS) {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] } {
+        set via [$box getTechVia]
+        if { $via == "NULL" } {
+          set via [$box getBlockVia]
+        }
+        set layers "[[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+        set kind VIA
+      } else {
+        set layers [[$box getTechLayer] getName]
+        set kind [$box getWireShapeType]
+      }
+      puts $handle [join [list $name $kind $layers [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $handle [join [list $name PIN [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    puts $handle [join [list [$inst getName] MACRO [[$inst getMaster] getName] [$box xMin] [$box yMin] [$box xMax] \
+      [$box yMax]] \t]
+  }
+}
+set die [$block getDieArea]
+puts $handle [join [list - DIE - [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \t]
+close $handle
 
 # INSTANCE POWER
-# Every instance is given its power explicitly. With a workload, each
-# standard cell draws what the workload's run measured. For the estimate,
-# every net toggles at half the clock rate, as for the grid plan. Each SRAM
-# is charged as the specification gives, and each slice instance draws the
-# slice's own peak power.
-set macro_watts {fakeram7_64x256 3e-3 fakeram7_128x64 3e-3 fakeram_256x128 3e-3 fakeram_256x64 3e-3 fakeram7_256x256 5e-3}
-set measured [dict create]
-if { $::env(GRID_ACTIVITY) == "estimate" } {
-  set_power_activity -input -activity 0.5
-  set_power_activity -global -activity 0.5
-} else {
-  set handle [open $::env(GRID_ACTIVITY)]
-  gets $handle
-  while { [gets $handle line] >= 0 } {
-    set fields [split $line \t]
-    dict set measured [lindex $fields 0] [lindex $fields 5]
-  }
-  close $handle
-}
-set total 0.0
-set groups [dict create cells 0.0 srams 0.0 slices 0.0]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set name [string map {\\ {}} [$inst getName]]
-  if { [dict exists $macro_watts $master] } {
-    set watts [dict get $macro_watts $master]
-    dict set groups srams [expr { [dict get $groups srams] + $watts }]
-  } elseif { $master == "tsr_slice" } {
-    set watts [expr { $::env(GRID_SLICE_MW) / 1e3 }]
-    dict set groups slices [expr { [dict get $groups slices] + $watts }]
-  } elseif { [[$inst getMaster] getType] != "CORE" } {
-    continue
-  } elseif { [dict size $measured] > 0 } {
-    if { ![dict exists $measured $name] } {
-      error "the workload gives no power for $name"
-    }
-    set watts [dict get $measured $name]
-    dict set groups cells [expr { [dict get $groups cells] + $watts }]
-  } else {
-    set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
-    dict set groups cells [expr { [dict get $groups cells] + $watts }]
+set handle [open $work/power.tsv]
+set given 0
+while { [gets $handle line] >= 0 } {
+  lassign [split $line \t] name clean_name master group watts
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    error "the power step names $name, which the database does not hold"
   }
   set_pdnsim_inst_power -inst [$inst getName] -power $watts
-  set total [expr { $total + $watts }]
+  incr given
 }
-puts [format "POWER total %.2f mW, cells %.2f, SRAMs %.2f, slices %.2f" [expr { 1e3 * $total }] \
-  [expr { 1e3 * [dict get $groups cells] }] [expr { 1e3 * [dict get $groups srams] }] \
-  [expr { 1e3 * [dict get $groups slices] }]]
+close $handle
+if { $given != [llength [$block getInsts]] } {
+  error "the power step gives $given of [llength [$block getInsts]] instances"
+}
 
 # SOURCES
 # The top is fed at its bumps' feed points, each a square as wide as the
@@ -84,6 +162,13 @@ puts [format "POWER total %.2f mW, cells %.2f, SRAMs %.2f, slices %.2f" [expr { 
 # the pins. The slice is fed over its M6 pins, as the top's M7 reaches them.
 set sources [dict create]
 if { $::env(GRID_BUMPS) != "" } {
+  foreach name {bump_pitch bump_x bump_y} {
+    set property [odb::dbDoubleProperty_find $block $name]
+    if { $property == "NULL" } {
+      error "the database records no $name"
+    }
+    puts "BUMP $name [$property getValue]"
+  }
   set handle [open $::env(GRID_BUMPS)]
   while { [gets $handle line] >= 0 } {
     lassign $line net layer x y
@@ -130,7 +215,20 @@ proc feed_at_bumps { net points } {
   $pin setPlacementStatus FIRM
 }
 
+proc set_ideal { layers } {
+  global tech resistance ideal_factor
+  dict for {name ohms} $resistance {
+    set factor [expr { $name in $layers ? $ideal_factor : 1.0 }]
+    [$tech findLayer $name] setResistance [expr { $ohms * $factor }]
+  }
+  psm::clear_solvers
+}
+
 # ANALYSIS
+# After the full solve, each stage makes some more layers almost ideal,
+# from the sources down, so the drop that each stage removes is the share
+# of the layers that it adds.
+set ideal_factor $::env(GRID_IDEAL_FACTOR)
 set_pdnsim_net_voltage -net VDD -voltage $::env(GRID_VOLTS)
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach name $::env(GRID_NETS) {
@@ -138,5 +236,15 @@ foreach name $::env(GRID_NETS) {
   if { [dict exists $sources $name] } {
     feed_at_bumps $net [dict get $sources $name]
   }
+  set_ideal {}
   analyze_power_grid -net $name -voltage_file $work/$name.voltage.csv
+  set ideal {}
+  set stage 0
+  foreach layers $::env(GRID_STAGES) {
+    incr stage
+    lappend ideal {*}[split $layers ,]
+    set_ideal $ideal
+    analyze_power_grid -net $name -voltage_file $work/$name.stage$stage.voltage.csv
+  }
+  set_ideal {}
 }
