@@ -37,13 +37,40 @@ registered anchor count, since its clock gating check missed setup by
 293 ps. Bench, coverage and mutants pass at both levels on it (slice 90% and
 90%, top 100% and 85%), after a bench test of columns with three or more
 anchors (`anchor_tree`) that catches the new count trees' mutants;
-equivalence and the layout sign-off have not been run on it. The slice's floorplan,
-clock layers and router passes changed too (25f6410, 8b2d3d4). Run 24
-took the slice to global route only, as trials (`runs/runs.rst`): the
-figures in the table below are still run 22's, built at a0615cb, and
-`signoff/pending` holds run 22's rows. `runs/tsr_slice_run24_place.png`
-shows run 24d's placed slice: the two variable lists back to back and the
-channel without rows along the port edge.
+equivalence and the layout sign-off have not been run on it.
+
+The slice alone was rebuilt in runs 24 to 26 (`runs/runs.rst`); the top
+was not, so the figures in the table below are still run 22's, built at
+a0615cb, unless a row names another run, and `signoff/pending` holds run
+22's rows. Run 25 routed run 24d's slice with the router's violations
+written after each pass: they gathered along the north syndrome SRAM's
+read data pins, whose loads the placer put 20 to 35 um north of them, at
+the south-east corner of variable list 1, and at the supply grid's via
+stacks. Run 26 (ed68156) flips the north syndrome SRAMs (R180, moved onto
+the M4 tracks), which shortened those nets from 36.6 to 10.6 um on average
+and lowered the router's count at every pass: 34,518 against 39,200 after
+the first pass and 8,007 against 14,970 after the seventh. After its 14th
+pass of 20 it counted 3,170 and was still falling, at 20 minutes or more a
+pass; it was still routing when the session ended, so run 26 has no ECO,
+extraction or sign-off run.
+`runs/tsr_slice_run26_violations.png` shows where the rest lie. A grid
+without via stacks (run 27) failed placement and a pin order with the write
+data bus beside the lists' ends (run 28) was tried to the router's first
+passes and raised the count at the port corners; both were trials on
+ed68156 and are not in the flow.
+
+The grid note is now written by the grid script (`doc/grid_note.rst`).
+Its old solve ran in the session that had loaded the Liberty views, which
+drew more current than it was given: on run 22's databases the script now
+reads 1.17% at 1.25 times peak (VSS at `u_slice3`, each level's workload
+power, 150.6 mW, estimates), where run 22's `make signoff` read 3.14%, and
+the slice's own VSS drop equals the sign-off's 0.338%. It was run on run
+22's databases alone, not in a `make signoff` run. The top's shift
+constraints now time `scan_out[23]` against `reg_clk` (76e2ec3), since the
+held access's crossing exceptions had left it without a hold check, and
+the top's stream inputs miss their budget at SS in run 22 (`synd_valid`
+-80.9 ps), which the top's slack row now says. `doc/integration.rst` gives
+what chip integration needs, with run 22's figures.
 
 Run 22 (`runs/runs.rst`, commit a0615cb) is the second whole
 `make signoff` run from an empty build folder: both levels were
@@ -70,7 +97,8 @@ shift through every chain of both final netlists, reset X at both levels,
 utilization (53.6% and 52.4%, at least 53% and 52%), SLVT share (5.3% and
 1.6%), the clear-time check (381 cycles) and the three bad-input runs
 pass; flat timing fails (setup -301.7 ps at SS, hold -91.4 ps at FF) and
-the grid note fails (3.14% at 1.25 times peak, against 3.0%).
+the grid note failed (3.14% at 1.25 times peak, against 3.0%; 1.17% with
+the corrected solve, above).
 
 Against run 20, the top improved (setup -84.7 ps from -147 ps, router
 violations 4,566 from 8,693, gatesim, crossings and clock slew passing)
@@ -100,22 +128,25 @@ Open, in order of weight:
   corners, 4,030 in the rotator strip, which the wider outline relieved
   by about 40%), top 4,566 and 27 open nets into a mask SRAM's write-data
   pins. Slice: 1,002 DRC markers, 213 LVS shorts. Run 24d, after the port
-  edge's change, counted 16,741 after five passes, no lower than run 22,
-  and was stopped in its sixth with the session.
+  edge's change, counted 16,741 after five passes, no lower than run 22.
+  Run 26, with the north syndrome SRAMs flipped: 34,518 after the first pass, 8,007 after the seventh, 3,170 after the 14th
+  (still routing at the end of the session); the rest lie at list 1's south-east corner, in the
+  compare strip and at the grid's via stacks.
 - The ECO stage: its single router pass leaves three to six times the
   violations; on the top it met setup (+76.2 ps) but broke hold (-47.3 ps).
 - Hold: slice -47 ps at FF (631 endpoints, queue entries into
   `u_issue.issue_shifts`), top -12.5 ps at FF (24 scan hops).
 - Data slew over 0.32 ns at 183 slice and 171 top pins.
-- The grid note: VSS at the top's own cells reads 2.52% at peak (run 20:
-  1.75%), 3.14% at 1.25 times.
+- The grid note passes on run 22's databases with the corrected solve
+  (1.17% at 1.25 times) but has not been run in a `make signoff` run since.
 - The top's sign-off does not fit in the machine's memory as one run,
   and its lvs not even alone (killed at 49 GB): a `tool:` row, with no
   own stand-in yet.
 - Mutant survivors, each judged unreachable or outside the specification by
   reading the RTL, with no proof run: three in the slice and two in its
-  control set, four in the top's control set (read in run 20; the scores
-  are the same in run 22).
+  control set, three in the top's control set. A stress test in a scratch
+  copy of the bench caught none of them; the reasons are in *Runs*
+  ("Mutant survivors read again"). They stay listed weaknesses.
 - The bench does not reach `CODEWORDS` wrapping or unsorted variable
   lists, which software must not write.
 - `runs/signoff.csv` has no row yet, so the sign-off's record check fails;
@@ -153,7 +184,7 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Bench | passes | 14 of 14 (slice), 15 of 15 (top); gatesim passes at both levels (22 of 22 items each) | 22 |
 | Mutants | 85% of 30, 70% of 20 in control | slice 90% and 90%, top 100% and 80% | 22 |
 | Coverage | 90% of lines and branches | slice 100% and 100% (run 22), top passes (run 22); in CI | 22 |
-| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.338%, top 1.060% (estimates, typical-only SRAM power); grid note: top's own cells 1.46% VDD, 2.52% VSS at 1.0 x, worst 3.14% at 1.25 x (fails 3.0%) | 22 |
+| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.338%, top 1.060% (estimates, typical-only SRAM power); grid note (`doc/grid_note.rst`, run 22's databases, corrected solve): slice 0.167% VDD, 0.338% VSS and top 0.598% VDD, 0.595% VSS alone, worst 1.17% at 1.25 x combined (VSS at `u_slice3`, at most 3.0%) | 22 |
 | Power | | slice 54.6 mW, top 255.2 mW at the sign-off's workload (estimates: SRAMs 47.9 and 240.5 mW from typical-only views) | 22 |
 | Register port, stream budgets | 3.6 ns, 375 ps | in the constraints; at the top's sign-off the stream inputs miss at SS (`synd_valid` -80.9 ps into `u_intake.row_slot`, `mask_ready` -21.1 ps, 58 endpoints), TT and FF met | 22 |
 | Modes | func and shift | both timed at both levels: slice shift setup +6.92 ns SS | 22 |
