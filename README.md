@@ -49,8 +49,8 @@ the south-east corner of variable list 1, and at the supply grid's via
 stacks. Run 26 (ed68156) flips the north syndrome SRAMs (R180, moved onto
 the M4 tracks), which shortened those nets from 36.6 to 10.6 um on average
 and lowered the router's count at every pass: 34,518 against 39,200 after
-the first pass and 8,007 against 14,970 after the seventh. After its 14th
-pass of 20 it counted 3,170 and was still falling, at 20 minutes or more a
+the first pass and 8,007 against 14,970 after the seventh. After its 15th
+pass of 20 it counted 2,979 and was still falling, at 20 minutes or more a
 pass; it was still routing when the session ended, so run 26 has no ECO,
 extraction or sign-off run.
 `runs/tsr_slice_run26_violations.png` shows where the rest lie. A grid
@@ -129,7 +129,7 @@ Open, in order of weight:
   by about 40%), top 4,566 and 27 open nets into a mask SRAM's write-data
   pins. Slice: 1,002 DRC markers, 213 LVS shorts. Run 24d, after the port
   edge's change, counted 16,741 after five passes, no lower than run 22.
-  Run 26, with the north syndrome SRAMs flipped: 34,518 after the first pass, 8,007 after the seventh, 3,170 after the 14th
+  Run 26, with the north syndrome SRAMs flipped: 34,518 after the first pass, 8,007 after the seventh, 2,979 after the 15th
   (still routing at the end of the session); the rest lie at list 1's south-east corner, in the
   compare strip and at the grid's via stacks.
 - The ECO stage: its single router pass leaves three to six times the
