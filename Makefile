@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: FORCE check-floorplan check-floorplan-bad slice-views top-views slice-handoff top-handoff
+.PHONY: FORCE check-floorplan check-floorplan-bad slice-views top-views slice-handoff top-handoff handoff
 
 # DESIGN INPUTS
 RTL_COMMON := rtl/tsr_pkg.sv $(sort $(wildcard rtl/lib/*.sv) $(wildcard rtl/sram/*.sv))
@@ -150,10 +150,44 @@ TOP_VIEWS := $(BUILD)/tsr_top/views
 $(TOP_VIEWS)/tsr_top.lef: $(BUILD)/tsr_top/stamps/views
 	$(call write_views,tsr_top)
 
-# GDS, netlist, SDC and SPEF per corner come from the final stage, the
-# abstract and the timing models from the views.
-HANDOFF_tsr_slice := $(addprefix $(BUILD)/tsr_slice/,$(FINAL_FILES)) $(SLICE_VIEWS)/tsr_slice.lef
-HANDOFF_tsr_top := $(addprefix $(BUILD)/tsr_top/,$(FINAL_FILES)) $(TOP_VIEWS)/tsr_top.lef
+$(addprefix $(TOP_VIEWS)/tsr_top_,slow.lib typ.lib fast.lib): $(TOP_VIEWS)/tsr_top.lef ;
+
+# HAND-OFF CONSTRAINTS
+# Each mode's SDC is written from that mode's constraints on the final
+# database and read back in a session of its own. It takes its final name only
+# when the port delays, their reference pins and the compared slacks read back
+# alike. 7_final.sdc holds the flow's func timing with the test pins free, so
+# it is not handed off.
+BLOCK_FILES_tsr_slice :=
+BLOCK_FILES_tsr_top := $(SLICE_VIEWS)/tsr_slice.lef $(addprefix $(SLICE_VIEWS)/tsr_slice_,slow.lib typ.lib fast.lib)
+HANDOFF_SDC_INPUTS = flow/settings.tcl flow/$*.tcl flow/load.tcl flow/report.tcl flow/handoff_sdc.tcl \
+  constraints/$*_common.sdc $(BLOCK_FILES_$*) $(BUILD)/$*/7_final.odb \
+  $(addprefix $(BUILD)/$*/7_final.,slow.spef typ.spef fast.spef)
+
+define write_handoff_sdc
+@mkdir -p $(BUILD)/$(1)/logs
+@for step in write check; do \
+  THREADS=$(call stage_threads,$(1),handoff) $(call level_env,$(1)) SDC_FILE=$(CURDIR)/constraints/$(1)_$(2).sdc \
+    HANDOFF_MODE=$(2) HANDOFF_STEP=$$step openroad -no_init -no_splash -threads $(call stage_threads,$(1),handoff) \
+    -exit flow/handoff_sdc.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$$step.log 2>&1 \
+    || { tail -30 $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$$step.log; exit 1; }; \
+done
+endef
+
+$(BUILD)/%/7_final.func.sdc: $$(HANDOFF_SDC_INPUTS) constraints/$$*_func.sdc
+	$(call write_handoff_sdc,$*,func)
+$(BUILD)/%/7_final.shift.sdc: $$(HANDOFF_SDC_INPUTS) constraints/$$*_shift.sdc
+	$(call write_handoff_sdc,$*,shift)
+
+# GDS, netlist and SPEF per corner come from the final stage, the SDC of
+# each mode from the step above, the abstract and the timing models from the
+# views.
+HANDOFF_FILES := 7_final.gds 7_final.v 7_final.func.sdc 7_final.shift.sdc \
+  7_final.slow.spef 7_final.typ.spef 7_final.fast.spef
+HANDOFF_tsr_slice := $(addprefix $(BUILD)/tsr_slice/,$(HANDOFF_FILES)) $(SLICE_VIEWS)/tsr_slice.lef \
+  $(addprefix $(SLICE_VIEWS)/tsr_slice_,slow.lib typ.lib fast.lib)
+HANDOFF_tsr_top := $(addprefix $(BUILD)/tsr_top/,$(HANDOFF_FILES)) $(TOP_VIEWS)/tsr_top.lef \
+  $(addprefix $(TOP_VIEWS)/tsr_top_,slow.lib typ.lib fast.lib)
 
 # TARGETS
 LEVELS := slice top
@@ -171,6 +205,7 @@ slice-views: $(SLICE_VIEWS)/tsr_slice.lef
 top-views: $(TOP_VIEWS)/tsr_top.lef
 slice-handoff: $(HANDOFF_tsr_slice)
 top-handoff: $(HANDOFF_tsr_top)
+handoff: slice-handoff top-handoff
 
 LEVEL ?= tsr_slice
 CHECK_DB ?= $(BUILD)/$(LEVEL)/4_place.odb

@@ -621,6 +621,16 @@ sign-off).
 Hand-off views
 --------------
 
+``make handoff`` builds the views of both levels. Each mode's SDC is
+written on the final database from that mode's constraints and stands
+alone: the port delays keep their reference pins, and every exception
+carries its reason as ``-comment`` (SDC 2.1). A second session reads the
+file back and compares every port delay, reference pin, clock, case value,
+port slack and the worst path between each pair of clocks at each corner;
+the file takes its name only when they agree. The reference pin is the
+register nearest the mean clock arrival over SS, TT and FF together, so at
+one corner it can differ from the register that the sign-off picks.
+
 .. list-table::
    :header-rows: 1
 
@@ -632,10 +642,15 @@ Hand-off views
      - ``tsr_top/7_final.gds``, with the slice's GDS merged in
      - ``make top-handoff``
      - Written
-   * - Netlist, constraints
-     - ``tsr_top/7_final.v``, ``tsr_top/7_final.sdc``
+   * - Netlist
+     - ``tsr_top/7_final.v``
      - ``make top-handoff``
      - Written
+   * - Constraints, one file a mode
+     - ``tsr_top/7_final.func.sdc``, ``tsr_top/7_final.shift.sdc``
+     - ``make top-handoff``
+     - Written and read back alike from run 22's database, outside a
+       make run (slice and top, both modes)
    * - Parasitics
      - ``tsr_top/7_final.slow.spef``, ``.typ.spef``, ``.fast.spef``
      - ``make top-handoff``
