@@ -253,7 +253,7 @@ M6 pins.
      - 0.018 um rails on every row
    * - M5
      - 0.12 um, pair pitch 2.16 um, over the spine SRAMs
-     - 0.12 um, pair pitch 2.16 um, also across the SRAMs
+     - 0.12 um, pair pitch 2.7 um (2.16 um in run 22), also across the SRAMs
    * - M6
      - 0.288 um, pair pitch 2.16 um, over the spine SRAMs
      - 0.288 um, pair pitch 2.16 um (the supply pins)

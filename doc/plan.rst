@@ -256,7 +256,7 @@ the drop from the M6 straps down to the cells.
      - 0.018 um rails on every row
      - The same, in the spine
    * - M5
-     - 0.12 um straps, pair pitch 2.16 um, across the SRAMs too
+     - 0.12 um straps, pair pitch 2.7 um (2.16 um up to run 31), across the SRAMs too
      - Over the spine SRAMs only
    * - M6
      - 0.288 um straps, pair pitch 2.16 um (the supply pins)
@@ -274,7 +274,7 @@ and in the via stack (3, 2 and 2 cuts of V2 to V4, about 20 ohm) down from
 the nearest M5 strap of the net. M5 and M6 add little, because the M6 pins
 are the sources. The worst places are cells of high current and rail ends
 beside a macro column, where the nearest strap of the net can be 2 um away.
-We keep the M5 pitch of 2.16 um that the floorplan was routed with.
+We first kept the M5 pitch of 2.16 um that the floorplan was routed with. Run 32 widened it to 2.7 um, since the router's violations stood three times as dense at the via stacks of the M5 straps, and the estimated worst drop did not rise.
 
 * The M5 straps run over the SRAMs as one grid. Straps that stopped at a
   macro halo left the rail along that halo without a via stack, and the row

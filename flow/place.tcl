@@ -11,8 +11,11 @@ estimate_parasitics -placement
 
 # PINS
 # A first placement without the pins orders them by the logic behind them.
+# It must be a full one: from the initial placement alone, which gathers
+# the cells near the middle, the pin placer set the free pins in name order
+# up the middle of the port edge (runs 22 and 26).
 set density [expr { [dict get [utilization_figures] utilization] + $place_density_margin }]
-global_placement -skip_io -skip_nesterov_place -density $density
+global_placement -skip_io -density $density
 place_level_pins
 
 # GLOBAL PLACEMENT

@@ -163,8 +163,48 @@ proc align_pins_to_tracks { inst } {
 }
 
 # Every signal pin lies on the port edge, which faces the spine at the top.
+# The list data ports stand level with the matching pins of variable list 1,
+# which faces the port edge: write data at its write data pins, the match
+# fields at the read data pins that they come from. Left to the pin placer,
+# the write data ports gathered at the list's south-east corner (run 26),
+# where the write data of both lists and the read data of list 0 turned
+# into the south band.
+proc list_aligned_pins { } {
+  set pins {}
+  for { set bit 0 } { $bit < 128 } { incr bit } {
+    lappend pins "wr_data\[[expr { 64 + $bit }]\]" "wd_in\[$bit\]"
+  }
+  for { set bit 0 } { $bit < 96 } { incr bit } {
+    lappend pins "match_vars\[$bit\]" "rd_out\[$bit\]"
+  }
+  for { set bit 0 } { $bit < 3 } { incr bit } {
+    lappend pins "match_count\[$bit\]" "rd_out\[[expr { 96 + $bit }]\]"
+  }
+  for { set bit 0 } { $bit < 12 } { incr bit } {
+    lappend pins "match_weight\[$bit\]" "rd_out\[[expr { 99 + $bit }]\]"
+  }
+  return $pins
+}
+
 proc place_level_pins { } {
   global pin_edge pin_layer
+  set block [block_of]
+  set die_x [expr { [[$block getDieArea] xMax] / 1e3 }]
+  set list [$block findInst {u_lookup.g_list\[1\].u_list.u_macro}]
+  if { $list == "NULL" } {
+    error "variable list 1 not found for the aligned pins"
+  }
+  foreach {port terminal} [list_aligned_pins] {
+    set iterm [$list findITerm $terminal]
+    if { $iterm == "NULL" || [$block findBTerm $port] == "NULL" } {
+      error "aligned pin $port or list pin $terminal not found"
+    }
+    set box [$iterm getBBox]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2e3 }]
+    place_pin -pin_name $port -layer $pin_layer -location [list [expr { $die_x - 0.1 }] $y] \
+      -pin_size {0.2 0.024} -force_to_die_boundary
+  }
+
   set edges {left right top bottom}
   set excluded {}
   foreach edge $edges {
