@@ -154,10 +154,10 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 
 # REPAIR
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $estimate_setup_margin -repair_tns 100
 legalize
 estimate_parasitics -placement
-repair_hold
+repair_hold $estimate_setup_margin
 legalize
 optimize_mirroring
 estimate_parasitics -placement

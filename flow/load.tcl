@@ -92,10 +92,10 @@ proc save_stage { stage } {
   file rename -force $level_dir/$stage.odb.tmp $level_dir/$stage.odb
 }
 
-proc repair_hold { } {
+proc repair_hold { { setup_margin 0 } } {
   global hold_margin hold_cells
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
   set_dont_use $hold_cells
 }
 

@@ -28,6 +28,13 @@ foreach line [split $placement_log \n] {
   }
 }
 
+# LEVEL REGISTERS
+# Registers that the level places by its own rule move before the chains
+# are stitched by location.
+if { [llength [info procs place_level_registers]] } {
+  place_level_registers
+}
+
 # SCAN CHAINS
 set chains [stitch_scan_chains $scan_domains $scan_from_east $report_dir/scan_chains.txt]
 puts "scan chains stitched: [llength $chains]"
@@ -46,14 +53,14 @@ buffer_ports
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $estimate_setup_margin -repair_tns 100
 detailed_placement
 
 # HOLD
 # Both corners are loaded, so hold is repaired where the fast corner binds.
 # Every SRAM input needs 50 ps of hold at every corner.
 estimate_parasitics -placement
-repair_hold
+repair_hold $estimate_setup_margin
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

@@ -73,8 +73,8 @@ close $clock_layers_file
 estimate_parasitics -global_routing
 global_route -start_incremental
 with_wide_legalization { repair_design -slew_margin 10 -cap_margin 10 }
-with_wide_legalization { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
-with_wide_legalization { repair_hold }
+with_wide_legalization { repair_timing -setup -setup_margin $estimate_setup_margin -repair_tns 100 }
+with_wide_legalization { repair_hold $estimate_setup_margin }
 detailed_placement -max_displacement $wide_displacement
 global_route -end_incremental
 
@@ -90,12 +90,12 @@ if { $overflow > 0 } {
 estimate_parasitics -global_routing
 set global_timing [timing_figures]
 
-# Setup read on global routes is 20 to 45 ps worse than on the detailed
-# wires on this kit, and the ECO stage repairs what is left. The router
-# starts at up to 200 ps of miss, so that a full pass reaches sign-off with
-# every miss known: in run 22 the slice read -163.8 ps here, at the clock
-# gating check of u_issue.u_active_gate, whose clock arrives 310 ps before
-# that of the registers that drive its enable.
+# Extraction reads setup worse than global routes on this kit: in run 22
+# the top's failing endpoints lost 45 ps (median, up to 123 ps), and the
+# slice went from -163.8 ps here to -293 ps, at the clock gating check of
+# u_issue.u_active_gate. The router starts at up to 200 ps of miss, so that
+# a full pass reaches sign-off with every miss known, and the ECO stage
+# repairs what is left on extracted wires.
 set max_route_setup_miss 200
 report_checks -corner slow -path_delay max -digits 1
 puts [format "global route: setup WNS %.1f ps, hold WNS %.1f ps (slow) %.1f ps (fast)" \

@@ -59,6 +59,9 @@ set max_chain_length 400
 
 # PLACEMENT AND REPAIR
 set setup_margin 0
+# Setup slack that repair keeps on estimated wires, at placement, after the
+# tree and on global routes, for setup and for hold.
+set estimate_setup_margin $setup_margin
 set hold_margin 10
 # The HB delay cells are barred with the other xp cells except in hold
 # repair, where one stands in for two or three buffers.

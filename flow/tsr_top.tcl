@@ -42,6 +42,17 @@ set south_pins [concat synd_valid synd_ready synd_last [bus synd_data 256] clk r
 set west_pins [concat reg_clk reg_rst_n reg_req reg_we [bus reg_addr 8] [bus reg_wdata 32] \
   reg_ack [bus reg_rdata 32] test_mode scan_en [bus scan_in 72] [bus scan_out 72]]
 
+# REPAIR
+# Repair on estimated wires keeps 60 ps of setup. In run 22 the top's
+# failing endpoints lost 45 ps (median, up to 123 ps) between global routing
+# and extraction, and extraction read its wire capacitance 1.23 times the
+# placement estimate. There the route stage's hold repair put an HB4xp67
+# (109 ps at SS for 43 ps at FF) on synd_valid to u_intake.row_slot, which
+# then missed setup by 80.9 ps, and u_ranker.arrival_weight[33] to
+# fresh_over_entry[22] went from +106.4 ps after the tree to -84.7 ps
+# extracted.
+set estimate_setup_margin 60
+
 # ROUTING
 set max_route_layer M7
 set max_supply_layer M9

@@ -152,6 +152,71 @@ proc place_level_pins { } {
   }
 }
 
+# RANKER ARRIVAL REGISTERS
+# Every bit of an arriving key drives the compares of all sixteen list
+# entries, while its register takes its input from the slice port. Global
+# placement left u_ranker.arrival_weight[33] 90 um south of all 40 of its
+# loads in run 22, and that compare missed setup by 84.7 ps after extraction
+# with 566 ps to spare at the register's input. Each key register is moved
+# to the centre of the cells that it reaches through inverters and buffers,
+# and the legalization that follows finds it a site.
+proc register_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { ![regexp {^(INV|BUF)} [[$inst getMaster] getName]] } {
+      lappend loads $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        set loads [concat $loads [register_loads [$output getNet]]]
+      }
+    }
+  }
+  return $loads
+}
+
+proc place_level_registers { } {
+  set moved 0
+  set distance 0.0
+  foreach inst [[block_of] getInsts] {
+    if { ![regexp {^u_ranker\.arrival_(weight|column|offset)\\?\[} [$inst getName]] } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        set loads [concat $loads [register_loads [$iterm getNet]]]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      set x_sum [expr { $x_sum + $x }]
+      set y_sum [expr { $y_sum + $y }]
+    }
+    set master [$inst getMaster]
+    set x [expr { round($x_sum / [llength $loads] - [$master getWidth] / 2.0) }]
+    set y [expr { round($y_sum / [llength $loads] - [$master getHeight] / 2.0) }]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr { $distance + (abs($x - $old_x) + abs($y - $old_y)) / 1e3 }]
+    $inst setLocation $x $y
+    incr moved
+  }
+  if { $moved == 0 } {
+    error "no ranker arrival register found to place"
+  }
+  puts [format "ranker arrival registers moved: %d, %.1f um each on average" $moved [expr { $distance / $moved }]]
+}
+
 # CHECKS
 proc expected_pin_edge { name } {
   global south_pins

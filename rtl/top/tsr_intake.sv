@@ -39,6 +39,7 @@ module tsr_intake
   logic receiving;                    // admitted, beats 1 to 15 to come
   logic offer_next;
   logic receiving_next;
+  logic ready_next;
   logic ready;                        // registered copy of the reset-gated ready
   logic open;
   logic transfer;
@@ -73,22 +74,33 @@ module tsr_intake
     end
   end
 
+  // The port's valid arrives late in the cycle, so the transfer is the last
+  // select of receiving and ready and the other terms come from flops. Ready
+  // is still offer_next | receiving_next.
   always_comb begin
     if (rst) begin
       receiving_next = 1'b0;
-    end else if (transfer & (beat == 4'd15)) begin
-      receiving_next = 1'b0;
-    end else if (admit) begin
-      receiving_next = 1'b1;
+    end else if (transfer) begin
+      receiving_next = beat != 4'd15;
     end else begin
       receiving_next = receiving;
+    end
+  end
+
+  always_comb begin
+    if (rst) begin
+      ready_next = 1'b0;
+    end else if (transfer) begin
+      ready_next = (beat != 4'd15) | (admissible & receiving);
+    end else begin
+      ready_next = admissible | receiving;
     end
   end
 
   always_ff @(posedge clk) begin
     offer <= offer_next;
     receiving <= receiving_next;
-    ready <= offer_next | receiving_next;
+    ready <= ready_next;
   end
 
   always_ff @(posedge clk) begin
@@ -157,17 +169,17 @@ module tsr_intake
     end
   end
 
+  // The write bus reads the row only with row_valid, so its index and slot
+  // load in every cycle and its data whenever ready is high. The port's
+  // valid then reaches neither them nor the gate, whose clock arrives early.
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      row_index <= beat;
-      row_slot <= admit ? next_slot : slot;
-    end
+    row_index <= beat;
+    row_slot <= receiving ? slot : next_slot;
   end
 
-  // The row data loads only on a transfer, so it has its own clock gate.
   tsr_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (transfer),
+    .enable      (ready),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );

@@ -439,18 +439,31 @@ module tsr_mask_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      if (skid_valid) begin
-        mask_data <= skid_data;
-        mask_column <= skid_column;
-        mask_last <= skid_last;
-      end else begin
-        mask_data <= push_data;
-        mask_column <= push_column;
-        mask_last <= push_last;
-      end
+  // The output register loads through a clock gate, so mask_ready, which
+  // arrives late, drives one gate enable instead of the enables of its 265
+  // flops.
+  logic out_clk;
+
+  tsr_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (skid_valid) begin
+      mask_data <= skid_data;
+      mask_column <= skid_column;
+      mask_last <= skid_last;
+    end else begin
+      mask_data <= push_data;
+      mask_column <= push_column;
+      mask_last <= push_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (push_valid && (skid_valid || !out_load)) begin
       skid_data <= push_data;
       skid_column <= push_column;
