@@ -31,33 +31,54 @@ a failing test. The south-edge port order is frozen with the outline in
 `doc/interface.rst`; the outline grew once since (136.08 and 365.904 um
 wide, was 134.136 and 358.128 um), for the reason written there.
 
-Since run 22 the RTL changed once, for a reason from run 22's report
-(dd53b71): the slice's active-column clock gate takes its enable from a
+Since run 22 the RTL changed twice, each time for a reason from run 22's
+report. First (dd53b71): the slice's active-column clock gate takes its enable from a
 registered anchor count, since its clock gating check missed setup by
 293 ps. Bench, coverage and mutants pass at both levels on it (slice 90% and
 90%, top 100% and 85%), after a bench test of columns with three or more
 anchors (`anchor_tree`) that catches the new count trees' mutants;
-equivalence and the layout sign-off have not been run on it.
+equivalence and the layout sign-off have not been run on it. Second
+(cdabe4a), at the top's stream inputs, which missed their budget at SS: the
+intake's row index and slot load every cycle and the transfer is the last
+select of its ready logic (`synd_valid` -80.9 ps into `u_intake.row_slot`),
+and the mask builder's output register loads through its own clock gate,
+so that `mask_ready` drives one enable instead of a 471-sink tree
+(-21.1 ps). The top's bench (16 of 16), coverage and mutants (100% and 85%,
+the same three survivors) pass on it; equivalence needs a finished top and
+has not been run.
 
-The slice alone was rebuilt in runs 24 to 26 (`runs/runs.rst`); the top
-was not, so the figures in the table below are still run 22's, built at
-a0615cb, unless a row names another run, and `signoff/pending` holds run
-22's rows. Run 25 routed run 24d's slice with the router's violations
-written after each pass: they gathered along the north syndrome SRAM's
-read data pins, whose loads the placer put 20 to 35 um north of them, at
-the south-east corner of variable list 1, and at the supply grid's via
-stacks. Run 26 (ed68156) flips the north syndrome SRAMs (R180, moved onto
-the M4 tracks), which shortened those nets from 36.6 to 10.6 um on average
-and lowered the router's count at every pass: 34,518 against 39,200 after
-the first pass and 8,007 against 14,970 after the seventh. After its 15th
-pass of 20 it counted 2,979 and was still falling, at 20 minutes or more a
-pass; it was still routing when the session ended, so run 26 has no ECO,
-extraction or sign-off run.
-`runs/tsr_slice_run26_violations.png` shows where the rest lie. A grid
-without via stacks (run 27) failed placement and a pin order with the write
-data bus beside the lists' ends (run 28) was tried to the router's first
-passes and raised the count at the port corners; both were trials on
-ed68156 and are not in the flow.
+The slice was rebuilt in runs 24 to 34 and the top once more as a trial
+(run 35), all recorded in `runs/runs.rst`; no layout of the current
+commit has been through `signoff run`, so the figures in the table below
+are still run 22's, built at a0615cb, unless a row names another run, and
+`signoff/pending` holds run 22's rows. The router's count after each pass
+now shows where the slice's violations lie and how fast they fall:
+
+- Run 26 (ed68156) flipped the north syndrome SRAMs, whose read data nets
+  had run 36.6 um on average to their loads: 34,518 after the first pass,
+  3,170 after the 14th.
+- Run 32 (47a96ff) sets the list data ports level with variable list 1's
+  matching pins, lets the pin placer follow a full first placement (it had
+  set the free pins in name order up the middle of the edge), and widens
+  the M5 strap pitch from 2.16 to 2.7 um, a fifth fewer M2-to-M5 via stacks,
+  at whose positions the violations stood three to five times as dense:
+  30,227 after the first pass, 9,210 after the fourth (run 26: 12,027),
+  1,936 after the 14th. Global route setup -30.7 ps (run 26: -81.0 ps).
+  What is left lies at the ends of the SRAMs' pin edges, where the data
+  buses turn into the bands (`runs/tsr_slice_run32_violations.png`).
+- Trials not kept: global routing with M2 and M3 held back (runs 29, 30:
+  overflow), a grid without via stacks (run 27 failed placement because
+  the placer keeps flip-flops off every site under an M3 supply wire; run
+  33 gathers those straps and places, but routed worse than run 32),
+  blockages at the SRAM pin corners (run 34, no better).
+
+Run 35 built the top with cdabe4a's changes (and 60 ps of setup kept in
+repair on estimated wires, and the ranker's key registers moved to their
+loads) to global route: setup +38.1 ps against run 22's -24.6 ps there,
+`synd_valid` +103.8 ps, `mask_ready` +80.0 ps, hold -8.8 ps at FF; not
+extracted. Run 36, `make signoff` from an empty build folder at 50341fd
+with the top on the finished slice's views, was started and had not
+finished when this was written.
 
 The grid note is now written by the grid script (`doc/grid_note.rst`).
 Its old solve ran in the session that had loaded the Liberty views, which
@@ -70,7 +91,10 @@ constraints now time `scan_out[23]` against `reg_clk` (76e2ec3), since the
 held access's crossing exceptions had left it without a hold check, and
 the top's stream inputs miss their budget at SS in run 22 (`synd_valid`
 -80.9 ps), which the top's slack row now says. `doc/integration.rst` gives
-what chip integration needs, with run 22's figures.
+what chip integration needs, with run 22's figures. `make handoff` builds
+both levels' hand-off views; each mode's SDC is written from that mode's
+constraints on the final database and read back alike in a second session
+(done on run 22's databases, outside a make run).
 
 Run 22 (`runs/runs.rst`, commit a0615cb) is the second whole
 `make signoff` run from an empty build folder: both levels were
@@ -129,9 +153,9 @@ Open, in order of weight:
   by about 40%), top 4,566 and 27 open nets into a mask SRAM's write-data
   pins. Slice: 1,002 DRC markers, 213 LVS shorts. Run 24d, after the port
   edge's change, counted 16,741 after five passes, no lower than run 22.
-  Run 26, with the north syndrome SRAMs flipped: 34,518 after the first pass, 8,007 after the seventh, 2,979 after the 15th
-  (still routing at the end of the session); the rest lie at list 1's south-east corner, in the
-  compare strip and at the grid's via stacks.
+  The route stage now runs 20 passes: run 26 counted 2,979 after the 15th,
+  run 32 1,936 after the 14th, still falling by 5 to 20% a pass, at the
+  ends of the SRAMs' pin edges.
 - The ECO stage: its single router pass leaves three to six times the
   violations; on the top it met setup (+76.2 ps) but broke hold (-47.3 ps).
 - Hold: slice -47 ps at FF (631 endpoints, queue entries into
