@@ -42,7 +42,7 @@ REASONS = {
                      "straps lower the drop but take M5 and M3 tracks from the router, so they are held back "
                      "for a slice that misses its limit.",
     ("slice", "M6"): "The slice's supply pins, which the top's M7 lands on. M6 carries no slice signal, so its "
-                     "straps are as dense as those of M5.",
+                     "straps can be denser than those of M5 (2.16 um against 2.7 um).",
     ("top", "M1"): "The supply rails of the spine's rows.",
     ("top", "M2"): "The M2 copy of each rail, as in the slice. In the spine the rails are joined to M7 "
                    "directly, through stacks of every cut in between.",

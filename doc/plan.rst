@@ -279,7 +279,8 @@ We first kept the M5 pitch of 2.16 um that the floorplan was routed with. Run 32
 * The M5 straps run over the SRAMs as one grid. Straps that stopped at a
   macro halo left the rail along that halo without a via stack, and the row
   beside the upper syndrome SRAM dropped 2.65%.
-* M6 carries no slice signal, so its straps are as dense as those of M5.
+* M6 carries no slice signal, so its straps keep the 2.16 um pitch, denser
+  than those of M5 since run 32.
 * Straps of 0.216 um on M5 lower the worst drop after the clock tree from
   0.47% to 0.31%, but they take 10% of the M5 and 8% of the M3 routing
   resource, so they are kept back for the case that the routed slice
