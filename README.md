@@ -63,7 +63,8 @@ now shows where the slice's violations lie and how fast they fall:
   the M5 strap pitch from 2.16 to 2.7 um, a fifth fewer M2-to-M5 via stacks,
   at whose positions the violations stood three to five times as dense:
   30,227 after the first pass, 9,210 after the fourth (run 26: 12,027),
-  1,936 after the 14th. Global route setup -30.7 ps (run 26: -81.0 ps).
+  1,936 after the 14th and 1,514 after the 17th, falling by 4% a pass.
+  Global route setup -30.7 ps (run 26: -81.0 ps).
   What is left lies at the ends of the SRAMs' pin edges, where the data
   buses turn into the bands (`runs/tsr_slice_run32_violations.png`).
 - Trials not kept: global routing with M2 and M3 held back (runs 29, 30:
@@ -154,8 +155,8 @@ Open, in order of weight:
   pins. Slice: 1,002 DRC markers, 213 LVS shorts. Run 24d, after the port
   edge's change, counted 16,741 after five passes, no lower than run 22.
   The route stage now runs 20 passes: run 26 counted 2,979 after the 15th,
-  run 32 1,936 after the 14th, still falling by 5 to 20% a pass, at the
-  ends of the SRAMs' pin edges.
+  run 32 1,514 after the 17th, falling by 4% a pass, at the ends of the
+  SRAMs' pin edges, so more passes will not reach 0.
 - The ECO stage: its single router pass leaves three to six times the
   violations; on the top it met setup (+76.2 ps) but broke hold (-47.3 ps).
 - Hold: slice -47 ps at FF (631 endpoints, queue entries into
