@@ -12,11 +12,14 @@ foreach port $free_test_ports {
 }
 
 set_dont_use $dont_use_cells
-# The same layers and adjustment as in the route stage, which wrote the
-# clock's layers beside its database.
+# The same layers and held-back tracks as in the route stage, which wrote
+# both beside its database.
 set clock_layers [string trim [read_file $level_dir/6_route.clock_layers]]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.0
+foreach {layer adjustment} [string trim [read_file $level_dir/6_route.layer_adjustments]] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_propagated_clock [all_clocks]
 
 # TIMING ON THE ROUTED WIRES

@@ -16,9 +16,20 @@ set_dont_use $dont_use_cells
 # estimated with M5's resistance, which M4's is within 5% of). Run 22 let the
 # clock take M2 and M3 here: the slice's insertion rose from 334 ps at the
 # tree to 460 ps routed, which gave the port skew (95 ps against 47 ps) and
-# most of the hold misses. No track is held back.
+# most of the hold misses.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+
+# HELD-BACK TRACKS
+# On the slice, global routing holds back part of M2 and M3, so that the
+# guides leave the detailed router room beside the cell pins. With every
+# track given (run 32) the router's violations lay 41% on M3 and 26% on M2,
+# the two layers that global routing filled most (48% and 35% against 30%
+# and 29% on M4 and M5), and the first pass left 30,227.
+set held_back_tracks [dict create tsr_slice {M2 0.15 M3 0.10 M4 0.05 M5 0.05} tsr_top {}]
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.0
+foreach {layer adjustment} [dict get $held_back_tracks $design_name] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
@@ -64,10 +75,13 @@ if { $overflow > 0 } {
 if { $overflow > 0 } {
   error "global route left an overflow of $overflow, see $report_dir/6_route.congestion.rpt"
 }
-# The ECO stage routes the clock on the same layers.
+# The ECO stage routes on the same layers and held-back tracks.
 set clock_layers_file [open $level_dir/6_route.clock_layers w]
 puts $clock_layers_file $clock_layers
 close $clock_layers_file
+set adjustments_file [open $level_dir/6_route.layer_adjustments w]
+puts $adjustments_file [dict get $held_back_tracks $design_name]
+close $adjustments_file
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
