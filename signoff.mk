@@ -14,7 +14,7 @@ TOP_CHAINS := $(BUILD)/tsr_top/reports/scan_chains.txt
 
 .PHONY: signoff signoff-levels signoff-checks signoff-level-tsr_slice signoff-level-tsr_top
 
-.PHONY: check-scan-slice check-scan-top check-reset-slice check-reset-top check-flat-timing
+.PHONY: check-scan-slice check-scan-top check-reset-slice check-reset-top check-flat-timing check-clock-table
 .PHONY: check-utilization-slice check-utilization-top check-grid check-clear-time
 .PHONY: check-scan-bad check-reset-bad check-clear-time-bad
 
@@ -92,8 +92,8 @@ signoff-level-tsr_top: signoff-stage-top-final signoff-level-tsr_slice
 
 # OWN CHECKS
 signoff-checks: check-scan-slice check-scan-top check-reset-slice check-reset-top check-flat-timing \
-  check-utilization-slice check-utilization-top check-grid check-clear-time check-scan-bad check-reset-bad \
-  check-clear-time-bad
+  check-clock-table check-utilization-slice check-utilization-top check-grid check-clear-time check-scan-bad \
+  check-reset-bad check-clear-time-bad
 
 check-scan-slice:
 	$(call signoff_item,scan-slice,$(CHECK_PYTHON) checks/scan_shift.py --level slice --slice-database $(FINAL_SLICE) \
@@ -117,6 +117,13 @@ check-flat-timing:
 	$(call signoff_item,flat-timing,$(CHECK_PYTHON) checks/flat_timing.py --top-database $(FINAL_TOP) \
 	  --slice-database $(FINAL_SLICE) --top-parasitics $(SIGNOFF_DIR)/tsr_top/parasitics \
 	  --slice-parasitics $(SIGNOFF_DIR)/tsr_slice/parasitics --work $(CHECKS_DIR)/flat-timing,^flat_timing: (PASS|FAIL))
+
+# Both levels run in one item, and the item fails if either level does.
+check-clock-table:
+	$(call signoff_item,clock-table,sh -c '$(CHECK_PYTHON) checks/clock_table.py --level tsr_slice \
+	  --build $(BUILD)/tsr_slice --work $(CHECKS_DIR)/clock-table/tsr_slice; slice=$$?; \
+	  $(CHECK_PYTHON) checks/clock_table.py --level tsr_top --build $(BUILD)/tsr_top --block-views $(SLICE_VIEWS) \
+	  --work $(CHECKS_DIR)/clock-table/tsr_top && exit $$slice',^clock_table: (PASS|FAIL))
 
 check-utilization-slice:
 	$(call signoff_item,utilization-slice,LEVEL=tsr_slice CHECK_DB=$(abspath $(FINAL_SLICE)) \
