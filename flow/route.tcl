@@ -25,9 +25,14 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 # track given (run 32) the router's violations lay 41% on M3 and 26% on M2,
 # the two layers that global routing filled most (48% and 35% against 30%
 # and 29% on M4 and M5), and the first pass left 30,227.
-set held_back_tracks [dict create tsr_slice {M2 0.15 M3 0.10 M4 0.05 M5 0.05} tsr_top {}]
+# The top holds back the same share: its run 22 route showed the same
+# pattern (violations 34% on M2 and 28% on M3, global route usage 36% and
+# 41% against 25% and 28% on M4 and M5). A level file can set its own.
+if { ![info exists held_back_tracks] } {
+  set held_back_tracks {M2 0.15 M3 0.10 M4 0.05 M5 0.05}
+}
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.0
-foreach {layer adjustment} [dict get $held_back_tracks $design_name] {
+foreach {layer adjustment} $held_back_tracks {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_propagated_clock [all_clocks]
@@ -80,7 +85,7 @@ set clock_layers_file [open $level_dir/6_route.clock_layers w]
 puts $clock_layers_file $clock_layers
 close $clock_layers_file
 set adjustments_file [open $level_dir/6_route.layer_adjustments w]
-puts $adjustments_file [dict get $held_back_tracks $design_name]
+puts $adjustments_file $held_back_tracks
 close $adjustments_file
 
 # REPAIR ON GLOBAL ROUTES
