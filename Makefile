@@ -43,7 +43,7 @@ FLOORPLAN_INPUTS = $(OPENROAD_COMMON) flow/floorplan.tcl flow/$*_floorplan.tcl f
   $(BUILD)/$*/1_synth.v
 PDN_INPUTS = $(OPENROAD_COMMON) flow/pdn.tcl flow/$*_pdn.tcl $(BUILD)/$*/2_floorplan.odb
 PLACE_INPUTS = $(OPENROAD_COMMON) flow/place.tcl flow/scan.tcl flow/$*_floorplan.tcl $(BUILD)/$*/3_pdn.odb
-CTS_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl $(BUILD)/$*/4_place.odb
+CTS_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl $(wildcard flow/$*_cts.tcl) $(BUILD)/$*/4_place.odb
 ROUTE_INPUTS = $(OPENROAD_COMMON) flow/legalize.tcl flow/route.tcl $(BUILD)/$*/5_cts.odb
 ECO_INPUTS = $(OPENROAD_COMMON) flow/legalize.tcl flow/eco.tcl $(BUILD)/$*/6_route.odb
 FINAL_INPUTS = $(OPENROAD_COMMON) flow/finish.tcl flow/gds.py $(BUILD)/$*/6_route_eco.odb $(BLOCK_GDS_$*)

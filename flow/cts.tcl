@@ -153,6 +153,12 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
+# LEVEL CHANGES TO THE TREE
+if { [file exists $::env(FLOW_DIR)/${design_name}_cts.tcl] } {
+  source $::env(FLOW_DIR)/${design_name}_cts.tcl
+  estimate_parasitics -placement
+}
+
 # REPAIR
 repair_timing -setup -setup_margin $estimate_setup_margin -repair_tns 100
 legalize
@@ -194,10 +200,15 @@ foreach corner $corners {
     [lindex $offsets 0] [lindex $offsets end] $corner]
 }
 tee -variable skew_report -quiet [list report_clock_skew -setup -digits 1]
+set clock ""
 foreach line [split $skew_report \n] {
-  if { [regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+setup skew} $line -> clock skew] } {
+  regexp {^Clock (\S+)} $line -> clock
+  if { [regexp {^\s*(-?[0-9.]+)\s+setup skew} $line -> skew] } {
     lappend clock_lines "clock skew       $skew ps setup ($clock)"
   }
+}
+if { [llength [all_clocks]] > 0 && ![regexp {clock skew} $clock_lines] } {
+  error "no setup skew figure in report_clock_skew"
 }
 
 save_stage 5_cts
