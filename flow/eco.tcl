@@ -49,6 +49,15 @@ if { [tcl::mathop::+ {*}[dict values $before]] == 0 } {
 }
 
 # CELL STATES
+# A threshold voltage swap keeps the cell's layout and pins, so cells are
+# compared by footprint, the master's name without its flavour: in run 40
+# 504 of the repair's 572 resized cells were swaps, and each rewired every
+# net of its cell.
+proc footprint { master } {
+  regsub {_(L|R|SL)$} $master "" name
+  return $name
+}
+
 proc instance_states { } {
   set states [dict create]
   foreach inst [[block_of] getInsts] {
@@ -59,7 +68,7 @@ proc instance_states { } {
         lappend nets [$net getName]
       }
     }
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    dict set states [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient] $nets]
   }
   return $states
 }
@@ -73,7 +82,7 @@ proc net_states { } {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [[$inst getMaster] getName]] \
         [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
@@ -158,7 +167,7 @@ foreach inst $clock_drivers {
 set locked {}
 foreach inst [[block_of] getInsts] {
   set name [$inst getName]
-  if { [dict exists $old_states $name] && [lindex [dict get $old_states $name] 0] == [[$inst getMaster] getName] } {
+  if { [dict exists $old_states $name] && [lindex [dict get $old_states $name] 0] == [footprint [[$inst getMaster] getName]] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -213,9 +222,10 @@ puts "ECO: global route overflow $eco_overflow"
 set drc_file $report_dir/6_route_eco.drc.rpt
 file delete -force $drc_file
 # The first pass routes the rewired nets, and the further passes rework
-# the layout's remaining violations. In run 22 a single pass left three to
-# six times the route stage's violations at both levels.
-set route_iterations 5
+# the layout's remaining violations, as many as in the route stage. In run
+# 22 a single pass left three to six times the route stage's violations at
+# both levels, and in run 40 five passes left 5,166 against 89.
+set route_iterations 20
 # The router can stop with DRT-1231 on a pin left without an access point
 # by a new neighbour, on a net that was not rewired. The nets of that pin's
 # cell then lose their wires too and the router runs again, up to five times.
