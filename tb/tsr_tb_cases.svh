@@ -677,6 +677,75 @@ task automatic test_core_reset();
     wait_quiet();
     check_counters("after both resets");
   end
+
+  // A dictionary write cut by both resets, swept over the cycles around its
+  // start in the core. The register reset withdraws the request, so the write
+  // is not repeated, and the entry must then be the old one or the new one.
+  // The old entry has an empty tag, so a probe of the new tag finds nothing
+  // unless the new entry was written whole.
+  begin
+    syndrome_t cut_rows;
+    logic [63:0] cut_sig;
+    logic [127:0] old_vars;
+    logic [127:0] new_vars;
+    logic [31:0] staged [6];
+    int cut_offset;
+    int took_before;
+    int kept;
+
+    cut_offset = -1;
+    for (int j = 0; j < CIRCULANT && cut_offset < 0; j++) begin
+      cut_rows = '0;
+      set_checks(cut_rows, shadow.columns[12], j);
+      cut_sig = sig_of(cut_rows, 12, j);
+      cut_offset = j;
+      for (int way = 0; way < WAYS; way++)
+        if (way_used.exists(entry_index(0, way, int'(hash(cut_sig)))))
+          cut_offset = -1;
+    end
+    if (cut_offset < 0)
+      fail("testbench: no free set for the cut dictionary write");
+    index = index_at(cut_sig, 0, 3);
+    kept = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      old_vars = single(30 + trial, 100 + trial, trial);
+      new_vars = single(600 + trial, 120 + trial, 2 * trial);
+      write_entry(index, {EMPTY_COLUMN, cut_sig[55:0]}, old_vars);
+      stage_entry(cut_sig, new_vars);
+      for (int i = 0; i < 6; i++)
+        staged[i] = dict_stage[i];
+      number = reg_post(1, ADDR_DICT_INDEX, 32'(index));
+      wait_started(number);
+      @(posedge reg_clk);
+      #(trial * 0.5 * clk_period + 0.05);
+      fork
+        core_reset_checked(0.0, 40 * clk_period, "dictionary write cut by both resets");
+        reg_reset_checked(0.0, "dictionary write cut by both resets");
+      join
+      reg_wait(number);
+      if (!reg_aborted[number])
+        fail("a dictionary write completed across both resets");
+
+      // The cut write can only have used the staging of before the resets.
+      for (int i = 0; i < 6; i++)
+        dict_stage[i] = staged[i];
+      command_open = 1;
+      command_op.we = 1;
+      command_op.addr = ADDR_DICT_INDEX;
+      command_op.data = 32'(index);
+      command_op.number = number;
+      took_before = took_new;
+      void'(send($sformatf("cut write %0d", trial), cut_rows));
+      wait_admitted(admitted + 1, 400, "codeword after a cut dictionary write");
+      command_open = 0;
+      reset_staging();
+      wait_quiet();
+      if (took_new == took_before)
+        kept++;
+    end
+    $display("dictionary writes cut by both resets: %0d kept the old entry, %0d wrote the new one", kept, 12 - kept);
+    write_entry(index, {EMPTY_COLUMN, cut_sig[55:0]}, '0);
+  end
 endtask
 
 // REGISTER RESET
@@ -777,6 +846,21 @@ task automatic test_reg_reset();
   void'(send("after a cut clear", pattern_p));
   wait_quiet();
   check_counters("after a clear cut by reg_rst_n");
+
+  // A register reset early in a dictionary clear, then a read at once. The
+  // clear may still complete, but the read must be performed.
+  for (int n = 0; n < 4; n++) begin
+    reg_write(ADDR_COL_SHIFTS, 32'h1357_9BDF + 32'(n));
+    reg_expect(ADDR_COL_SHIFTS, 32'h1357_9BDF + 32'(n), '1, "staging read before a cut clear");
+    number = reg_post(1, ADDR_CMD, 32'h1);
+    wait_started(number);
+    while (reg_edges < reg_start_edge + 1 + n)
+      @(posedge reg_clk);
+    reg_reset_checked(0.3, "reset early in a dictionary clear");
+    reg_wait(number);
+    reg_expect(ADDR_ID, ID_VALUE, '1, "ID read at once after a clear cut by reg_rst_n");
+    clear_dictionary();
+  end
 endtask
 
 // SYNDROME GAPS
