@@ -68,6 +68,7 @@ module tsr_reg_core
   logic accept;
   logic start;
   logic finish;
+  logic request_withdrawn;
   logic [6:0] clear_set;
   logic [31:0] read_value;
 
@@ -126,7 +127,7 @@ module tsr_reg_core
         end
         CLEAR: begin
           if (clear_set == 7'd127) begin
-            state <= finish ? ACK : IDLE;
+            state <= (finish & ~request_withdrawn) ? ACK : IDLE;
           end
         end
         FLUSH: begin
@@ -153,6 +154,17 @@ module tsr_reg_core
       core_ack <= 1'b0;
     end else begin
       core_ack <= (state == ACK);
+    end
+  end
+
+  // A request withdrawn during a clear gets no acknowledge at its end, even
+  // when the host's next request is already seen by then: that one is taken
+  // from IDLE once the clear is over.
+  always_ff @(posedge clk) begin
+    if (rst | (state != CLEAR)) begin
+      request_withdrawn <= 1'b0;
+    end else if (~request_seen) begin
+      request_withdrawn <= 1'b1;
     end
   end
 
