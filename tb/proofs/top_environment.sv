@@ -4,8 +4,10 @@
 // apart from these assumptions. Once asserted, each synchronous reset holds
 // for the eight cycles of its own clock that the port's minimum low time
 // gives at least. The clocks are free inputs with no fixed phase, but clk
-// rises at least twice between two edges of reg_clk, which the periods of
-// 943.4 ps and 8 ns give with room to spare.
+// rises at least eight times between two edges of reg_clk, as the periods of
+// 943.4 ps and 8 ns give. The register crossing depends on that ratio: with
+// only two clk edges per reg_clk cycle, the late acknowledge of an access
+// that the core repeats after its own reset completes the host's next access.
 module tsr_top_environment (
   input logic clk,
   input logic reg_clk,
@@ -19,7 +21,7 @@ module tsr_top_environment (
   logic [3:0] reg_cycles = '0;
   logic reg_edge_toggle = 1'b0;
   logic reg_edge_seen = 1'b0;
-  logic [1:0] clk_edges_since = '0;
+  logic [3:0] clk_edges_since = '0;
 
   always @(posedge reg_clk)
     reg_edge_toggle <= !reg_edge_toggle;
@@ -28,8 +30,8 @@ module tsr_top_environment (
     reg_edge_seen <= reg_edge_toggle;
     if (reg_edge_seen != reg_edge_toggle)
       clk_edges_since <= '0;
-    else if (clk_edges_since != 2'd3)
-      clk_edges_since <= clk_edges_since + 2'd1;
+    else if (clk_edges_since != 4'd15)
+      clk_edges_since <= clk_edges_since + 4'd1;
   end
 
   always @(posedge clk) begin
@@ -53,7 +55,7 @@ module tsr_top_environment (
 
   always @(posedge reg_clk) begin
     reg_reset_length: assume (reg_rst || reg_cycles == 4'd0 || reg_cycles >= 4'd8);
-    clock_rates: assume (reg_edge_seen == reg_edge_toggle && clk_edges_since != 2'd0);
+    clock_rates: assume (reg_edge_seen == reg_edge_toggle && clk_edges_since >= 4'd7);
   end
 
 endmodule
