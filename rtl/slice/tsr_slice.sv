@@ -107,6 +107,7 @@ module tsr_slice #(
   logic anchor_pop;
   logic [1:0] anchor_count;
   logic [255:0] anchor_vector;
+  logic anchor_several;
   logic [7:0] anchor_column;
   logic [15:0] anchor_rows;
   logic [31:0] anchor_shifts;
@@ -204,6 +205,7 @@ module tsr_slice #(
     .scan_last      (scan_last),
     .anchor_count   (anchor_count),
     .anchor_vector  (anchor_vector),
+    .anchor_several (anchor_several),
     .anchor_column  (anchor_column),
     .anchor_rows    (anchor_rows),
     .anchor_shifts  (anchor_shifts),
@@ -277,6 +279,7 @@ module tsr_slice #(
     .pop          (anchor_pop),
     .count        (anchor_count),
     .head_vector  (anchor_vector),
+    .head_several (anchor_several),
     .head_column  (anchor_column),
     .head_rows    (anchor_rows),
     .head_shifts  (anchor_shifts),

@@ -18,6 +18,7 @@ module tsr_slice_anchor (
   input  logic pop,
   output logic [1:0] count,
   output logic [255:0] head_vector,
+  output logic head_several,           // two or more anchors in head_vector
   output logic [7:0] head_column,
   output logic [15:0] head_rows,
   output logic [31:0] head_shifts,
@@ -35,6 +36,9 @@ module tsr_slice_anchor (
   localparam int GROUPS = 16;
 
   logic [255:0] vectors [DEPTH];
+  logic severals [DEPTH];
+  logic scan_found [9][256];
+  logic scan_several [9][256];
   logic [META_BITS-1:0] meta [DEPTH];
   logic [0:0] write_pointer;
   logic [0:0] read_pointer;
@@ -51,12 +55,36 @@ module tsr_slice_anchor (
   logic [27:0] quad_sum;
   logic [27:0] quad_q;
 
+  // TWO OR MORE ANCHORS
+  // Counted on the scan result as it is stored and kept beside its entry, so
+  // that the issue logic loads the active column's count from a register.
+  // Counted over the head's vector in the issue logic, the tree lay along the
+  // 256-bit bus from this queue, and it missed setup by 182 ps at SS in run 40.
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      scan_found[0][i] = scan_vector[i];
+      scan_several[0][i] = 1'b0;
+    end
+    for (int l = 1; l <= 8; l++) begin
+      for (int n = 0; n < 256; n++) begin
+        if (n < (256 >> l)) begin
+          scan_found[l][n] = scan_found[l-1][2*n] | scan_found[l-1][2*n+1];
+          scan_several[l][n] = scan_several[l-1][2*n] | scan_several[l-1][2*n+1] | (scan_found[l-1][2*n] & scan_found[l-1][2*n+1]);
+        end else begin
+          scan_found[l][n] = 1'b0;
+          scan_several[l][n] = 1'b0;
+        end
+      end
+    end
+  end
+
   // STORAGE
   // Every result is written into the free entry at the write pointer, but only
   // a result with anchors moves the pointer, so an empty column costs no entry.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic entry_clk;
     logic [255:0] vector;
+    logic several;
     logic [META_BITS-1:0] fields;
 
     tsr_clock_gate u_gate (
@@ -68,10 +96,12 @@ module tsr_slice_anchor (
 
     always_ff @(posedge entry_clk) begin
       vector <= scan_vector;
+      several <= scan_several[8][0];
       fields <= {scan_last, scan_slot, scan_shifts, scan_rows, scan_column};
     end
 
     assign vectors[e] = vector;
+    assign severals[e] = several;
     assign meta[e] = fields;
   end
 
@@ -93,6 +123,7 @@ module tsr_slice_anchor (
 
   // HEAD
   assign head_vector = vectors[read_pointer];
+  assign head_several = severals[read_pointer];
   assign head_meta = meta[read_pointer];
   assign head_column = head_meta[7:0];
   assign head_rows = head_meta[23:8];

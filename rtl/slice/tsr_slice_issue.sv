@@ -29,6 +29,7 @@ module tsr_slice_issue #(
   // anchor-vector queue head
   input  logic [1:0] anchor_count,
   input  logic [255:0] anchor_vector,
+  input  logic anchor_several,         // two or more anchors in anchor_vector
   input  logic [7:0] anchor_column,
   input  logic [15:0] anchor_rows,
   input  logic [31:0] anchor_shifts,
@@ -80,10 +81,7 @@ module tsr_slice_issue #(
   logic more;
   logic [255:0] remaining;
 
-  // two or more anchors in the vector of the queue head, and in the active
-  // vector after its lowest anchor is probed
-  logic load_found [9][256];
-  logic load_several [9][256];
+  // two or more anchors in the active vector after its lowest anchor is probed
   logic active_more;
 
   // codeword state
@@ -136,33 +134,15 @@ module tsr_slice_issue #(
 
   assign offset = position[8][0];
 
-  // The same count over the queue head's vector.
-  always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      load_found[0][i] = anchor_vector[i];
-      load_several[0][i] = 1'b0;
-    end
-    for (int l = 1; l <= 8; l++) begin
-      for (int n = 0; n < 256; n++) begin
-        if (n < (256 >> l)) begin
-          load_found[l][n] = load_found[l-1][2*n] | load_found[l-1][2*n+1];
-          load_several[l][n] = load_several[l-1][2*n] | load_several[l-1][2*n+1] | (load_found[l-1][2*n] & load_found[l-1][2*n+1]);
-        end else begin
-          load_found[l][n] = 1'b0;
-          load_several[l][n] = 1'b0;
-        end
-      end
-    end
-  end
-
   // Whether the active vector has anchors left after this probe is kept in
-  // a register, loaded beside the vector, so that the enable of the active
-  // column's clock gate comes from registered state through a few gates
-  // rather than through the tree above. It equals several[8][0] whenever
-  // the active column is valid, which the checks below assert.
+  // a register, loaded beside the vector from the queue head's own count, so
+  // that the enable of the active column's clock gate comes from registered
+  // state through a few gates rather than through the tree above. It equals
+  // several[8][0] whenever the active column is valid, which the checks below
+  // assert.
   always_ff @(posedge clk) begin
     if (active_load) begin
-      active_more <= load_several[8][0];
+      active_more <= anchor_several;
     end else if (do_probe) begin
       active_more <= many[8][0];
     end
