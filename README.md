@@ -73,8 +73,9 @@ cell's footprint and routes only the hold buffers' nets.
 
 The top of run 41 (register core fix, held-back tracks, delay buffers in
 front of the mask builder's output clock gate, 8d08fe4) was being placed
-and routed on run 40's finished slice views when the session stopped, so
-it has no sign-off; its figures below are still run 22's, where a row
+and routed on run 40's finished slice views when the session stopped
+(global route setup +47.4 ps, hold +2.9 ps; 14,519 router violations after
+the third pass against run 22's 21,885), so it has no sign-off; its figures below are still run 22's, where a row
 names no other run. Run 35 (trial, global route) is the latest reading of
 the top's timing: setup +38.1 ps, hold -8.8 ps at FF. The clock table
 check (`checks/clock_table.py`, ffb7439) reads run 32's slice 339.2 ps at
