@@ -150,10 +150,35 @@ set register_masters {DFF* SDF* DHL* DLL* ICG*}
 set_dont_use $register_masters
 puts "ECO: [llength $clock_nets] clock nets and [llength $clock_drivers] clock buffers held, registers and clock gates kept at their size"
 
+set repair_lines {}
+proc repair_step { name } {
+  global repair_lines
+  set figures [timing_figures]
+  set line [format "ECO: after %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (SS) %.1f ps (FF), %d slew pins" \
+    $name [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures hold_wns_slow] \
+    [dict get $figures hold_wns_fast] [sta::max_slew_violation_count]]
+  puts $line
+  lappend repair_lines $line
+}
+repair_step "reading"
+
 # REPAIR
+# Slew and capacitance need buffers, whose nets are routed below. This
+# repair runs first: a threshold voltage swap ahead of it crashed in the
+# global router's callback (SIGSEGV in GlobalRouter::addDirtyNet).
 with_wide_legalization { repair_design -slew_margin 10 -cap_margin 10 }
-with_wide_legalization { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
+repair_step "slew repair"
+
+# Setup is repaired by threshold voltage swaps alone. A swap keeps the
+# cell's layout and pins, so no net is rewired. In runs 40 and 41 the
+# repair's buffers and resized cells rewired 555 nets at the corners where
+# the route stage had just converged, and the router stalled there at
+# about 2,600 violations.
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -repair_tns 100 -skip_last_gasp
+repair_step "threshold voltage swaps"
+
 with_wide_legalization { repair_hold }
+repair_step "hold repair"
 
 foreach net $clock_nets {
   $net setDoNotTouch 0
@@ -178,11 +203,8 @@ foreach inst $locked {
 }
 
 # REWIRING
-# A net loses its wires and is routed again where its pins changed: a pin
-# joined or left it, or the cell of one of its pins was resized or moved.
-# Nets are compared by their pins rather than by the cells they touch, so
-# that a hold buffer at a register's input rewires that input and not the
-# register's clock net.
+# Nets whose pins changed are counted for the report: a pin joined or left
+# the net, or the cell of one of its pins was resized or moved.
 set new_net_states [net_states]
 set touched {}
 dict for {name state} $new_net_states {
@@ -191,79 +213,62 @@ dict for {name state} $new_net_states {
   }
 }
 set touched [lsort -unique $touched]
-set rewired 0
 set clock_touched 0
 foreach name $touched {
   set net [[block_of] findNet $name]
   if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
     incr clock_touched
   }
-  if { $net != "NULL" && [$net getWire] != "NULL" } {
+}
+
+# Every signal net then loses its wires and the block is routed again as in
+# the route stage. The router's first pass rips up and reroutes every net
+# of a routed block anyway, and routed round the old wires it stalled: in
+# run 41 at about 2,600 violations with 555 nets rewired, and on run 41's
+# slice with the threshold voltage swaps at 1,717 after nine passes with
+# 267 rewired, where the route stage had reached 89.
+set rewired 0
+foreach net [[block_of] getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr rewired
   }
 }
-puts "ECO: [llength $touched] nets touched, $rewired rewired, $clock_touched of them clock nets"
+puts "ECO: [llength $touched] nets touched ($clock_touched clock nets), every signal net rewired ($rewired)"
 
-# GUIDES
-# The rewired nets get new guides from a whole global route; the router
-# keeps the wires that are left and routes only the nets without one.
-# On the slice, global_route -end_incremental in a fresh session ran its
-# maze router for over an hour on these nets without ending, where a whole
-# global route takes minutes.
+# ROUTE
 tee -variable route_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $report_dir/6_route_eco.congestion.rpt]
-set eco_overflow 0
+set eco_overflow ""
 foreach line [split $route_log \n] {
   regexp {^\s*Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> eco_overflow
 }
+if { $eco_overflow == "" } {
+  error "no overflow figure in the ECO's global route log"
+}
 puts "ECO: global route overflow $eco_overflow"
+
+proc pass_through { reason } {
+  global level_dir
+  file copy -force $level_dir/6_route.odb $level_dir/6_route_eco.odb
+  return "ECO: rejected, $reason; 6_route passed through unchanged"
+}
 
 set drc_file $report_dir/6_route_eco.drc.rpt
 file delete -force $drc_file
-# The first pass routes the rewired nets, and the further passes rework
-# the layout's remaining violations, as many as in the route stage. In run
-# 22 a single pass left three to six times the route stage's violations at
-# both levels, and in run 40 five passes left 5,166 against 89.
 set route_iterations 20
-# The router can stop with DRT-1231 on a pin left without an access point
-# by a new neighbour, on a net that was not rewired. The nets of that pin's
-# cell then lose their wires too and the router runs again, up to five times.
-set route_log_file $report_dir/6_route_eco.droute.log
-set route_attempts 0
-set access_rewired 0
-while { 1 } {
-  incr route_attempts
-  file delete -force $drc_file
-  if { ![catch { tee -file $route_log_file [list detailed_route -output_drc $drc_file -verbose 1 \
-      -droute_end_iter $route_iterations] } route_error] } {
-    break
-  }
-  set pins {}
-  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} \
-      [read_file $route_log_file]] {
-    lappend pins $pin
-  }
-  if { [llength $pins] == 0 || $route_attempts >= 5 } {
-    error "the ECO's detailed route failed after $route_attempts attempts: $route_error"
-  }
-  foreach pin [lsort -unique $pins] {
-    set cut [string last / $pin]
-    set inst [[block_of] findInst [string range $pin 0 [expr { $cut - 1 }]]]
-    if { $inst == "NULL" } {
-      error "DRT-1231 names a pin of no cell: $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr access_rewired
-      }
-    }
-  }
-  puts "ECO: router attempt $route_attempts stopped on [llength $pins] pins without access; their cells' nets rewired"
+# A small overflow is routed all the same, since the guard below judges the
+# router's result: the repaired slice of run 41 left 9.
+if { [catch { tee -file $report_dir/6_route_eco.droute.log [list detailed_route -output_drc $drc_file \
+    -drc_report_iter_step 1 -verbose 1 -droute_end_iter $route_iterations] } route_error] } {
+  set verdict [pass_through "its detailed route stopped: [lindex [split $route_error \n] 0]"]
+  puts $verdict
+  stage_report 6_route_eco 0 [list "ECO: before $before" {*}$repair_lines $verdict \
+    "ECO: [llength $touched] nets touched ($clock_touched clock nets), every signal net rewired ($rewired)" \
+    "ECO: global route overflow $eco_overflow"]
+  stage_image 6_route_eco
+  exit
 }
-puts "ECO: router attempts $route_attempts, $access_rewired more nets rewired for pin access"
 if { ![file exists $drc_file] } {
   error "the router wrote no violation report"
 }
@@ -305,18 +310,15 @@ if { ![file exists $route_drc_file] } {
 set route_drc_count [regexp -all -line {^\s*violation type:} [read_file $route_drc_file]]
 puts "ECO: router violations $route_drc_count -> $drc_count"
 if { $setup_loss > $eco_tolerance || $hold_loss > $eco_tolerance } {
-  set verdict "ECO: rejected, it left timing worse; 6_route passed through unchanged"
-  file copy -force $level_dir/6_route.odb $level_dir/6_route_eco.odb
+  set verdict [pass_through "it left timing worse"]
 } elseif { $drc_count > $route_drc_count } {
-  set verdict "ECO: rejected, its router left $drc_count violations against $route_drc_count; 6_route passed through unchanged"
-  file copy -force $level_dir/6_route.odb $level_dir/6_route_eco.odb
+  set verdict [pass_through "its router left $drc_count violations against $route_drc_count"]
 } else {
   set verdict "ECO: kept"
 }
 puts $verdict
 stage_report 6_route_eco 1 [list "ECO: before $before" "ECO: after $after" $timing_line $verdict \
-  "ECO: [llength $touched] nets touched, $rewired rewired, $clock_touched of them clock nets" \
+  "ECO: [llength $touched] nets touched ($clock_touched clock nets), every signal net rewired ($rewired)" \
   "ECO: global route overflow $eco_overflow" \
-  "ECO: router attempts $route_attempts, $access_rewired more nets rewired for pin access" \
-  "router violations $drc_count (of the ECO's own route)" "antenna violations $antennas"]
+  {*}$repair_lines "router violations $drc_count (of the ECO's own route)" "antenna violations $antennas"]
 stage_image 6_route_eco
