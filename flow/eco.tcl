@@ -221,20 +221,21 @@ foreach name $touched {
   }
 }
 
-# Every signal net then loses its wires and the block is routed again as in
-# the route stage. The router's first pass rips up and reroutes every net
-# of a routed block anyway, and routed round the old wires it stalled: in
-# run 41 at about 2,600 violations with 555 nets rewired, and on run 41's
-# slice with the threshold voltage swaps at 1,717 after nine passes with
-# 267 rewired, where the route stage had reached 89.
+# Every signal net outside the clock network then loses its wires and the
+# block is routed again as in the route stage. Routed round the old wires,
+# the router stalled: in run 41 at about 2,600 violations with 555 nets
+# rewired, and on run 41's slice with the threshold voltage swaps at 1,717
+# after nine passes with 267 rewired, where the route stage had reached 89. The clock nets keep their wires, so that the skew that hold
+# was repaired against stays: rerouted with the rest in run 42, the slice's
+# hold went from +10.0 ps at the repair to -96.7 ps.
 set rewired 0
 foreach net [[block_of] getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+  if { ![$net isSpecial] && [$net getSigType] != "CLOCK" && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr rewired
   }
 }
-puts "ECO: [llength $touched] nets touched ($clock_touched clock nets), every signal net rewired ($rewired)"
+puts "ECO: [llength $touched] nets touched ($clock_touched clock nets), every signal net but the clock's rewired ($rewired)"
 
 # ROUTE
 tee -variable route_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
@@ -264,7 +265,7 @@ if { [catch { tee -file $report_dir/6_route_eco.droute.log [list detailed_route 
   set verdict [pass_through "its detailed route stopped: [lindex [split $route_error \n] 0]"]
   puts $verdict
   stage_report 6_route_eco 0 [list "ECO: before $before" {*}$repair_lines $verdict \
-    "ECO: [llength $touched] nets touched ($clock_touched clock nets), every signal net rewired ($rewired)" \
+    "ECO: [llength $touched] nets touched ($clock_touched clock nets), every signal net but the clock's rewired ($rewired)" \
     "ECO: global route overflow $eco_overflow"]
   stage_image 6_route_eco
   exit
@@ -285,40 +286,54 @@ set after [violation_counts]
 set after_timing [timing_figures]
 
 # GUARD
-# The ECO is kept only where it leaves the worst setup and hold slack no
-# more than 5 ps worse than the routed database had on the route stage's
-# extraction of the same rules. On the slice, a long-wire buffer from the
-# repair, placed on wire-load estimates and then routed round the rotator
-# strip, drove 60 fF and took setup from -82 to -428 ps at sign-off.
+# The ECO is kept where its router leaves no more violations than the route
+# stage's (in run 20 its single pass left three to four times as many), and
+# where it brings timing nearer to closure: the worst setup and hold misses
+# together are smaller, and neither the setup nor the hold total negative
+# slack grows. On the slice, a long-wire buffer from the repair, placed on
+# wire-load estimates and then routed round the rotator strip, drove 60 fF
+# and took setup from -82 to -428 ps at sign-off. A rule of no more than
+# 5 ps worse on each rejected the trial of run 42, whose reroute read setup
+# -41.9 ps against -139.8 ps, hold -24.3 ps against -18.5 ps (total
+# negative hold slack -67.6 ps against -304.8 ps) and 23 router violations
+# against 57.
 proc worst_hold { figures } {
   return [expr { min([dict get $figures hold_wns_slow], [dict get $figures hold_wns_fast]) }]
 }
-set eco_tolerance 5.0
-set setup_loss [expr { [dict get $before_timing setup_wns] - [dict get $after_timing setup_wns] }]
-set hold_loss [expr { [worst_hold $before_timing] - [worst_hold $after_timing] }]
-set timing_line [format "ECO: setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps" \
+proc worst_misses { figures } {
+  return [expr { min([dict get $figures setup_wns], 0.0) + min([worst_hold $figures], 0.0) }]
+}
+proc hold_tns { figures } {
+  return [expr { [dict get $figures hold_tns_slow] + [dict get $figures hold_tns_fast] }]
+}
+set timing_line [format "ECO: setup WNS %.1f -> %.1f ps (TNS %.1f -> %.1f), hold WNS %.1f -> %.1f ps (TNS %.1f -> %.1f)" \
   [dict get $before_timing setup_wns] [dict get $after_timing setup_wns] \
-  [worst_hold $before_timing] [worst_hold $after_timing]]
+  [dict get $before_timing setup_tns] [dict get $after_timing setup_tns] \
+  [worst_hold $before_timing] [worst_hold $after_timing] \
+  [hold_tns $before_timing] [hold_tns $after_timing]]
 puts $timing_line
-# The ECO is also kept only where its router leaves no more violations than
-# the route stage's did: in run 20 its single pass left three to four times
-# as many.
 set route_drc_file $report_dir/6_route.drc.rpt
 if { ![file exists $route_drc_file] } {
   error "the route stage's violation report $route_drc_file is missing"
 }
 set route_drc_count [regexp -all -line {^\s*violation type:} [read_file $route_drc_file]]
 puts "ECO: router violations $route_drc_count -> $drc_count"
-if { $setup_loss > $eco_tolerance || $hold_loss > $eco_tolerance } {
-  set verdict [pass_through "it left timing worse"]
-} elseif { $drc_count > $route_drc_count } {
+# A rejected ECO's database is kept beside the pass-through for reading.
+file copy -force $level_dir/6_route_eco.odb $level_dir/6_route_eco.rejected.odb
+if { $drc_count > $route_drc_count } {
   set verdict [pass_through "its router left $drc_count violations against $route_drc_count"]
+} elseif { [worst_misses $after_timing] < [worst_misses $before_timing] } {
+  set verdict [pass_through "it left the worst setup and hold misses larger"]
+} elseif { [dict get $after_timing setup_tns] < [dict get $before_timing setup_tns] \
+    || [hold_tns $after_timing] < [hold_tns $before_timing] } {
+  set verdict [pass_through "it left more total negative slack"]
 } else {
   set verdict "ECO: kept"
+  file delete $level_dir/6_route_eco.rejected.odb
 }
 puts $verdict
 stage_report 6_route_eco 1 [list "ECO: before $before" "ECO: after $after" $timing_line $verdict \
-  "ECO: [llength $touched] nets touched ($clock_touched clock nets), every signal net rewired ($rewired)" \
+  "ECO: [llength $touched] nets touched ($clock_touched clock nets), every signal net but the clock's rewired ($rewired)" \
   "ECO: global route overflow $eco_overflow" \
   {*}$repair_lines "router violations $drc_count (of the ECO's own route)" "antenna violations $antennas"]
 stage_image 6_route_eco
