@@ -12,12 +12,11 @@ times.
 
 ![Finished rescue slice](runs/tsr_slice_final.png)
 
-The finished slice (run 22 in `runs/runs.rst`), 136.08 x 131.22 um: two
+The finished slice (run 42 in `runs/runs.rst`), 136.08 x 131.22 um: two
 syndrome SRAMs on the west side, the rotator strip east of them, the four
 way SRAMs and two variable-list SRAMs centred in height, facing each other
 across the compare logic, and every signal pin on the east edge, which
-faces the top's spine. The red verticals are the M5 supply straps at a
-2.16 um pair pitch.
+faces the top's spine. The red verticals are the M5 supply straps.
 
 ## Status
 
@@ -41,60 +40,66 @@ review or a failing test, named in its commit and in `runs/runs.rst`:
 - 8d717bd, the slice's anchor queue keeps a two-or-more-anchors flag
   beside each entry, so the issue logic no longer counts the head's
   256-bit vector along the bus (run 41's setup, -182.2 ps at SS). Slice
-  bench 15 of 15, coverage 3 of 3, mutants 90% and 95%. Not yet placed,
-  routed or signed off.
+  bench 15 of 15, coverage 3 of 3, mutants 90% and 95%; first laid out
+  and signed off in run 42.
 
-The latest layout sign-off is run 41 (`runs/runs.rst`), a `make signoff`
-at c2e0568 on a build folder whose synthesis to placement came from an
-empty folder at 50341fd with the same inputs. Its slice was routed with
-part of M2 and M3 held back in global routing (0f164d0, e58189b): the
-detailed router then converged from 20,395 violations after the first
-pass to 89 after the twentieth (run 32, with every track given: 1,514
-after the 17th, falling by 4% a pass). `signoff run` on that slice gave
-**SIGNOFF OPEN**, 22 checks passed, every miss on the pending list:
+The latest layout sign-off is run 42 (`runs/runs.rst`), a `make signoff`
+from an empty build folder in a clean clone of 243f316, into which
+8d3ee00 (a change to `flow/eco.tcl` alone, read by no earlier stage) was
+pulled before the slice's ECO stage began. Its slice ran from synthesis
+to sign-off in 3 h 4 min; the detailed router went from 19,962
+violations after the first pass to 57 after the twentieth. `signoff run`
+on that slice gave **SIGNOFF FAIL**, 21 checks passed. Its one failure
+is a pending row with nothing under it: drc found no marker (run 41: 2),
+so the row is removed. Open, all on the pending list:
 
-- routing: 89 router violations, 72 at the south syndrome SRAM's
-  north-east corner and 13 at the port edge (run 22: 14,788);
-- drc: 2 markers (run 22: 1,002); lvs: 12 shorts (run 22: 213);
-- slack: setup -182.2 ps at SS from `u_anchor.read_pointer` to
-  `u_issue.active_more` (the cause of 8d717bd); hold -3.5 ps at TT and
-  -25.8 ps at FF (60 endpoints, `wr_data` inputs into `wr_data_q`);
-- clocks: port skew 67.3 ps at SS against 47.2 ps (run 22: 95 ps), the
-  `wr_data_q` registers at the east edge late;
-- electrical: slew over 0.32 ns at 67 pins at SS (run 22: 183);
+- routing: 57 router violations, 30 at the port edge, 14 at variable
+  list 1's north end, 8 at the south syndrome SRAM's north-east corner
+  (run 41: 89, 72 at that corner);
+- lvs: 12 shorts, the router's (run 41: 12);
+- slack: setup -139.8 ps at SS (run 41: -182.2 ps), from
+  `u_issue.probes[0]` through a compare and a 149-load select into
+  `u_issue.active_vector`, with 99 ps of clock skew against it; TT and
+  FF met; hold -1.5 ps at TT and -18.5 ps at FF (58 scan hops into
+  `u_issue.active_shifts`);
+- clocks: port skew 49.9 ps at SS against 47.2 ps (run 41: 67.3 ps); TT
+  and FF now pass;
+- electrical: slew over 0.32 ns at 89 pins at SS;
 - record: no row yet in `runs/signoff.csv`.
 
-The ECO stage was rejected in runs 40 and 41: its repair met setup on
-its own estimate, but every resized or added cell was legalized and
-rewired through a whole global route, which overflowed at the corners
-where the route stage had just converged, and the router stalled at about
-2,600 violations. Its next form keeps setup repair to moves that keep each
-cell's footprint and routes only the hold buffers' nets.
+The ECO stage now repairs setup by threshold voltage swaps alone (no net
+rewired by the repair), repairs slew and hold with buffers, and routes the
+block again from new guides. In run 42 it rerouted the clock too, which
+moved the skew that hold had been repaired against (hold -96.7 ps), and it
+was rejected. 4e13b7c keeps the clock's wires: in a trial on run 42's
+routed slice the router then left 23 violations (the route stage 57),
+setup read -41.9 ps, hold -24.3 ps at FF and 6 slew pins, and a new guard
+keeps such a result. That form has not been through a sign-off run.
 
-The top of run 41 (register core fix, held-back tracks, delay buffers in
-front of the mask builder's output clock gate, 8d08fe4) was being placed
-and routed on run 40's finished slice views when the session stopped
-(global route setup +47.4 ps, hold +2.9 ps; 14,519 router violations after
-the third pass against run 22's 21,885), so it has no sign-off; its figures below are still run 22's, where a row
-names no other run. Run 35 (trial, global route) is the latest reading of
-the top's timing: setup +38.1 ps, hold -8.8 ps at FF. The clock table
-check (`checks/clock_table.py`, ffb7439) reads run 32's slice 339.2 ps at
-the tree against 388.8 ps on global routes at SS (49.6 ps apart, the
-limit is 20 ps), and run 35's top with 110 port registers beyond 47.2 ps
-at SS, the mask builder's gated output registers, which 8d08fe4 now
-delays (-47.5 ps to -7.5 ps on run 35's tree).
+The top of run 42 was placed and routed on run 42's slice views (the
+route stage's slice, which the ECO passed through): global route setup
++36.6 ps, hold -15.2 ps at SS and +2.3 ps at FF, 48,315 router violations
+after the first pass. It was still routing when the session stopped, so
+it has no sign-off; its figures below are still run 22's, where a row
+names no other run. The clock table check (`checks/clock_table.py`,
+ffb7439) was last read on run 32's slice (339.2 ps at the tree against
+388.8 ps on global routes at SS, 49.6 ps apart against 20 ps).
 
 Open, in order of weight:
 
-- The slice's last violations at the south syndrome SRAM's north-east
-  corner, where its 256 shared write data nets turn north and the rows
-  between the two syndrome SRAMs meet the rotator strip.
-- The ECO stage, as above, and with it the slice's hold, slew and port
-  skew misses, which it is meant to repair on extracted wires.
+- The slice's last router violations, now mostly at the port edge
+  (M2 and M3 against the supply straps' via stacks) and at variable
+  list 1's north end, and its 12 LVS shorts, which are the router's.
+- A sign-off run with 4e13b7c's ECO, and a second repair round for what
+  one round leaves (setup -41.9 ps and hold -24.3 ps in the trial); the
+  slice's setup path through the 149-load select and its 99 ps of skew.
+- The slice's port skew at SS (49.9 ps against 47.2 ps) and slew.
 - The slice's clock estimate: the tree's M5 estimate reads about 50 ps
   under the global route's at SS.
-- The top: not routed since run 22 (4,571 violations and 27 open nets
-  into a mask SRAM's write data pins then); its sign-off does not fit in
+- The top: not routed to the end since run 22 (4,571 violations and 27
+  open nets into the MY-placed mask SRAM's write data pins then; the
+  router's pin access options did not change that SRAM's access, see
+  run 42's record); its sign-off does not fit in
   the machine as one run, and its lvs not even alone (killed at 49 GB), a
   `tool:` row with no own stand-in yet.
 - Flat timing and the grid note were last run on run 22's databases (the
@@ -124,25 +129,25 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.4 ps, top +5.2 ps | 22 |
 | Core clock at SS, after the tree | >= 0 at sign-off | slice +2.8 ps, top +5.2 ps (placement parasitics) | 22 |
 | Core clock at SS, global route | >= 0 at sign-off | slice -163.8 ps, top -24.6 ps; not extracted | 22 |
-| Core clock, sign-off (extracted) | >= 0 | slice -182.2 ps SS (258 of 8,354 endpoints), +26.5 ps TT, +125.4 ps FF (run 41); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -301.7 ps SS (run 22) | 41, 22 |
+| Core clock, sign-off (extracted) | >= 0 | slice -139.8 ps SS (353 of 8,358 endpoints), +99.8 ps TT, +230.8 ps FF (run 42); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -301.7 ps SS (run 22) | 42, 22 |
 | Hold at FF, after the tree | >= 0 | slice +9.0 ps, top +4.2 ps; at global route -51.1 and -19.0 ps | 22 |
-| Hold, sign-off (extracted) | >= 0 | slice +14.1 ps SS, -3.5 ps TT, -25.8 ps FF (run 41); top +1.7 ps SS, -12.5 ps FF (run 22); the same in shift mode; flat -91.4 ps FF (run 22) | 41, 22 |
-| Routing violations | 0 | slice 89 and 12 shorts, 2 DRC markers, 12 LVS shorts (run 41); top 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows, LVS not judged (run 22) | 41, 22 |
+| Hold, sign-off (extracted) | >= 0 | slice +18.0 ps SS, -1.5 ps TT, -18.5 ps FF (run 42); top +1.7 ps SS, -12.5 ps FF (run 22); the same in shift mode; flat -91.4 ps FF (run 22) | 42, 22 |
+| Routing violations | 0 | slice 57 and 24 shorts, 0 DRC markers in 40 windows, 12 LVS shorts (run 42); top 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows, LVS not judged (run 22) | 42, 22 |
 | Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2), at both levels' sign-off bench | 22 |
 | Rotators per slice | 2 to 4 | 2 | 01 |
 | SRAM macros | 43 at R = 4 | 35 at R = 2 | 01 |
 | Cells, all levels | about 113,000 | slice 18,689 logic cells (sign-off's count), the top's count lost with its killed run (run 20: 117,856 at all levels); placed with taps, tree and repair buffers 4 x 26,965 + 54,863 = 162,723 | 22 |
-| Slice utilization | 53% | 48.2% placed, 51.7% after the tree, 53.6% routed (stage report; the own check was not run in run 41) | 41 |
+| Slice utilization | 53% | 47.2% placed, 50.8% after the tree, 52.6% routed (stage report; the own check was not run in run 42) | 42 |
 | Top utilization | 52% | 48.4% placed, 51.6% after the tree, 52.4% finished (own check: pass) | 22 |
 | Top aspect ratio, long edge south | about 1.3:1 | 365.904 x 277.83 um (1.32:1) | 22 |
 | Plain channel between slices | <= 12 um | 10.812 um | 16 |
 | SLVT share per level | <= 28% of cells | slice 5.3%, top 1.6% (own check: pass) | 22 |
 | Scan chains | <= 400 flops, one clock each | slice 12 of 301 to 302 flops; top 72 chains through the slices, 79 to 365 flops; all shift in the own simulation of the final netlists | 22 |
-| Bench | passes | 15 of 15 and gatesim 24 of 24 (slice, run 41); 16 of 16 (top, at c2e0568, no layout) | 41 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 90% and 95% (run 41, and at 8d717bd), top 100% and 85% (at c2e0568, no layout) | 41 |
+| Bench | passes | 15 of 15 and gatesim 24 of 24 (slice, run 42); 16 of 16 (top, at c2e0568, no layout) | 42 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 90% and 95% (run 42), top 100% and 85% (at c2e0568, no layout) | 42 |
 | Coverage | 90% of lines and branches | slice 100% and 100% (run 22), top passes (run 22); in CI | 22 |
-| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.338%, top 1.060% (estimates, typical-only SRAM power); grid note (`doc/grid_note.rst`, run 22's databases, corrected solve): slice 0.167% VDD, 0.338% VSS and top 0.598% VDD, 0.595% VSS alone, worst 1.17% at 1.25 x combined (VSS at `u_slice3`, at most 3.0%) | 22 |
-| Power | | slice 54.5 mW (run 41), top 255.2 mW (run 22) at the sign-off's workload (estimates: SRAMs 47.9 and 240.5 mW from typical-only views) | 41, 22 |
+| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.386% (run 42), top 1.060% (run 22) (estimates, typical-only SRAM power); grid note (`doc/grid_note.rst`, run 22's databases, corrected solve): slice 0.167% VDD, 0.338% VSS and top 0.598% VDD, 0.595% VSS alone, worst 1.17% at 1.25 x combined (VSS at `u_slice3`, at most 3.0%) | 42, 22 |
+| Power | | slice 54.5 mW (run 42), top 255.2 mW (run 22) at the sign-off's workload (estimates: SRAMs 47.9 and 240.5 mW from typical-only views) | 42, 22 |
 | Register port, stream budgets | 3.6 ns, 375 ps | in the constraints; at the top's sign-off the stream inputs miss at SS (`synd_valid` -80.9 ps into `u_intake.row_slot`, `mask_ready` -21.1 ps, 58 endpoints), TT and FF met | 22 |
 | Modes | func and shift | both timed at both levels: slice shift setup +6.92 ns SS | 22 |
 
