@@ -68,13 +68,16 @@ so the row is removed. Open, all on the pending list:
 - record: no row yet in `runs/signoff.csv`.
 
 The ECO stage now repairs setup by threshold voltage swaps alone (no net
-rewired by the repair), repairs slew and hold with buffers, and routes the
-block again from new guides. In run 42 it rerouted the clock too, which
-moved the skew that hold had been repaired against (hold -96.7 ps), and it
-was rejected. 4e13b7c keeps the clock's wires: in a trial on run 42's
-routed slice the router then left 23 violations (the route stage 57),
-setup read -41.9 ps, hold -24.3 ps at FF and 6 slew pins, and a new guard
-keeps such a result. That form has not been through a sign-off run.
+rewired by the repair), repairs slew and hold with buffers, and routes
+every signal net but the clock's again from new guides (4e13b7c; rerouting
+the clock too, as run 42 first did, broke hold and was rejected). Run 42's
+slice was finished again with it, and that ECO was kept. `signoff run`
+then gave **SIGNOFF FAIL**, 21 passed: 23 router violations and 11
+shorts, 2 DRC markers (M4.S.1 at the port edge, pending again), 2 LVS
+shorts, setup -122.3 ps at SS (192 endpoints; the ECO's own extraction
+read -41.9 ps), hold -11.8 ps at FF, port skew 48.1 ps at SS, 39 slew
+pins. The README's slice figures above and in the targets are from the
+route stage's slice, and `runs/runs.rst` compares the two.
 
 The top of run 42 was placed and routed on run 42's slice views (the
 route stage's slice, which the ECO passed through): global route setup
@@ -90,9 +93,9 @@ Open, in order of weight:
 - The slice's last router violations, now mostly at the port edge
   (M2 and M3 against the supply straps' via stacks) and at variable
   list 1's north end, and its 12 LVS shorts, which are the router's.
-- A sign-off run with 4e13b7c's ECO, and a second repair round for what
-  one round leaves (setup -41.9 ps and hold -24.3 ps in the trial); the
-  slice's setup path through the 149-load select and its 99 ps of skew.
+- A second ECO round for what one round leaves, and the slice's setup
+  path through the 149-load select and its 99 ps of skew (-122.3 ps at
+  sign-off after the ECO).
 - The slice's port skew at SS (49.9 ps against 47.2 ps) and slew.
 - The slice's clock estimate: the tree's M5 estimate reads about 50 ps
   under the global route's at SS.
