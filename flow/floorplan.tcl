@@ -37,6 +37,56 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # MACROS AND PINS
 place_level_macros
+
+# A mirrored SRAM's pins face east, and its pin edge must stand to the M5
+# tracks as an upright SRAM's west pin edge does: a snapped upright corner
+# has its pins centred on an M5 track and the first track outside 36 nm from
+# the edge. Snapped at its west corner, a mirrored SRAM's pin edge lies on
+# another phase: for the 256x256 and 64x256 the first track outside is 26 nm
+# away and the pin centres lie 10 nm off the tracks, for the other masters
+# 44 nm and 8 nm. Every router hot spot of run 42's slice (the port edge at
+# variable list 1, list 1's north end, the syndrome SRAM's north-east corner)
+# and run 22's 27 top opens into the mirrored mask SRAM lie at such an edge,
+# and none at an upright SRAM's, so the phase is taken for their cause. The
+# macro moves east, by less than one pitch, onto the mirrored phase.
+proc align_mirrored_sram_pins { } {
+  global sram_masters
+  set layer [[[block_of] getTech] findLayer M5]
+  set tracks [[[block_of] findTrackGrid $layer] getGridX]
+  set origin [lindex $tracks 0]
+  set pitch [expr { [lindex $tracks 1] - $origin }]
+  foreach inst [[block_of] getInsts] {
+    if { [lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0 } {
+      continue
+    }
+    if { [lsearch -exact {MY R180} [$inst getOrient]] < 0 } {
+      continue
+    }
+    set edge ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] == "SIGNAL" } {
+        set edge [[$iterm getBBox] xMax]
+        break
+      }
+    }
+    if { $edge == "" } {
+      error "[$inst getName] has no signal pin to align"
+    }
+    # Upright: pin edge at a multiple of the pitch, track at origin after it.
+    # Mirrored: track at origin before the pin edge.
+    set target [expr { (2 * $origin) % $pitch }]
+    set shift [expr { ($target - $edge % $pitch + $pitch) % $pitch }]
+    if { $shift != 0 } {
+      lassign [$inst getLocation] x y
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr { $x + $shift }] $y
+      $inst setPlacementStatus $status
+      puts "[$inst getName] moved east [expr { $shift / 1e3 }] um onto the mirrored M5 track phase"
+    }
+  }
+}
+align_mirrored_sram_pins
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 place_level_pins
 
