@@ -86,6 +86,7 @@ module tsr_slice_issue #(
 
   // codeword state
   logic [7:0] probes;
+  logic [7:0] probes_next;
   logic [13:0] anchors;
   logic end_pending;
   logic end_slot;
@@ -160,7 +161,6 @@ module tsr_slice_issue #(
   // Scans go first, so the anchor-vector queue fills ahead of the probes.
   // Both are bounded by the queue, counting the scans still in the rotators.
   assign can_issue = (PHASES == 1) || !issue_valid;
-  assign limit_open = probes < anchor_limit;
   assign scan_room = 3'(scans_in_flight) + 3'(anchor_count) < 3'(ANCHOR_DEPTH);
   assign do_scan = can_issue && column_valid && slot_full[column_slot] && scan_room;
   assign do_probe = can_issue && !do_scan && active_valid && limit_open;
@@ -262,17 +262,30 @@ module tsr_slice_issue #(
   end
 
   // CODEWORD COUNTS AND END
+  assign probes_next = (rst || do_end) ? 8'd0 : probes + 8'(do_probe);
+
+  always_ff @(posedge clk) begin
+    probes <= probes_next;
+  end
+
+  // Whether the limit allows another probe is registered, computed from the
+  // next count, so that the compare is off the path from the count into the
+  // active vector's select (run 42: -122.3 ps at SS). A new limit therefore
+  // takes effect a cycle later. L never changes inside a codeword, and a
+  // codeword's first probe comes many cycles after its admission, so no
+  // probe decision differs.
+  always_ff @(posedge clk) begin
+    limit_open <= probes_next < anchor_limit;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      probes <= '0;
       anchors <= '0;
       end_pending <= 1'b0;
     end else if (do_end) begin
-      probes <= '0;
       anchors <= '0;
       end_pending <= 1'b0;
     end else begin
-      probes <= probes + 8'(do_probe);
       if (tally_valid) begin
         anchors <= anchors + 14'(tally);
       end
@@ -309,6 +322,13 @@ module tsr_slice_issue #(
     end
   end
 
+  // The limit as the registered compare saw it. No other load.
+  logic [7:0] checked_limit;
+
+  always_ff @(posedge clk) begin
+    checked_limit <= anchor_limit;
+  end
+
   // From a random start, rst holds any value until the reset port of the
   // level above has passed its synchronizer, so the checks wait for the
   // first reset that they see. The flag has no other load.
@@ -323,6 +343,7 @@ module tsr_slice_issue #(
       assert (!(scan_done && scans_in_flight == 2'd0));
       assert (!(tally_valid && do_end));
       assert (!(active_valid && active_more != several[8][0]));
+      assert (limit_open == (probes < checked_limit));
     end
   end
 
