@@ -28,6 +28,11 @@ set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $level_dir/6_route.spef
 }
+read_constraints_on_parasitics {
+  foreach corner $corners {
+    read_spef -corner $corner $level_dir/6_route.spef
+  }
+}
 
 proc violation_counts { } {
   set figures [timing_figures]
@@ -281,22 +286,7 @@ check_supply_pins
 
 save_stage 6_route_eco
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set after [violation_counts]
-set after_timing [timing_figures]
-
-# GUARD
-# The ECO is kept where its router leaves no more violations than the route
-# stage's (in run 20 its single pass left three to four times as many), and
-# where it brings timing nearer to closure: the worst setup and hold misses
-# together are smaller, and neither the setup nor the hold total negative
-# slack grows. On the slice, a long-wire buffer from the repair, placed on
-# wire-load estimates and then routed round the rotator strip, drove 60 fF
-# and took setup from -82 to -428 ps at sign-off. A rule of no more than
-# 5 ps worse on each rejected the trial of run 42, whose reroute read setup
-# -41.9 ps against -139.8 ps, hold -24.3 ps against -18.5 ps (total
-# negative hold slack -67.6 ps against -304.8 ps) and 23 router violations
-# against 57.
+# GUARD FIGURES
 proc worst_hold { figures } {
   return [expr { min([dict get $figures hold_wns_slow], [dict get $figures hold_wns_fast]) }]
 }
@@ -306,6 +296,132 @@ proc worst_misses { figures } {
 proc hold_tns { figures } {
   return [expr { [dict get $figures hold_tns_slow] + [dict get $figures hold_tns_fast] }]
 }
+
+# TIMING ON THE NEW WIRES
+# extract_parasitics fills the database alone, and timing keeps the
+# parasitics that were read last until the extraction is read back for each
+# corner. Run 42's ECO judged its new wires on the route stage's parasitics
+# so: setup -41.9 ps, where the final stage and sign-off read -122.3 ps.
+proc read_new_parasitics { } {
+  global platform_dir level_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $level_dir/6_route_eco.spef
+  foreach corner $corners {
+    read_spef -corner $corner $level_dir/6_route_eco.spef
+  }
+  read_constraints_on_parasitics {
+    foreach corner $corners {
+      read_spef -corner $corner $level_dir/6_route_eco.spef
+    }
+  }
+}
+read_new_parasitics
+repair_step "routing"
+
+# SECOND ROUND
+# The clock network is held as in the first round.
+proc hold_clock_network { state } {
+  global clock_nets clock_drivers
+  foreach net $clock_nets {
+    $net setDoNotTouch $state
+  }
+  foreach inst $clock_drivers {
+    $inst setDoNotTouch $state
+  }
+}
+hold_clock_network 1
+
+# Setup by threshold voltage swaps on the new wires, which keep every wire.
+# The global router's incremental mode is opened around them: in a session
+# where it holds no routes, a swap crashed in its callback.
+if { [sta::worst_slack -max -corner slow] < 0 } {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -repair_tns 100 -skip_last_gasp
+  global_route -end_incremental
+  repair_step "second threshold voltage swaps"
+  save_stage 6_route_eco
+}
+set after [violation_counts]
+set after_timing [timing_figures]
+
+# Slew and hold that the new wires left are repaired with buffers, and only
+# the nets that they touch are routed again, round the others' wires. The
+# result is kept if the router leaves no more violations and slew and
+# timing are no worse; otherwise the database saved above stands.
+if { [dict get $after slew] > 0 || [worst_hold $after_timing] < 0 } {
+  set round_states [net_states]
+  set round_cells [instance_states]
+  global_route -start_incremental
+  with_wide_legalization { repair_design -slew_margin 10 -cap_margin 10 }
+  with_wide_legalization { repair_hold }
+  set locked {}
+  foreach inst [[block_of] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $round_cells $name] && [lindex [dict get $round_cells $name] 0] == [footprint [[$inst getMaster] getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $wide_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set round_touched 0
+  dict for {name state} [net_states] {
+    if { ![dict exists $round_states $name] || [dict get $round_states $name] != $state } {
+      set net [[block_of] findNet $name]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr round_touched
+    }
+  }
+  global_route -end_incremental
+  set round_drc_file $report_dir/6_route_eco.round.drc.rpt
+  file delete -force $round_drc_file
+  if { [catch { tee -file $report_dir/6_route_eco.round.droute.log [list detailed_route -output_drc $round_drc_file \
+      -verbose 1 -droute_end_iter $route_iterations] } round_error] } {
+    set round_line "ECO: second round's detailed route stopped ([lindex [split $round_error \n] 0]); its database is not kept"
+  } else {
+    set round_drc [regexp -all -line {^\s*violation type:} [read_file $round_drc_file]]
+    read_new_parasitics
+    set round_after [violation_counts]
+    set round_timing [timing_figures]
+    set round_line [format "ECO: second round's buffers touched %d nets, router %d -> %d, slew pins %d -> %d" \
+      $round_touched $drc_count $round_drc [dict get $after slew] [dict get $round_after slew]]
+    if { $round_drc <= $drc_count && [dict get $round_after slew] <= [dict get $after slew] \
+        && [worst_misses $round_timing] >= [worst_misses $after_timing] \
+        && [dict get $round_timing setup_tns] >= [dict get $after_timing setup_tns] \
+        && [hold_tns $round_timing] >= [hold_tns $after_timing] } {
+      append round_line ", kept"
+      check_placement -verbose
+      global_connect
+      check_supply_pins
+      save_stage 6_route_eco
+      set drc_count $round_drc
+      set after $round_after
+      set after_timing $round_timing
+      file copy -force $round_drc_file $drc_file
+    } else {
+      append round_line ", not kept; the stage figures below are of this round"
+    }
+  }
+  puts $round_line
+  lappend repair_lines $round_line
+}
+hold_clock_network 0
+
+# GUARD
+# The ECO is kept where its router leaves no more violations than the route
+# stage's (in run 20 its single pass left three to four times as many), and
+# where it brings timing nearer to closure: the worst setup and hold misses
+# together are smaller, and neither the setup nor the hold total negative
+# slack grows. On the slice, a long-wire buffer from the repair, placed on
+# wire-load estimates and then routed round the rotator strip, drove 60 fF
+# and took setup from -82 to -428 ps at sign-off. A rule of no more than
+# 5 ps worse on each rejected run 42's ECO, whose reroute left 23 router
+# violations against 57 and setup -122.3 ps against -139.8 ps, with hold
+# -24.3 ps against -18.5 ps as it then read.
 set timing_line [format "ECO: setup WNS %.1f -> %.1f ps (TNS %.1f -> %.1f), hold WNS %.1f -> %.1f ps (TNS %.1f -> %.1f)" \
   [dict get $before_timing setup_wns] [dict get $after_timing setup_wns] \
   [dict get $before_timing setup_tns] [dict get $after_timing setup_tns] \

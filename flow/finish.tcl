@@ -48,6 +48,11 @@ file delete $level_dir/7_final.slow.spef.tmp
 foreach corner $corners {
   read_spef -corner $corner $level_dir/7_final.$corner.spef
 }
+read_constraints_on_parasitics {
+  foreach corner $corners {
+    read_spef -corner $corner $level_dir/7_final.$corner.spef
+  }
+}
 sta::redirect_file_begin $report_dir/7_final.checks.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 report_clock_skew -digits 1

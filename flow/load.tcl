@@ -79,6 +79,23 @@ suppress_message STA 1111
 suppress_message STA 1212
 suppress_message STA 1140
 
+# PORT REFERENCES
+# at_mean_arrival picks, at each corner, the register whose clock arrives at
+# the mean, with whatever parasitics are loaded when the SDC is read. Read
+# before any, it picked one 15.6 ps under the extracted mean at FF on run
+# 42's slice, where the flow read hold +8.0 ps and sign-off -11.8 ps. The SDC
+# is read again once parasitics are loaded, and they are loaded again after
+# it, since a load set after them is timed wrongly until then.
+proc read_constraints_on_parasitics { reload } {
+  global free_test_ports free_test_min_delay test_clock
+  read_constraints
+  foreach port $free_test_ports {
+    set_input_delay $free_test_min_delay {*}[at_mean_arrival $test_clock] [get_ports $port]
+  }
+  set_propagated_clock [all_clocks]
+  uplevel 1 $reload
+}
+
 proc load_stage { stage } {
   global level_dir
   read_libraries

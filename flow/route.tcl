@@ -90,6 +90,7 @@ close $adjustments_file
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+read_constraints_on_parasitics { estimate_parasitics -global_routing }
 global_route -start_incremental
 with_wide_legalization { repair_design -slew_margin 10 -cap_margin 10 }
 with_wide_legalization { repair_timing -setup -setup_margin $estimate_setup_margin -repair_tns 100 }
