@@ -45,7 +45,7 @@ PDN_INPUTS = $(OPENROAD_COMMON) flow/pdn.tcl flow/$*_pdn.tcl $(BUILD)/$*/2_floor
 PLACE_INPUTS = $(OPENROAD_COMMON) flow/place.tcl flow/scan.tcl flow/$*_floorplan.tcl $(BUILD)/$*/3_pdn.odb
 CTS_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl $(wildcard flow/$*_cts.tcl) $(BUILD)/$*/4_place.odb
 ROUTE_INPUTS = $(OPENROAD_COMMON) flow/legalize.tcl flow/route.tcl $(BUILD)/$*/5_cts.odb
-ECO_INPUTS = $(OPENROAD_COMMON) flow/legalize.tcl flow/eco.tcl $(BUILD)/$*/6_route.odb
+ECO_INPUTS = $(OPENROAD_COMMON) flow/legalize.tcl flow/eco.tcl flow/eco_buffers.tcl $(BUILD)/$*/6_route.odb
 FINAL_INPUTS = $(OPENROAD_COMMON) flow/finish.tcl flow/gds.py $(BUILD)/$*/6_route_eco.odb $(BLOCK_GDS_$*)
 VIEWS_INPUTS = $(OPENROAD_COMMON) flow/views.tcl $(BUILD)/$*/$(VIEWS_FROM_$*).odb
 
@@ -121,9 +121,11 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
 $(BUILD)/%/6_route.spef: $(BUILD)/%/6_route.odb ;
 
 # An ECO that is rejected copies 6_route.odb, and the copy keeps that file's
-# date, older than the stamp; the touch dates the result to its own run.
+# date, older than the stamp; the touch dates the result to its own run. The
+# buffers for what its new wires leave are added in a session of their own.
 $(BUILD)/%/6_route_eco.odb: $(BUILD)/%/stamps/eco $(BUILD)/%/6_route.spef
 	$(call run_openroad,eco,6_route_eco,eco)
+	$(call run_openroad,eco_buffers,6_route_eco_buffers,eco)
 	@touch $@
 
 FINAL_FILES = 7_final.gds 7_final.v 7_final.sdc 7_final.slow.spef 7_final.typ.spef 7_final.fast.spef

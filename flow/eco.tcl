@@ -332,83 +332,39 @@ proc hold_clock_network { state } {
 hold_clock_network 1
 
 # Setup by threshold voltage swaps on the new wires, which keep every wire.
-# The global router's incremental mode is opened around them: in a session
-# where it holds no routes, a swap crashed in its callback.
+# They are made inside the global router's incremental mode, which takes the
+# callbacks of each swap (on a database loaded without global routes, a swap
+# outside it crashed in them). The database saved above is not written
+# again, since the extraction has dropped the router's patches from the one
+# in this session: the swaps are listed, and the buffer step applies them to
+# the saved one.
+set swaps_file $level_dir/6_route_eco.swaps
+file delete -force $swaps_file
 if { [sta::worst_slack -max -corner slow] < 0 } {
+  set masters [dict create]
+  foreach inst [[block_of] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -repair_tns 100 -skip_last_gasp
   global_route -end_incremental
   repair_step "second threshold voltage swaps"
-  save_stage 6_route_eco
+  set handle [open $swaps_file w]
+  foreach inst [[block_of] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $masters $name] } {
+      error "the threshold voltage swaps added $name"
+    }
+    if { [dict get $masters $name] != $master } {
+      puts $handle [list $name $master]
+    }
+  }
+  close $handle
 }
 set after [violation_counts]
 set after_timing [timing_figures]
 
-# Slew and hold that the new wires left are repaired with buffers, and only
-# the nets that they touch are routed again, round the others' wires. The
-# result is kept if the router leaves no more violations and slew and
-# timing are no worse; otherwise the database saved above stands.
-if { [dict get $after slew] > 0 || [worst_hold $after_timing] < 0 } {
-  set round_states [net_states]
-  set round_cells [instance_states]
-  global_route -start_incremental
-  with_wide_legalization { repair_design -slew_margin 10 -cap_margin 10 }
-  with_wide_legalization { repair_hold }
-  set locked {}
-  foreach inst [[block_of] getInsts] {
-    set name [$inst getName]
-    if { [dict exists $round_cells $name] && [lindex [dict get $round_cells $name] 0] == [footprint [[$inst getMaster] getName]] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement $wide_displacement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set round_touched 0
-  dict for {name state} [net_states] {
-    if { ![dict exists $round_states $name] || [dict get $round_states $name] != $state } {
-      set net [[block_of] findNet $name]
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr round_touched
-    }
-  }
-  global_route -end_incremental
-  set round_drc_file $report_dir/6_route_eco.round.drc.rpt
-  file delete -force $round_drc_file
-  if { [catch { tee -file $report_dir/6_route_eco.round.droute.log [list detailed_route -output_drc $round_drc_file \
-      -verbose 1 -droute_end_iter $route_iterations] } round_error] } {
-    set round_line "ECO: second round's detailed route stopped ([lindex [split $round_error \n] 0]); its database is not kept"
-  } else {
-    set round_drc [regexp -all -line {^\s*violation type:} [read_file $round_drc_file]]
-    read_new_parasitics
-    set round_after [violation_counts]
-    set round_timing [timing_figures]
-    set round_line [format "ECO: second round's buffers touched %d nets, router %d -> %d, slew pins %d -> %d" \
-      $round_touched $drc_count $round_drc [dict get $after slew] [dict get $round_after slew]]
-    if { $round_drc <= $drc_count && [dict get $round_after slew] <= [dict get $after slew] \
-        && [worst_misses $round_timing] >= [worst_misses $after_timing] \
-        && [dict get $round_timing setup_tns] >= [dict get $after_timing setup_tns] \
-        && [hold_tns $round_timing] >= [hold_tns $after_timing] } {
-      append round_line ", kept"
-      check_placement -verbose
-      global_connect
-      check_supply_pins
-      save_stage 6_route_eco
-      set drc_count $round_drc
-      set after $round_after
-      set after_timing $round_timing
-      file copy -force $round_drc_file $drc_file
-    } else {
-      append round_line ", not kept; the stage figures below are of this round"
-    }
-  }
-  puts $round_line
-  lappend repair_lines $round_line
-}
 hold_clock_network 0
 
 # GUARD
