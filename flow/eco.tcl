@@ -345,9 +345,24 @@ if { [sta::worst_slack -max -corner slow] < 0 } {
   foreach inst [[block_of] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  # Hold buffers are held: run 43's swaps took some to plain buffers of the
+  # same size, and hold at FF from -5.1 to -10.1 ps.
+  set held_buffers {}
+  foreach inst [[block_of] getInsts] {
+    foreach pattern $hold_cells {
+      if { [string match $pattern [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } {
+        $inst setDoNotTouch 1
+        lappend held_buffers $inst
+        break
+      }
+    }
+  }
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -repair_tns 100 -skip_last_gasp
   global_route -end_incremental
+  foreach inst $held_buffers {
+    $inst setDoNotTouch 0
+  }
   repair_step "second threshold voltage swaps"
   set handle [open $swaps_file w]
   foreach inst [[block_of] getInsts] {

@@ -39,6 +39,7 @@ proc footprint { master } {
 # to the database that it saved with the router's patches.
 set swaps_file $level_dir/6_route_eco.swaps
 set swaps 0
+set skipped 0
 if { $eco_kept && [file exists $swaps_file] } {
   global_route -start_incremental
   foreach line [split [string trim [read_file $swaps_file]] \n] {
@@ -51,8 +52,10 @@ if { $eco_kept && [file exists $swaps_file] } {
     if { $inst == "NULL" || $master == "NULL" } {
       error "swap $line names no instance or master"
     }
+    # A swap to another cell of the same size would change the wires' pins.
     if { [footprint [[$inst getMaster] getName]] != [footprint $master_name] } {
-      error "swap $line changes the footprint"
+      incr skipped
+      continue
     }
     $inst swapMaster $master
     incr swaps
@@ -108,7 +111,8 @@ proc violations { file } {
 # TIMING ON THE ECO'S WIRES
 read_parasitics $spef_file
 set before [misses]
-set lines [list "ECO buffers: $swaps threshold voltage swaps of the ECO applied" [misses_line "before" $before]]
+set lines [list "ECO buffers: $swaps threshold voltage swaps of the ECO applied, $skipped that change the cell left out" \
+  [misses_line "before" $before]]
 set drc_before [violations $drc_file]
 
 proc finish { lines } {
