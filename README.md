@@ -12,7 +12,7 @@ times.
 
 ![Finished rescue slice](runs/tsr_slice_final.png)
 
-The finished slice (run 42 in `runs/runs.rst`), 136.08 x 131.22 um: two
+The finished slice (run 43 in `runs/runs.rst`), 136.08 x 131.22 um: two
 syndrome SRAMs on the west side, the rotator strip east of them, the four
 way SRAMs and two variable-list SRAMs centred in height, facing each other
 across the compare logic, and every signal pin on the east edge, which
@@ -42,69 +42,73 @@ review or a failing test, named in its commit and in `runs/runs.rst`:
   256-bit vector along the bus (run 41's setup, -182.2 ps at SS). Slice
   bench 15 of 15, coverage 3 of 3, mutants 90% and 95%; first laid out
   and signed off in run 42.
+- 0d78278, the slice's issue logic registers the anchor-limit compare
+  from the next probe count (run 42's setup, -122.3 ps at SS, through
+  that compare into the 149-load select of `u_issue.active_vector`).
+  Slice bench 15 of 15, gatesim 24 of 24, coverage 100% and 100%,
+  mutants 90% and 95%, equivalence 3,627 of 3,627 registers (run 43).
 
-The latest layout sign-off is run 42 (`runs/runs.rst`), a `make signoff`
-from an empty build folder in a clean clone of 243f316, into which
-8d3ee00 (a change to `flow/eco.tcl` alone, read by no earlier stage) was
-pulled before the slice's ECO stage began. Its slice ran from synthesis
-to sign-off in 3 h 4 min; the detailed router went from 19,962
-violations after the first pass to 57 after the twentieth. `signoff run`
-on that slice gave **SIGNOFF FAIL**, 21 checks passed. Its one failure
-is a pending row with nothing under it: drc found no marker (run 41: 2),
-so the row is removed. Open, all on the pending list:
+The latest layout sign-off is run 43 (`runs/runs.rst`), a `make signoff`
+from an empty build folder in a clean clone of b31f612, with 88d876e (the
+ECO's buffer step) pulled in before the slice's ECO stage. Its changes,
+each read on run 42's slice first: mirrored SRAMs moved onto the M5 track
+phase of an upright SRAM's pin edge (db758fb), the compare above, the SDC
+read again once parasitics are loaded, so that the port references and
+hold repair follow the extracted clock (the flow had read hold +8.0 ps at
+FF where sign-off read -11.8 ps), and the ECO judged on its own
+extraction read back per corner (run 42's ECO had judged its new wires on
+the old SPEF: -41.9 ps there, -122.3 ps signed off), with a second round
+of threshold voltage swaps (b31f612, 88d876e).
 
-- routing: 57 router violations, 30 at the port edge, 14 at variable
-  list 1's north end, 8 at the south syndrome SRAM's north-east corner
-  (run 41: 89, 72 at that corner);
-- lvs: 12 shorts, the router's (run 41: 12);
-- slack: setup -139.8 ps at SS (run 41: -182.2 ps), from
-  `u_issue.probes[0]` through a compare and a 149-load select into
-  `u_issue.active_vector`, with 99 ps of clock skew against it; TT and
-  FF met; hold -1.5 ps at TT and -18.5 ps at FF (58 scan hops into
-  `u_issue.active_shifts`);
-- clocks: port skew 49.9 ps at SS against 47.2 ps (run 41: 67.3 ps); TT
-  and FF now pass;
-- electrical: slew over 0.32 ns at 89 pins at SS;
-- record: no row yet in `runs/signoff.csv`.
+`signoff run` on run 43's slice gave **SIGNOFF FAIL**, 20 checks passed.
+Failed: ir, VDD 0.583% against 0.5% (run 42: 0.386%; not yet read). Open,
+all on the pending list:
 
-The ECO stage now repairs setup by threshold voltage swaps alone (no net
-rewired by the repair), repairs slew and hold with buffers, and routes
-every signal net but the clock's again from new guides (4e13b7c; rerouting
-the clock too, as run 42 first did, broke hold and was rejected). Run 42's
-slice was finished again with it, and that ECO was kept. `signoff run`
-then gave **SIGNOFF FAIL**, 21 passed: 23 router violations and 11
-shorts, 2 DRC markers (M4.S.1 at the port edge, pending again), 2 LVS
-shorts, setup -122.3 ps at SS (192 endpoints; the ECO's own extraction
-read -41.9 ps), hold -11.8 ps at FF, port skew 48.1 ps at SS, 39 slew
-pins. The README's slice figures above and in the targets are from the
-route stage's slice, and `runs/runs.rst` compares the two.
+- routing: 54 router violations and 18 shorts after the ECO (the route
+  stage left 70), 28 east of the south syndrome SRAM's north-east corner
+  and 19 at the port edge;
+- drc: 2 markers of M4.AUX.3 at the port edge; lvs: 12 shorts, the
+  router's;
+- slack: setup -111.1 ps at SS (83 endpoints, the rotators' late copies
+  into the anchor queue), since the ECO's second swap round (-58.9 ps on
+  its extraction) was not applied: the buffer step stopped on a swap of a
+  hold buffer to a plain buffer (fixed in 44c30c7, not yet run); hold
+  -5.1 ps at FF;
+- clocks: port skew 121.8 ps at SS against 47.2 ps (run 42: 48.1 ps;
+  36.1 ps at the tree stage on its estimate): the east-edge port
+  registers are clocked from buffers west of the variable-list SRAMs, and
+  the routed clock, on M4 and M5 only, detours round the lists' north
+  end; one clock pin at 67.2 ps of slew at TT;
+- electrical: slew over 0.32 ns at 53 pins at SS; record: no row yet.
 
-The top of run 42 was placed and routed on run 42's slice views (the
-route stage's slice, which the ECO passed through): global route setup
-+36.6 ps, hold -15.2 ps at SS and +2.3 ps at FF, 48,315 router violations
-after the first pass. It was still routing when the session stopped, so
-it has no sign-off; its figures below are still run 22's, where a row
-names no other run. The clock table check (`checks/clock_table.py`,
-ffb7439) was last read on run 32's slice (339.2 ps at the tree against
-388.8 ps on global routes at SS, 49.6 ps apart against 20 ps).
+The top of run 43 was placed and its tree built on those views (setup
++61.0 ps, hold +8.2 ps at FF after the tree) and then stopped, since the
+views miss port skew by 75 ps. The top's own opens and shorts now have a
+stand-in for its lvs, `checks/top_connectivity.py` (not sign-off): on run
+22's top it finds the 27 open nets and all 1,318 router short pairs. The
+top has no extracted result since run 22, and its figures below are run
+22's where a row names no other run. The clock table check
+(`checks/clock_table.py`) was last read on run 32's slice.
 
 Open, in order of weight:
 
-- The slice's last router violations, now mostly at the port edge
-  (M2 and M3 against the supply straps' via stacks) and at variable
-  list 1's north end, and its 12 LVS shorts, which are the router's.
-- A second ECO round for what one round leaves, and the slice's setup
-  path through the 149-load select and its 99 ps of skew (-122.3 ps at
-  sign-off after the ECO).
-- The slice's port skew at SS (49.9 ps against 47.2 ps) and slew.
-- The slice's clock estimate: the tree's M5 estimate reads about 50 ps
-  under the global route's at SS.
+- The slice's port skew: the tree's estimate does not see the routed
+  clock's detour round the variable-list SRAMs to the port edge. The
+  port-edge leaves need a feed of their own from the root, which sits at
+  the port edge, balanced to the mean.
+- The slice's setup: the ECO's reroute costs about 80 ps against the
+  wires that its swaps were made on, and the second swap round was not
+  applied in run 43. The route stage's worst path (the lowest-anchor
+  tree and its offset decode inside `u_issue`) stays; a prefix OR in its
+  place congested the global route in a trial.
+- The slice's router violations east of the south syndrome SRAM's
+  north-east corner and at the port edge, and its 12 LVS shorts, which
+  are the router's; its slew, and the drop at a clock buffer.
 - The top: not routed to the end since run 22 (4,571 violations and 27
-  open nets into the MY-placed mask SRAM's write data pins then; the
-  router's pin access options did not change that SRAM's access, see
-  run 42's record); its sign-off does not fit in
-  the machine as one run, and its lvs not even alone (killed at 49 GB), a
-  `tool:` row with no own stand-in yet.
+  open nets into the mirrored mask SRAM's write data pins then; that
+  SRAM now sits on the mirrored track phase, not yet routed); its
+  sign-off does not fit in the machine as one run, and its lvs not even
+  alone (killed at 49 GB), a `tool:` row with the own stand-in above.
 - Flat timing and the grid note were last run on run 22's databases (the
   grid note with the corrected solve: 1.17% at 1.25 times peak).
 - Mutant survivors: proofs in `tb/proofs` (SymbiYosys) settle the
@@ -132,25 +136,25 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.4 ps, top +5.2 ps | 22 |
 | Core clock at SS, after the tree | >= 0 at sign-off | slice +2.8 ps, top +5.2 ps (placement parasitics) | 22 |
 | Core clock at SS, global route | >= 0 at sign-off | slice -163.8 ps, top -24.6 ps; not extracted | 22 |
-| Core clock, sign-off (extracted) | >= 0 | slice -139.8 ps SS (353 of 8,358 endpoints), +99.8 ps TT, +230.8 ps FF (run 42); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -301.7 ps SS (run 22) | 42, 22 |
+| Core clock, sign-off (extracted) | >= 0 | slice -111.1 ps SS (83 of 8,360 endpoints), +125.3 ps TT, +243.7 ps FF (run 43); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -301.7 ps SS (run 22) | 43, 22 |
 | Hold at FF, after the tree | >= 0 | slice +9.0 ps, top +4.2 ps; at global route -51.1 and -19.0 ps | 22 |
-| Hold, sign-off (extracted) | >= 0 | slice +18.0 ps SS, -1.5 ps TT, -18.5 ps FF (run 42); top +1.7 ps SS, -12.5 ps FF (run 22); the same in shift mode; flat -91.4 ps FF (run 22) | 42, 22 |
-| Routing violations | 0 | slice 57 and 24 shorts, 0 DRC markers in 40 windows, 12 LVS shorts (run 42); top 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows, LVS not judged (run 22) | 42, 22 |
+| Hold, sign-off (extracted) | >= 0 | slice +26.3 ps SS, +15.7 ps TT, -5.1 ps FF (run 43); top +1.7 ps SS, -12.5 ps FF (run 22); the same in shift mode; flat -91.4 ps FF (run 22) | 43, 22 |
+| Routing violations | 0 | slice 54 and 18 shorts, 2 DRC markers, 12 LVS shorts (run 43); top 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows, LVS not judged (run 22) | 43, 22 |
 | Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2), at both levels' sign-off bench | 22 |
 | Rotators per slice | 2 to 4 | 2 | 01 |
 | SRAM macros | 43 at R = 4 | 35 at R = 2 | 01 |
 | Cells, all levels | about 113,000 | slice 18,689 logic cells (sign-off's count), the top's count lost with its killed run (run 20: 117,856 at all levels); placed with taps, tree and repair buffers 4 x 26,965 + 54,863 = 162,723 | 22 |
-| Slice utilization | 53% | 47.2% placed, 50.8% after the tree, 52.6% routed (stage report; the own check was not run in run 42) | 42 |
+| Slice utilization | 53% | 47.2% placed, 50.9% after the tree, 53.0% routed, 53.6% finished (stage reports; the own check was not run in run 43) | 43 |
 | Top utilization | 52% | 48.4% placed, 51.6% after the tree, 52.4% finished (own check: pass) | 22 |
 | Top aspect ratio, long edge south | about 1.3:1 | 365.904 x 277.83 um (1.32:1) | 22 |
 | Plain channel between slices | <= 12 um | 10.812 um | 16 |
 | SLVT share per level | <= 28% of cells | slice 5.3%, top 1.6% (own check: pass) | 22 |
 | Scan chains | <= 400 flops, one clock each | slice 12 of 301 to 302 flops; top 72 chains through the slices, 79 to 365 flops; all shift in the own simulation of the final netlists | 22 |
-| Bench | passes | 15 of 15 and gatesim 24 of 24 (slice, run 42); 16 of 16 (top, at c2e0568, no layout) | 42 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 90% and 95% (run 42), top 100% and 85% (at c2e0568, no layout) | 42 |
+| Bench | passes | 15 of 15 and gatesim 24 of 24 (slice, run 43); 16 of 16 (top, at c2e0568, no layout) | 43 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 90% and 95% (run 43), top 100% and 85% (at c2e0568, no layout) | 43 |
 | Coverage | 90% of lines and branches | slice 100% and 100% (run 22), top passes (run 22); in CI | 22 |
-| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.386% (run 42), top 1.060% (run 22) (estimates, typical-only SRAM power); grid note (`doc/grid_note.rst`, run 22's databases, corrected solve): slice 0.167% VDD, 0.338% VSS and top 0.598% VDD, 0.595% VSS alone, worst 1.17% at 1.25 x combined (VSS at `u_slice3`, at most 3.0%) | 42, 22 |
-| Power | | slice 54.5 mW (run 42), top 255.2 mW (run 22) at the sign-off's workload (estimates: SRAMs 47.9 and 240.5 mW from typical-only views) | 42, 22 |
+| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.583% VDD, over its limit (run 43), top 1.060% (run 22) (estimates, typical-only SRAM power); grid note (`doc/grid_note.rst`, run 22's databases, corrected solve): slice 0.167% VDD, 0.338% VSS and top 0.598% VDD, 0.595% VSS alone, worst 1.17% at 1.25 x combined (VSS at `u_slice3`, at most 3.0%) | 43, 22 |
+| Power | | slice 54.6 mW (run 43), top 255.2 mW (run 22) at the sign-off's workload (estimates: SRAMs 47.9 and 240.5 mW from typical-only views) | 43, 22 |
 | Register port, stream budgets | 3.6 ns, 375 ps | in the constraints; at the top's sign-off the stream inputs miss at SS (`synd_valid` -80.9 ps into `u_intake.row_slot`, `mask_ready` -21.1 ps, 58 endpoints), TT and FF met | 22 |
 | Modes | func and shift | both timed at both levels: slice shift setup +6.92 ns SS | 22 |
 
