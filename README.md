@@ -93,9 +93,11 @@ top has no extracted result since run 22, and its figures below are run
 Open, in order of weight:
 
 - The slice's port skew: the tree's estimate does not see the routed
-  clock's detour round the variable-list SRAMs to the port edge. The
-  port-edge leaves need a feed of their own from the root, which sits at
-  the port edge, balanced to the mean.
+  clock's detour round the variable-list SRAMs to the port edge. Since
+  9891703 the port edge's leaves have a feed of their own from the clock
+  port, balanced to the mean; on a global route of run 43's placed slice
+  that took the worst port register from 83.3 to 50.3 ps (4 of 488 still
+  over 47.2 ps). Not yet routed in detail or signed off.
 - The slice's setup: the ECO's reroute costs about 80 ps against the
   wires that its swaps were made on, and the second swap round was not
   applied in run 43. The route stage's worst path (the lowest-anchor
