@@ -61,7 +61,8 @@ the old SPEF: -41.9 ps there, -122.3 ps signed off), with a second round
 of threshold voltage swaps (b31f612, 88d876e).
 
 `signoff run` on run 43's slice gave **SIGNOFF FAIL**, 20 checks passed.
-Failed: ir, VDD 0.583% against 0.5% (run 42: 0.386%; not yet read). Open,
+Failed: ir, VDD 0.583% against 0.5% at two of the tree's buffers placed
+side by side at a row's end beside the way SRAMs (run 42: 0.386%). Open,
 all on the pending list:
 
 - routing: 54 router violations and 18 shorts after the ECO (the route
