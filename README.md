@@ -101,7 +101,10 @@ Open, in order of weight:
   over 47.2 ps). Not yet routed in detail or signed off.
 - The slice's setup: the ECO's reroute costs about 80 ps against the
   wires that its swaps were made on, and the second swap round was not
-  applied in run 43. The route stage's worst path (the lowest-anchor
+  applied in run 43. With 44c30c7, on a copy of run 43's route, the ECO
+  reads -58.9 ps after that round; the buffer step's slew and hold
+  buffers then routed to 16 violations but cost setup (-278.6 ps), so
+  its guard kept the ECO's database. The route stage's worst path (the lowest-anchor
   tree and its offset decode inside `u_issue`) stays; a prefix OR in its
   place congested the global route in a trial.
 - The slice's router violations east of the south syndrome SRAM's
