@@ -96,7 +96,9 @@ with_wide_legalization { repair_design -slew_margin 10 -cap_margin 10 }
 with_wide_legalization { repair_timing -setup -setup_margin $estimate_setup_margin -repair_tns 100 }
 with_wide_legalization { repair_hold $estimate_setup_margin }
 detailed_placement -max_displacement $wide_displacement
-global_route -end_incremental
+# The incremental router may stop on an overflow that the full route below
+# resolves (run 44 stopped here with GRT-0116): the full route decides.
+global_route -end_incremental -allow_congestion
 
 # The incremental route prints no congestion table, so the repaired
 # placement is routed again in full for its overflow figure.
