@@ -167,6 +167,17 @@ proc repair_step { name } {
 }
 repair_step "reading"
 
+# ROUTE STAGE'S GUIDES
+# The global routes that the route stage's wires were drawn on are loaded
+# into the global router, so that the repair's new and changed nets are
+# routed round them and every other net keeps its guides. Routed globally
+# again from scratch, run 43's slice lost 80 ps of setup in the new detailed
+# route (-31.9 ps after the swaps, -111.1 ps extracted).
+set guide_file $level_dir/6_route_eco.input.guide
+[block_of] writeGuides $guide_file
+read_guides $guide_file
+global_route -start_incremental
+
 # REPAIR
 # Slew and capacitance need buffers, whose nets are routed below. This
 # repair runs first: a threshold voltage swap ahead of it crashed in the
@@ -243,16 +254,17 @@ foreach net [[block_of] getNets] {
 puts "ECO: [llength $touched] nets touched ($clock_touched clock nets), every signal net but the clock's rewired ($rewired)"
 
 # ROUTE
-tee -variable route_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
-  -congestion_report_file $report_dir/6_route_eco.congestion.rpt]
-set eco_overflow ""
-foreach line [split $route_log \n] {
-  regexp {^\s*Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> eco_overflow
+# The incremental route prints no congestion table: the detailed router's
+# count, judged by the guard below, stands for it.
+global_route -end_incremental -allow_congestion
+set guided 0
+foreach net [[block_of] getNets] {
+  if { ![$net isSpecial] && [llength [$net getGuides]] > 0 } {
+    incr guided
+  }
 }
-if { $eco_overflow == "" } {
-  error "no overflow figure in the ECO's global route log"
-}
-puts "ECO: global route overflow $eco_overflow"
+set eco_overflow "not reported by the incremental route ($guided nets with guides)"
+puts "ECO: global route incremental on the route stage's guides, $guided nets with guides"
 
 proc pass_through { reason } {
   global level_dir
