@@ -157,9 +157,20 @@ set antennas [check_antennas]
 save_stage 6_route
 
 # TIMING ON EXTRACTED WIRES
-# Extraction follows the save, because it drops the router's patches.
+# Extraction follows the save, because it drops the router's patches. It
+# fills the database alone, so the SPEF is read back for the report: run
+# 44's report gave the global route's -65.1 ps where the routed slice read
+# -100.0 ps.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/6_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $level_dir/6_route.spef
+}
+read_constraints_on_parasitics {
+  foreach corner $corners {
+    read_spef -corner $corner $level_dir/6_route.spef
+  }
+}
 stage_report 6_route 1 [list "global route overflow 0" "clock routed on $clock_layers" \
   [format "global route setup WNS %.1f ps" [dict get $global_timing setup_wns]] \
   "router violations $drc_count" "antenna violations $antennas"]
