@@ -800,6 +800,100 @@ module tsr_tb;
     load_table();
   endtask
 
+  // SLICE AT ITS OWN PORTS
+  // A fifth slice outside the engine, driven by test_lone_slice. Inside the
+  // engine the sequencer never leaves a slice waiting long for its next
+  // column, so only here can a walk stall between two of its columns.
+  localparam logic [1:0] KIND_ROW = 2'd0;
+  localparam logic [1:0] KIND_CLEAR = 2'd2;
+
+  logic lone_clock_on = 1'b1;
+  logic lone_clk;
+  logic lone_rst = 1'b1;
+  logic [7:0] lone_anchor_limit = 8'd64;
+  logic lone_wr_valid = 1'b0;
+  logic [1:0] lone_wr_kind = '0;
+  logic [10:0] lone_wr_addr = '0;
+  logic [255:0] lone_wr_data = '0;
+  logic lone_col_valid = 1'b0;
+  logic [7:0] lone_col_index = '0;
+  logic [15:0] lone_col_rows = '0;
+  logic [31:0] lone_col_shifts = '0;
+  logic lone_col_slot = 1'b0;
+  logic lone_col_last = 1'b0;
+  logic lone_col_credit;
+  logic lone_match_valid;
+  logic lone_match_end;
+  logic [11:0] lone_match_weight;
+  logic [7:0] lone_match_column;
+  logic [7:0] lone_match_offset;
+  logic [2:0] lone_match_count;
+  logic [95:0] lone_match_vars;
+  logic [13:0] lone_match_dropped;
+  logic [11:0] lone_scan_out;
+
+  // Stopped after its test to keep the runs fast
+  assign lone_clk = clk & lone_clock_on;
+
+  tsr_slice u_lone_slice (
+    .clk(lone_clk),
+    .rst(lone_rst),
+    .cfg_slice_id(2'd0),
+    .cfg_threshold(3'd3),
+    .cfg_anchor_limit(lone_anchor_limit),
+    .wr_valid(lone_wr_valid),
+    .wr_kind(lone_wr_kind),
+    .wr_addr(lone_wr_addr),
+    .wr_data(lone_wr_data),
+    .col_valid(lone_col_valid),
+    .col_index(lone_col_index),
+    .col_rows(lone_col_rows),
+    .col_shifts(lone_col_shifts),
+    .col_slot(lone_col_slot),
+    .col_last(lone_col_last),
+    .col_flush(1'b0),
+    .col_credit(lone_col_credit),
+    .match_valid(lone_match_valid),
+    .match_end(lone_match_end),
+    .match_weight(lone_match_weight),
+    .match_column(lone_match_column),
+    .match_offset(lone_match_offset),
+    .match_count(lone_match_count),
+    .match_vars(lone_match_vars),
+    .match_dropped(lone_match_dropped),
+    .scan_en(1'b0),
+    .scan_in(12'd0),
+    .scan_out(lone_scan_out)
+  );
+
+  // State of the walk being driven
+  bit lone_checks_on = 0;
+  bit lone_done = 0;
+  int lone_columns = 0;          // columns of the walk driven so far
+  bit lone_last_driven = 0;
+  int lone_ends = 0;
+  int lone_dropped = 0;          // expected with match_end
+  int lone_credits = 0;
+
+  always @(posedge lone_clk) begin
+    if (lone_checks_on) begin
+      if (lone_match_valid)
+        fail("lone slice: match_valid after a dictionary clear");
+      if (lone_match_end) begin
+        lone_ends++;
+        if (!lone_last_driven)
+          fail($sformatf("lone slice: match_end after %0d columns, before the last column of the walk", lone_columns));
+        else if (lone_ends > 1)
+          fail("lone slice: a second match_end in one walk");
+        if (lone_match_dropped !== 14'(lone_dropped))
+          fail($sformatf("lone slice: match_dropped %0d, expected %0d", lone_match_dropped, lone_dropped));
+      end else if (lone_match_dropped !== '0)
+        fail($sformatf("lone slice: match_dropped %0d without match_end", lone_match_dropped));
+      if (lone_col_credit)
+        lone_credits++;
+    end
+  end
+
   `include "tb/tsr_tb_cases.svh"
 
   // MAIN
@@ -836,9 +930,12 @@ module tsr_tb;
           reg_clk = ~reg_clk;
         end
       end
+      test_lone_slice();
       begin
         run_test();
         wait_quiet();
+        while (!lone_done)
+          @(posedge clk);
         $display("test %s: %0d codewords sent, %0d checked, %0d lost to resets, %0d met a command in flight, %0d used it",
                  test_name, sent_total, delivered, lost, ambiguous, took_new);
         $display("test %s: %0d register accesses, %0d ended by reg_rst_n", test_name, reg_posted, reg_aborts);

@@ -1371,6 +1371,96 @@ task automatic test_register_map();
   reg_expect(ADDR_STATUS, 32'h0, 32'h7, "STATUS after rst_n");
 endtask
 
+// SLICE AT ITS OWN PORTS
+// Runs beside every test. The slice must end a walk only after the walk's
+// last column, however long it waits between columns, and a walk of a
+// single column must end too.
+task automatic lone_write(logic [1:0] kind, logic [10:0] address, logic [255:0] data);
+  lone_wr_valid <= 1'b1;
+  lone_wr_kind <= kind;
+  lone_wr_addr <= address;
+  lone_wr_data <= data;
+  @(posedge clk);
+  lone_wr_valid <= 1'b0;
+endtask
+
+task automatic lone_walk(string what, syndrome_t rows, bit slot, int columns [$], int gap, int limit);
+  int credits;
+  int wait_cycles;
+
+  // Syndrome into the walk's slot, limit between codewords
+  lone_anchor_limit <= 8'(limit);
+  for (int r = 0; r < BLOCK_ROWS; r++)
+    lone_write(KIND_ROW, 11'({slot, 4'(r)}), rows[r]);
+  settle(4);
+
+  lone_dropped = 0;
+  foreach (columns[i])
+    lone_dropped += $countones(anchor_vector(rows, base_table[columns[i]], 3));
+  lone_dropped = lone_dropped > limit ? lone_dropped - limit : 0;
+  lone_columns = 0;
+  lone_last_driven = 0;
+  lone_ends = 0;
+  credits = lone_credits;
+
+  // Columns with idle cycles between them
+  foreach (columns[i]) begin
+    if (i > 0)
+      settle(gap);
+    lone_col_valid <= 1'b1;
+    lone_col_index <= 8'(columns[i]);
+    lone_col_rows <= base_table[columns[i]].rows;
+    lone_col_shifts <= base_table[columns[i]].shifts;
+    lone_col_slot <= slot;
+    lone_col_last <= i == columns.size() - 1;
+    lone_columns++;
+    lone_last_driven = i == columns.size() - 1;
+    @(posedge clk);
+    lone_col_valid <= 1'b0;
+  end
+
+  wait_cycles = 0;
+  while (lone_ends == 0 && wait_cycles < 64) begin
+    @(posedge clk);
+    wait_cycles++;
+  end
+  if (lone_ends == 0)
+    fail($sformatf("lone slice, %s: no match_end within 64 cycles of the last column", what));
+  else
+    $display("lone slice, %s: match_end %0d cycles after the last column, %0d dropped", what, wait_cycles, lone_dropped);
+  settle(16);
+  if (lone_credits - credits != columns.size())
+    fail($sformatf("lone slice, %s: %0d col_credit pulses for %0d columns", what, lone_credits - credits, columns.size()));
+endtask
+
+task automatic test_lone_slice();
+  syndrome_t rows;
+
+  repeat (RESET_CYCLES) @(posedge clk);
+  lone_rst <= 1'b0;
+  lone_checks_on = 1;
+  settle(4);
+  for (int set = 0; set < SETS; set++)
+    lone_write(KIND_CLEAR, 11'(set), '0);
+  settle(4);
+
+  // Three empty columns, 40 idle cycles apart
+  lone_walk("empty columns with gaps", '0, 1'b0, '{0, 4, 8}, 40, 64);
+
+  // An anchor in the first column, dropped at L = 0
+  rows = '0;
+  set_checks(rows, base_table[4], 77);
+  lone_walk("anchor, then a gap", rows, 1'b1, '{4, 12}, 40, 0);
+
+  // A walk of one column
+  lone_walk("one column", '0, 1'b0, '{16}, 0, 64);
+
+  @(negedge clk);
+  lone_clock_on = 1'b0;
+  lone_checks_on = 0;
+  lone_done = 1;
+endtask
+
 // DISPATCH
 task automatic run_test();
   case (test_name)
