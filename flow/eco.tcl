@@ -167,6 +167,174 @@ proc repair_step { name } {
 }
 repair_step "reading"
 
+# PORT SKEW TRIM
+# Registers on port paths must stay within 5% of the period of the mean
+# clock arrival at every corner. Where one is later than that less a 10 ps
+# margin, the tree buffer that drives it is swapped to the fastest
+# threshold voltage, and then the buffer above it where a register is still
+# late and no port register below that buffer is as early. A swap keeps the
+# cell's layout, so the clock keeps its wires. On run 44's routed slice
+# this took the worst port register from 51.9 ps (4 over 47.2 ps) to
+# 38.1 ps, and setup from -100.0 to -109.9 ps before repair.
+set port_skew_limit [expr { 0.05 * $clock_period }]
+set port_skew_threshold [expr { $port_skew_limit - 10.0 }]
+
+proc port_registers { } {
+  set inputs {}
+  foreach port [all_inputs] {
+    if { ![sta::is_clock_src [sta::get_port_pin $port]] && ![string match scan_* [get_full_name $port]] } {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if { ![string match scan_* [get_full_name $port]] } {
+      lappend outputs $port
+    }
+  }
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if { ![$pin is_top_level_port] } {
+      lappend registers [get_full_name [$pin instance]]
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 100000] {
+    set pin [get_property $path startpoint]
+    if { ![$pin is_top_level_port] } {
+      lappend registers [get_full_name [$pin instance]]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Offset from the mean clock arrival of each port register, in ps, by corner
+proc port_offsets { registers } {
+  lassign [::clock_arrival::measure clk] name arrivals means
+  set offsets [dict create]
+  dict for {pin arrival} $arrivals {
+    set instance [get_full_name [$pin instance]]
+    if { [lsearch -exact -sorted $registers $instance] >= 0 } {
+      foreach corner [dict keys $means] {
+        dict set offsets $instance $corner [expr { ([dict get $arrival $corner] - [dict get $means $corner]) * 1e12 }]
+      }
+    }
+  }
+  return $offsets
+}
+
+proc offset_range { corners } {
+  set values [dict values $corners]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc port_skew_line { offsets } {
+  global port_skew_limit
+  set worst 0.0
+  set over 0
+  dict for {instance corners} $offsets {
+    lassign [offset_range $corners] low high
+    foreach value [list $low $high] {
+      if { abs($value) > abs($worst) } {
+        set worst $value
+      }
+    }
+    if { max(abs($low), abs($high)) > $port_skew_limit } {
+      incr over
+    }
+  }
+  return [format "worst port register %.1f ps from the mean, %d over %.1f ps" $worst $over $port_skew_limit]
+}
+
+proc clock_driver { inst pin } {
+  set net [[$inst findITerm $pin] getNet]
+  if { $net == "NULL" } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+      if { [string match BUF* [[$driver getMaster] getName]] } {
+        return $driver
+      }
+    }
+  }
+  return ""
+}
+
+proc registers_below { buffer } {
+  set registers {}
+  set queue [list $buffer]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue current]
+    foreach iterm [[[$current findITerm Y] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set inst [$iterm getInst]
+        if { [string match BUF* [[$inst getMaster] getName]] } {
+          lappend queue $inst
+        } else {
+          lappend registers [$inst getName]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc swap_fastest { buffer } {
+  set master [[$buffer getMaster] getName]
+  regsub {_(L|R|SL)$} $master "_SL" faster
+  if { $faster == $master } {
+    return 0
+  }
+  # The tree's buffers are held against the repair, not against this swap.
+  set held [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
+  $buffer swapMaster [[ord::get_db] findMaster $faster]
+  $buffer setDoNotTouch $held
+  return 1
+}
+
+set trim_registers [port_registers]
+set offsets [port_offsets $trim_registers]
+set trim_lines [list "ECO: port skew trim, [llength $trim_registers] port registers, before: [port_skew_line $offsets]"]
+foreach level {leaf parent} {
+  set candidates [dict create]
+  dict for {instance corners} $offsets {
+    lassign [offset_range $corners] low high
+    if { $high <= $port_skew_threshold } {
+      continue
+    }
+    set buffer [clock_driver [[block_of] findInst [string map {[ \\[ ] \\]} $instance]] CLK]
+    if { $buffer != "" && $level == "parent" } {
+      set buffer [clock_driver $buffer A]
+    }
+    if { $buffer != "" } {
+      dict set candidates [$buffer getName] $buffer
+    }
+  }
+  set swapped {}
+  dict for {name buffer} $candidates {
+    set lowest 1e9
+    foreach register [registers_below $buffer] {
+      set key [string map {\\[ [ \\] ]} $register]
+      if { [dict exists $offsets $key] } {
+        lassign [offset_range [dict get $offsets $key]] low high
+        set lowest [expr { min($lowest, $low) }]
+      }
+    }
+    if { $lowest > -$port_skew_threshold && [swap_fastest $buffer] } {
+      lappend swapped $name
+    }
+  }
+  set offsets [port_offsets $trim_registers]
+  lappend trim_lines "ECO: port skew trim, $level buffers swapped to SLVT: [llength $swapped] ([join $swapped {, }]); [port_skew_line $offsets]"
+}
+foreach line $trim_lines {
+  puts $line
+}
+repair_step "port skew trim"
+
 # ROUTE STAGE'S GUIDES
 # The global routes that the route stage's wires were drawn on are loaded
 # into the global router, so that the repair's new and changed nets are
@@ -434,5 +602,5 @@ puts $verdict
 stage_report 6_route_eco 1 [list "ECO: before $before" "ECO: after $after" $timing_line $verdict \
   "ECO: [llength $touched] nets touched ($clock_touched clock nets), every signal net but the clock's rewired ($rewired)" \
   "ECO: global route overflow $eco_overflow" \
-  {*}$repair_lines "router violations $drc_count (of the ECO's own route)" "antenna violations $antennas"]
+  {*}$trim_lines {*}$repair_lines "router violations $drc_count (of the ECO's own route)" "antenna violations $antennas"]
 stage_image 6_route_eco
