@@ -336,15 +336,23 @@ foreach line $trim_lines {
 repair_step "port skew trim"
 
 # ROUTE STAGE'S GUIDES
-# The global routes that the route stage's wires were drawn on are loaded
-# into the global router, so that the repair's new and changed nets are
-# routed round them and every other net keeps its guides. Routed globally
-# again from scratch, run 43's slice lost 80 ps of setup in the new detailed
-# route (-31.9 ps after the swaps, -111.1 ps extracted).
-set guide_file $level_dir/6_route_eco.input.guide
-[block_of] writeGuides $guide_file
-read_guides $guide_file
-global_route -start_incremental
+# Every net's guides from the route stage are kept, so that the nets the
+# repair leaves alone are routed again on them below. Routed globally again
+# from scratch, run 43's slice lost 80 ps of setup in the new detailed route
+# (-31.9 ps after the swaps, -111.1 ps extracted). Loaded into the global
+# router for an incremental route of the repaired nets instead, they gave
+# those nets long detours in run 44 (net5707 from 122 to 293 um, setup
+# -823.3 ps).
+set route_guides [dict create]
+foreach net [[block_of] getNets] {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper]]
+  }
+  if { [llength $guides] > 0 } {
+    dict set route_guides [$net getName] $guides
+  }
+}
 
 # REPAIR
 # Slew and capacitance need buffers, whose nets are routed below. This
@@ -422,17 +430,40 @@ foreach net [[block_of] getNets] {
 puts "ECO: [llength $touched] nets touched ($clock_touched clock nets), every signal net but the clock's rewired ($rewired)"
 
 # ROUTE
-# The incremental route prints no congestion table: the detailed router's
-# count, judged by the guard below, stands for it.
-global_route -end_incremental -allow_congestion
-set guided 0
-foreach net [[block_of] getNets] {
-  if { ![$net isSpecial] && [llength [$net getGuides]] > 0 } {
-    incr guided
-  }
+# A full global route gives the touched nets their guides, and every other
+# net then gets its route stage's guides back.
+tee -variable route_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $report_dir/6_route_eco.congestion.rpt]
+set eco_overflow ""
+foreach line [split $route_log \n] {
+  regexp {^\s*Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> eco_overflow
 }
-set eco_overflow "not reported by the incremental route ($guided nets with guides)"
-puts "ECO: global route incremental on the route stage's guides, $guided nets with guides"
+if { $eco_overflow == "" } {
+  error "no overflow figure in the ECO's global route log"
+}
+puts "ECO: global route overflow $eco_overflow"
+
+set touched_names [dict create]
+foreach name $touched {
+  dict set touched_names $name 1
+}
+set restored 0
+dict for {name guides} $route_guides {
+  set net [[block_of] findNet $name]
+  if { $net == "NULL" || [dict exists $touched_names $name] } {
+    continue
+  }
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested jumper
+    set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    if { $jumper } {
+      $created setIsJumper 1
+    }
+  }
+  incr restored
+}
+puts "ECO: $restored untouched nets given their route stage's guides back"
 
 proc pass_through { reason } {
   global level_dir

@@ -34,13 +34,6 @@ proc footprint { master } {
   return $name
 }
 
-# GUIDES
-# The ECO's global routes are loaded, so that the incremental routes below
-# place the changed nets round every other net's guides.
-set guide_file $level_dir/6_route_eco_buffers.input.guide
-[block_of] writeGuides $guide_file
-read_guides $guide_file
-
 # THRESHOLD VOLTAGE SWAPS
 # The ECO's second setup round, made on its own extraction and applied here
 # to the database that it saved with the router's patches.
