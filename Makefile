@@ -94,9 +94,11 @@ $(BUILD)/%/stamps/views: $$(VIEWS_INPUTS) FORCE
 level_env = LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) SDC_FILE=$(CURDIR)/$(firstword $(SDC_$(1))) \
   BLOCK_VIEWS=$(abspath $(SLICE_VIEWS)) PYTHON_EXE=$(PYTHON_EXE)
 stage_env = $(call level_env,$*)
+# A failed stage removes its target, which .PRECIOUS would keep: in run 44
+# the slice's final stage ran on a database that its failed ECO had saved.
 run_openroad = @mkdir -p $(BUILD)/$*/logs && THREADS=$(call stage_threads,$*,$(3)) $(stage_env) \
   openroad -no_init -no_splash -threads $(call stage_threads,$*,$(3)) \
-  -exit flow/$(1).tcl > $(BUILD)/$*/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$*/logs/$(2).log; exit 1; }
+  -exit flow/$(1).tcl > $(BUILD)/$*/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$*/logs/$(2).log; rm -f $@; exit 1; }
 
 # STAGES
 $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth

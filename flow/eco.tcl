@@ -208,7 +208,9 @@ proc port_registers { } {
   return [lsort -unique $registers]
 }
 
-# Offset from the mean clock arrival of each port register, in ps, by corner
+# Offset from the mean clock arrival of each port register, in ps, by
+# corner. The loops below keep clear of the name corners, the list of
+# loaded corners that the extraction reads.
 proc port_offsets { registers } {
   lassign [::clock_arrival::measure clk] name arrivals means
   set offsets [dict create]
@@ -223,8 +225,8 @@ proc port_offsets { registers } {
   return $offsets
 }
 
-proc offset_range { corners } {
-  set values [dict values $corners]
+proc offset_range { by_corner } {
+  set values [dict values $by_corner]
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
@@ -232,8 +234,8 @@ proc port_skew_line { offsets } {
   global port_skew_limit
   set worst 0.0
   set over 0
-  dict for {instance corners} $offsets {
-    lassign [offset_range $corners] low high
+  dict for {instance by_corner} $offsets {
+    lassign [offset_range $by_corner] low high
     foreach value [list $low $high] {
       if { abs($value) > abs($worst) } {
         set worst $value
@@ -300,8 +302,8 @@ set offsets [port_offsets $trim_registers]
 set trim_lines [list "ECO: port skew trim, [llength $trim_registers] port registers, before: [port_skew_line $offsets]"]
 foreach level {leaf parent} {
   set candidates [dict create]
-  dict for {instance corners} $offsets {
-    lassign [offset_range $corners] low high
+  dict for {instance by_corner} $offsets {
+    lassign [offset_range $by_corner] low high
     if { $high <= $port_skew_threshold } {
       continue
     }
