@@ -143,12 +143,7 @@ read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 
-# The free test pins' hold budget counts from the flops' mean clock arrival
-# once the tree is built, as in shift mode. Against the bare clock it asked
-# for the whole insertion delay on scan_en.
-foreach port $free_test_ports {
-  set_input_delay $free_test_min_delay {*}[at_mean_arrival $test_clock] [get_ports $port]
-}
+reference_free_test_ports
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1

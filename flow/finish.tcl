@@ -3,12 +3,7 @@ source $::env(FLOW_DIR)/report.tcl
 set ::clock_tree_built 1
 load_stage 6_route_eco
 
-# The free test pins' hold budget counts from the flops' mean clock arrival
-# once the tree is built, as in shift mode. Against the bare clock it asked
-# for the whole insertion delay on scan_en.
-foreach port $free_test_ports {
-  set_input_delay $free_test_min_delay {*}[at_mean_arrival $test_clock] [get_ports $port]
-}
+reference_free_test_ports
 set_propagated_clock [all_clocks]
 
 # FILL

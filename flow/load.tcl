@@ -49,7 +49,7 @@ proc read_libraries { } {
 # func SDC the clocks share no period, and in shift they run in phase and are
 # timed by the shift SDC.
 proc read_constraints { } {
-  global platform_dir free_test_ports test_clock free_test_min_delay free_test_max_delay
+  global platform_dir free_test_ports free_test_outputs test_clock free_test_min_delay free_test_max_delay
 
   tee -variable sdc_messages -quiet [list read_sdc $::env(SDC_FILE)]
   if { [regexp -line {^.*(Warning|Error|WARNING|ERROR).*$} $sdc_messages line] } {
@@ -71,7 +71,29 @@ proc read_constraints { } {
     }
   }
 
+  # The func SDC cuts the scan outputs' hold paths too. In run 44 the port
+  # edge registers' own clock feed brought the chain tails earlier, and
+  # shift mode missed hold at scan_out[5] by 30.1 ps at FF.
+  foreach port $free_test_outputs {
+    unset_path_exceptions -hold -to [get_ports $port]
+    set_output_delay -min $free_test_min_delay -clock $test_clock [get_ports $port]
+  }
+
   source $platform_dir/setRC.tcl
+}
+
+# Once the tree is built, the free test pins count from the flops' mean
+# clock arrival, as in shift mode. Against the bare clock the hold budget
+# asked for the whole insertion delay on scan_en.
+proc reference_free_test_ports { } {
+  global free_test_ports free_test_outputs free_test_min_delay test_clock
+  set reference [at_mean_arrival $test_clock]
+  foreach port $free_test_ports {
+    set_input_delay $free_test_min_delay {*}$reference [get_ports $port]
+  }
+  foreach port $free_test_outputs {
+    set_output_delay -min $free_test_min_delay {*}$reference [get_ports $port]
+  }
 }
 
 # Messages that the kit's libraries raise on every read.
@@ -87,11 +109,8 @@ suppress_message STA 1140
 # is read again once parasitics are loaded, and they are loaded again after
 # it, since a load set after them is timed wrongly until then.
 proc read_constraints_on_parasitics { reload } {
-  global free_test_ports free_test_min_delay test_clock
   read_constraints
-  foreach port $free_test_ports {
-    set_input_delay $free_test_min_delay {*}[at_mean_arrival $test_clock] [get_ports $port]
-  }
+  reference_free_test_ports
   set_propagated_clock [all_clocks]
   uplevel 1 $reload
 }

@@ -57,6 +57,7 @@ set scan_from_east 1
 # CONSTRAINTS
 set free_test_ports {scan_en scan_in*}
 set test_clock clk
+set free_test_outputs {scan_out*}
 # Shift mode's minimum scan input delay, and its 10 ns period less the
 # 2.5 ns scan input budget.
 set free_test_min_delay -60

@@ -65,6 +65,9 @@ set scan_from_east 0
 # CONSTRAINTS
 set free_test_ports {scan_en test_mode scan_in*}
 set test_clock clk
+# The register chain's scan_out[23] counts from reg_clk in shift mode, so
+# the top's scan outputs stay cut in the flow.
+set free_test_outputs {}
 # Shift mode's minimum scan input delay, and its 10 ns period less the
 # 2 ns scan input budget.
 set free_test_min_delay 0
