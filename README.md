@@ -12,7 +12,7 @@ times.
 
 ![Finished rescue slice](runs/tsr_slice_final.png)
 
-The finished slice (run 43 in `runs/runs.rst`), 136.08 x 131.22 um: two
+The finished slice (run 44 in `runs/runs.rst`), 136.08 x 131.22 um: two
 syndrome SRAMs on the west side, the rotator strip east of them, the four
 way SRAMs and two variable-list SRAMs centred in height, facing each other
 across the compare logic, and every signal pin on the east edge, which
@@ -48,68 +48,67 @@ review or a failing test, named in its commit and in `runs/runs.rst`:
   Slice bench 15 of 15, gatesim 24 of 24, coverage 100% and 100%,
   mutants 90% and 95%, equivalence 3,627 of 3,627 registers (run 43).
 
-The latest layout sign-off is run 43 (`runs/runs.rst`), a `make signoff`
-from an empty build folder in a clean clone of b31f612, with 88d876e (the
-ECO's buffer step) pulled in before the slice's ECO stage. Its changes,
-each read on run 42's slice first: mirrored SRAMs moved onto the M5 track
-phase of an upright SRAM's pin edge (db758fb), the compare above, the SDC
-read again once parasitics are loaded, so that the port references and
-hold repair follow the extracted clock (the flow had read hold +8.0 ps at
-FF where sign-off read -11.8 ps), and the ECO judged on its own
-extraction read back per corner (run 42's ECO had judged its new wires on
-the old SPEF: -41.9 ps there, -122.3 ps signed off), with a second round
-of threshold voltage swaps (b31f612, 88d876e).
+The latest layout sign-off is run 44 (`runs/runs.rst`), a `make signoff`
+from an empty build folder in a clean clone of e2969b9, continued at
+ae48256 and b918641, whose slice went on from its route stage with the
+bench's new case, the port skew trim and the ECO of f150086 picked in
+(64c84d4, 3d9514f, c7532ad). Its changes against run 43: the port edge's
+own clock feed from the clock port (9891703), the ECO's second swap round
+applied by its buffer step (44c30c7), the route stage's guides kept for
+every net that the ECO does not touch, and a trim of the tree buffers of
+late port registers in the ECO.
 
-`signoff run` on run 43's slice gave **SIGNOFF FAIL**, 20 checks passed.
-Failed: ir, VDD 0.583% against 0.5% at two of the tree's buffers placed
-side by side at a row's end beside the way SRAMs (run 42: 0.386%). Open,
-all on the pending list:
+The slice's ECO stopped as it read its extraction back (a loop variable of
+the trim had overwritten the list of loaded corners), and since make kept
+the database that it had saved after its detailed route, the final stage,
+the views and the sign-off ran on that database, without the ECO's guard,
+its second round or its buffer step. e82147b fixes the variable, and a
+failed stage now removes its target. `signoff run` on that slice gave
+**SIGNOFF FAIL**, 20 checks passed, drc passing for the first time
+(its pending row is gone). Failed: ir, VSS 0.511% against 0.5% at two
+tree buffers and two long-wire buffers stacked at the west end of the rows
+beside the way SRAMs, whose rails meet their first M5 strap pair 1.8 um
+in. Open, all on the pending list:
 
-- routing: 54 router violations and 18 shorts after the ECO (the route
-  stage left 70), 28 east of the south syndrome SRAM's north-east corner
-  and 19 at the port edge;
-- drc: 2 markers of M4.AUX.3 at the port edge; lvs: 12 shorts, the
-  router's;
-- slack: setup -111.1 ps at SS (83 endpoints, the rotators' late copies
-  into the anchor queue), since the ECO's second swap round (-58.9 ps on
-  its extraction) was not applied: the buffer step stopped on a swap of a
-  hold buffer to a plain buffer (fixed in 44c30c7, not yet run); hold
-  -5.1 ps at FF;
-- clocks: port skew 121.8 ps at SS against 47.2 ps (run 42: 48.1 ps;
-  36.1 ps at the tree stage on its estimate): the east-edge port
-  registers are clocked from buffers west of the variable-list SRAMs, and
-  the routed clock, on M4 and M5 only, detours round the lists' north
-  end; one clock pin at 67.2 ps of slew at TT;
-- electrical: slew over 0.32 ns at 53 pins at SS; record: no row yet.
+- routing: 10 router violations and 6 shorts (route stage: 57, 50 of them
+  at the south syndrome SRAM's north-east corner); 9 lie against the
+  via stacks of the first strap pair east of the syndrome SRAMs' halo;
+  lvs: the same 6 shorts;
+- slack: setup -95.5 ps at SS (108 endpoints, the rotators' late copies
+  into the anchor queue, launched 100 ps after the capture); the ECO's
+  second round, run by hand on the same database, reads -38.4 ps; func
+  hold met at every corner; shift-mode output hold at `scan_out[5]`
+  -30.1 ps at FF, a check that the flow's SDC had cut (0be8ce4 restores
+  it in the flow);
+- clocks: port skew passes at every corner (run 43: 121.8 ps over);
+  one clock pin at 72.5 ps of slew at TT;
+- electrical: slew over 0.32 ns at 35 pins at SS; record: no row yet.
 
-The top of run 43 was placed and its tree built on those views (setup
-+61.0 ps, hold +8.2 ps at FF after the tree) and then stopped, since the
-views miss port skew by 75 ps. The top's own opens and shorts now have a
-stand-in for its lvs, `checks/top_connectivity.py` (not sign-off): on run
-22's top it finds the 27 open nets and all 1,318 router short pairs. The
-top has no extracted result since run 22, and its figures below are run
-22's where a row names no other run. The clock table check
-(`checks/clock_table.py`) was last read on run 32's slice.
+Run 44's top was placed (setup +55.3 ps) on those views and its tree
+built; it is a trial of the top's route, since its slice is not the
+ECO's result. The top's own opens and shorts have a stand-in for its
+lvs, `checks/top_connectivity.py` (not sign-off): on run 22's top it finds
+the 27 open nets and all 1,318 router short pairs. The top has no
+extracted result since run 22, and its figures below are run 22's where
+a row names no other run. The clock table check (`checks/clock_table.py`)
+was last read on run 32's slice.
 
 Open, in order of weight:
 
-- The slice's port skew: the tree's estimate does not see the routed
-  clock's detour round the variable-list SRAMs to the port edge. Since
-  9891703 the port edge's leaves have a feed of their own from the clock
-  port, balanced to the mean; on a global route of run 43's placed slice
-  that took the worst port register from 83.3 to 50.3 ps (4 of 488 still
-  over 47.2 ps). Not yet routed in detail or signed off.
-- The slice's setup: the ECO's reroute costs about 80 ps against the
-  wires that its swaps were made on, and the second swap round was not
-  applied in run 43. With 44c30c7, on a copy of run 43's route, the ECO
-  reads -58.9 ps after that round; the buffer step's slew and hold
-  buffers then routed to 16 violations but cost setup (-278.6 ps), so
-  its guard kept the ECO's database. The route stage's worst path (the lowest-anchor
-  tree and its offset decode inside `u_issue`) stays; a prefix OR in its
-  place congested the global route in a trial.
-- The slice's router violations east of the south syndrome SRAM's
-  north-east corner and at the port edge, and its 12 LVS shorts, which
-  are the router's; its slew, and the drop at a clock buffer.
+- The slice's setup. The ECO's reroute costs 60 ps against its round
+  one even with the route stage's guides kept (80 ps with a full new
+  route in run 43); the worst paths start at the rotators' late copies,
+  clocked 100 ps after the anchor entries that capture them, and cross a
+  58-load net whose far end the extraction loads with all of the wire's
+  coupling. A trial that split long wires at 50 um on global routes
+  doubled the miss there (2,606 buffers). The clock skew between those
+  two groups is the larger lever and is not yet worked.
+- The slice's router violations at the first strap pair east of the
+  syndrome SRAMs and at the south syndrome SRAM's north-east corner, where
+  the rotator logic split round the SRAM turns every net; its 6 LVS
+  shorts, which are the router's; its slew, and the drop at the row ends
+  beside the way SRAMs. A global-route adjustment at the corner is in
+  trial.
 - The top: not routed to the end since run 22 (4,571 violations and 27
   open nets into the mirrored mask SRAM's write data pins then; that
   SRAM now sits on the mirrored track phase, not yet routed); its
@@ -117,13 +116,15 @@ Open, in order of weight:
   alone (killed at 49 GB), a `tool:` row with the own stand-in above.
 - Flat timing and the grid note were last run on run 22's databases (the
   grid note with the corrected solve: 1.17% at 1.25 times peak).
-- Mutant survivors: proofs in `tb/proofs` (SymbiYosys) settle the
-  mutated conditions of slice survivors 11, 16 and 93 (numbered 11, 18
-  and 96 since 8d717bd) and of top 108,
-  and a bench case kills slice 103; the proofs for slice 6 and top 91
-  and 98 were undecided after 20 minutes, so those stay listed
-  weaknesses. The proofs are run by hand (`sby -f NAME.sby` in
-  `tb/proofs`), not by `make signoff` or CI.
+- Mutant survivors: a bench case at the slice's own ports
+  (`test_lone_slice`, 551b9ee) now kills slice 6, and proofs in
+  `tb/proofs` (SymbiYosys) settle the mutated conditions of slice
+  survivors 11, 18 and 96 and of top 108, and a bench case kills slice
+  103; the proofs for top 91 and 98 were undecided after 20 minutes, so
+  those stay listed weaknesses. Slice 96 is equivalent only at R = 2: at
+  R = 4, which the requirements allow, it would change the anchor count,
+  and the bench cannot set R. The proofs are run by hand
+  (`sby -f NAME.sby` in `tb/proofs`), not by `make signoff` or CI.
 - The bench does not reach `CODEWORDS` wrapping or unsorted variable
   lists, which software must not write.
 
@@ -142,25 +143,25 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.4 ps, top +5.2 ps | 22 |
 | Core clock at SS, after the tree | >= 0 at sign-off | slice +2.8 ps, top +5.2 ps (placement parasitics) | 22 |
 | Core clock at SS, global route | >= 0 at sign-off | slice -163.8 ps, top -24.6 ps; not extracted | 22 |
-| Core clock, sign-off (extracted) | >= 0 | slice -111.1 ps SS (83 of 8,360 endpoints), +125.3 ps TT, +243.7 ps FF (run 43); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -301.7 ps SS (run 22) | 43, 22 |
+| Core clock, sign-off (extracted) | >= 0 | slice -95.5 ps SS (108 of 8,360 endpoints), +152.7 ps TT, +264.3 ps FF (run 44); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -301.7 ps SS (run 22) | 44, 22 |
 | Hold at FF, after the tree | >= 0 | slice +9.0 ps, top +4.2 ps; at global route -51.1 and -19.0 ps | 22 |
-| Hold, sign-off (extracted) | >= 0 | slice +26.3 ps SS, +15.7 ps TT, -5.1 ps FF (run 43); top +1.7 ps SS, -12.5 ps FF (run 22); the same in shift mode; flat -91.4 ps FF (run 22) | 43, 22 |
-| Routing violations | 0 | slice 54 and 18 shorts, 2 DRC markers, 12 LVS shorts (run 43); top 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows, LVS not judged (run 22) | 43, 22 |
+| Hold, sign-off (extracted) | >= 0 | slice +23.3 ps SS, +12.8 ps TT, +6.9 ps FF, the same in shift mode but for output hold at `scan_out[5]` (-8.3 ps TT, -30.1 ps FF) (run 44); top +1.7 ps SS, -12.5 ps FF, the same in shift mode (run 22); flat -91.4 ps FF (run 22) | 44, 22 |
+| Routing violations | 0 | slice 10 and 6 shorts, drc clean, 6 LVS shorts (run 44); top 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows, LVS not judged (run 22) | 44, 22 |
 | Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2), at both levels' sign-off bench | 22 |
 | Rotators per slice | 2 to 4 | 2 | 01 |
 | SRAM macros | 43 at R = 4 | 35 at R = 2 | 01 |
 | Cells, all levels | about 113,000 | slice 18,689 logic cells (sign-off's count), the top's count lost with its killed run (run 20: 117,856 at all levels); placed with taps, tree and repair buffers 4 x 26,965 + 54,863 = 162,723 | 22 |
-| Slice utilization | 53% | 47.2% placed, 50.9% after the tree, 53.0% routed, 53.6% finished (stage reports; the own check was not run in run 43) | 43 |
+| Slice utilization | 53% | 47.2% placed, 50.8% after the tree, 52.6% routed, 53.4% finished (stage reports; the own check was not run in run 44) | 44 |
 | Top utilization | 52% | 48.4% placed, 51.6% after the tree, 52.4% finished (own check: pass) | 22 |
 | Top aspect ratio, long edge south | about 1.3:1 | 365.904 x 277.83 um (1.32:1) | 22 |
 | Plain channel between slices | <= 12 um | 10.812 um | 16 |
 | SLVT share per level | <= 28% of cells | slice 5.3%, top 1.6% (own check: pass) | 22 |
 | Scan chains | <= 400 flops, one clock each | slice 12 of 301 to 302 flops; top 72 chains through the slices, 79 to 365 flops; all shift in the own simulation of the final netlists | 22 |
-| Bench | passes | 15 of 15 and gatesim 24 of 24 (slice, run 43); 16 of 16 (top, at c2e0568, no layout) | 43 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 90% and 95% (run 43), top 100% and 85% (at c2e0568, no layout) | 43 |
-| Coverage | 90% of lines and branches | slice 100% and 100% (run 22), top passes (run 22); in CI | 22 |
-| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.583% VDD, over its limit (run 43), top 1.060% (run 22) (estimates, typical-only SRAM power); grid note (`doc/grid_note.rst`, run 22's databases, corrected solve): slice 0.167% VDD, 0.338% VSS and top 0.598% VDD, 0.595% VSS alone, worst 1.17% at 1.25 x combined (VSS at `u_slice3`, at most 3.0%) | 43, 22 |
-| Power | | slice 54.6 mW (run 43), top 255.2 mW (run 22) at the sign-off's workload (estimates: SRAMs 47.9 and 240.5 mW from typical-only views) | 43, 22 |
+| Bench | passes | 15 of 15 and gatesim 24 of 24 (slice, run 44, with the lone slice case); 16 of 16 (top, at 551b9ee, no layout) | 44 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 95% (run 44), top 100% and 85% (at c2e0568, no layout) | 44 |
+| Coverage | 90% of lines and branches | slice 100% and 100% (run 44), top passes (run 22); in CI | 44, 22 |
+| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.511% VSS, over its limit (run 44), top 1.060% (run 22) (estimates, typical-only SRAM power); grid note (`doc/grid_note.rst`, run 22's databases, corrected solve): slice 0.167% VDD, 0.338% VSS and top 0.598% VDD, 0.595% VSS alone, worst 1.17% at 1.25 x combined (VSS at `u_slice3`, at most 3.0%) | 44, 22 |
+| Power | | slice 54.6 mW (run 44), top 255.2 mW (run 22) at the sign-off's workload (estimates: SRAMs 47.9 and 240.5 mW from typical-only views) | 44, 22 |
 | Register port, stream budgets | 3.6 ns, 375 ps | in the constraints; at the top's sign-off the stream inputs miss at SS (`synd_valid` -80.9 ps into `u_intake.row_slot`, `mask_ready` -21.1 ps, 58 endpoints), TT and FF met | 22 |
 | Modes | func and shift | both timed at both levels: slice shift setup +6.92 ns SS | 22 |
 
