@@ -222,12 +222,45 @@ dict for {name pins} [net_pins] {
 global_route -end_incremental
 
 # ROUTE
+# The router can stop on a pin without an access point (DRT-1231) on a
+# net that the repair did not touch, as it did on run 44's slice at a scan
+# enable pin. That net loses its wires too and the route starts again.
 set round_drc_file $report_dir/6_route_eco.buffers.drc.rpt
-file delete -force $round_drc_file
-if { [catch { tee -file $report_dir/6_route_eco.buffers.droute.log [list detailed_route -output_drc $round_drc_file \
-    -verbose 1 -droute_end_iter 20] } route_error] } {
-  finish [concat $lines [list "ECO buffers: the detailed route stopped ([lindex [split $route_error \n] 0]); not kept"]]
-  exit
+set route_log_file $report_dir/6_route_eco.buffers.droute.log
+set access_nets {}
+while { 1 } {
+  file delete -force $round_drc_file
+  if { ![catch { tee -file $route_log_file [list detailed_route -output_drc $round_drc_file \
+      -verbose 1 -droute_end_iter 20] } route_error] } {
+    break
+  }
+  set stop [lindex [split $route_error \n] 0]
+  set pin ""
+  regexp {DRT-1231\] Pin (\S+) does not have access point} [read_file $route_log_file] -> pin
+  set net "NULL"
+  if { $pin != "" && [llength $access_nets] < 5 } {
+    set slash [string last / $pin]
+    set inst [[block_of] findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $inst != "NULL" } {
+      set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+      if { $iterm != "NULL" } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if { $net == "NULL" || [lsearch -exact $access_nets [$net getName]] >= 0 } {
+    finish [concat $lines [list "ECO buffers: the detailed route stopped ($stop); not kept"]]
+    exit
+  }
+  lappend access_nets [$net getName]
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+  puts "ECO buffers: the detailed route stopped at $pin without an access point; [$net getName] routed again"
+}
+if { [llength $access_nets] > 0 } {
+  lappend lines "ECO buffers: nets routed again after the router found no access point: [join $access_nets {, }]"
 }
 set drc_after [violations $round_drc_file]
 check_placement -verbose
