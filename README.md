@@ -106,9 +106,11 @@ Open, in order of weight:
 - The slice's router violations at the first strap pair east of the
   syndrome SRAMs and at the south syndrome SRAM's north-east corner, where
   the rotator logic split round the SRAM turns every net; its 6 LVS
-  shorts, which are the router's; its slew, and the drop at the row ends
-  beside the way SRAMs. A global-route adjustment at the corner is in
-  trial.
+  shorts, which are the router's; its slew, which the ECO's buffer step
+  repairs once it runs (on a copy of run 44's ECO database it stopped on
+  scan enable pins without an access point, which 06900b6 routes again);
+  and the drop at the row ends beside the way SRAMs, where no offset of
+  the strap pitch serves every row end.
 - The top: not routed to the end since run 22 (4,571 violations and 27
   open nets into the mirrored mask SRAM's write data pins then; that
   SRAM now sits on the mirrored track phase, not yet routed); its
