@@ -84,9 +84,11 @@ in. Open, all on the pending list:
   one clock pin at 72.5 ps of slew at TT;
 - electrical: slew over 0.32 ns at 35 pins at SS; record: no row yet.
 
-Run 44's top was placed (setup +55.3 ps) on those views and its tree
-built; it is a trial of the top's route, since its slice is not the
-ECO's result. The top's own opens and shorts have a stand-in for its
+Run 44's top was placed (setup +55.3 ps) on those views, its tree built
+and its global route repaired (+48.2 ps, hold -0.3 ps at FF); its
+detailed route read 6,159 violations after six passes and was still
+running when these records were written. It is a trial of the top's
+route, since its slice is not the ECO's result. The top's own opens and shorts have a stand-in for its
 lvs, `checks/top_connectivity.py` (not sign-off): on run 22's top it finds
 the 27 open nets and all 1,318 router short pairs. The top has no
 extracted result since run 22, and its figures below are run 22's where
