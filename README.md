@@ -64,8 +64,8 @@ the database that it had saved after its detailed route, the final stage,
 the views and the sign-off ran on that database, without the ECO's guard,
 its second round or its buffer step. e82147b fixes the variable, and a
 failed stage now removes its target. `signoff run` on that slice gave
-**SIGNOFF FAIL**, 20 checks passed, drc passing for the first time
-(its pending row is gone). Failed: ir, VSS 0.511% against 0.5% at two
+**SIGNOFF FAIL**, 20 checks passed, drc passing (run 43: 2
+markers; its pending row is gone). Failed: ir, VSS 0.511% against 0.5% at two
 tree buffers and two long-wire buffers stacked at the west end of the rows
 beside the way SRAMs, whose rails meet their first M5 strap pair 1.8 um
 in. Open, all on the pending list:
