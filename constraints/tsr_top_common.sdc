@@ -84,8 +84,11 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to $ack
 # clk and reg_clk are unrelated, so the acknowledge has no hold check.
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_stage
 
-# The read data is stable while the acknowledge is high, and reg_rdata loads
-# it only after the acknowledge synchronizer. It is bounded like the acknowledge.
+# The read data loads when the core accepts a read, before it raises the
+# acknowledge, and holds until the core sees the request fall, across a core
+# reset too. reg_rdata loads it only after the acknowledge synchronizer, while
+# the request is still high. It is bounded like the acknowledge.
 set_max_delay -ignore_clock_latency $core_period -from [get_cells u_reg_core.core_rdata*] -to [get_clocks reg_clk]
-# The read data changes only while the acknowledge is low, so it has no hold check.
+# The read data changes only at an acceptance, and none comes until the front
+# end has loaded reg_rdata and dropped the request, so it has no hold check.
 set_false_path -hold -from [get_cells u_reg_core.core_rdata*] -to [get_clocks reg_clk]

@@ -442,6 +442,9 @@ Where requests meet
        inside a codeword.
    * - Register access during a core reset
      - Held until the core reset ends, then performed on the reset state.
+       An access that the core served before the reset, whose acknowledge
+       is still crossing, is not performed again: it completes, and a read
+       returns the value that it read before the reset.
    * - Command interrupted by a core reset
      - The core drops it and performs it again after the reset, because the
        request is still pending. A dictionary clear restarts from set 0. The

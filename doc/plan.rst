@@ -197,7 +197,11 @@ bypassed and the reset port drives the delayed flops directly.
 
 The register front end crosses to the core with a four-phase level
 handshake through two-flop synchronizers. Address, write data and read data
-are held stable while the level that qualifies them is high.
+are held stable while the level that qualifies them is high. The core takes
+the read data when it accepts a read and holds it until it sees the request
+fall. It accepts each access once: after a core reset it acknowledges again,
+without performing again, an access that it had served, since that first
+acknowledge may already be crossing.
 
 Scan
 ----

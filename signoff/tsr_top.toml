@@ -119,7 +119,7 @@ reason = "the held access is loaded with the request and stays stable while it i
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_core.core_rdata*"]
-reason = "the read data is stable while the acknowledge is high, and reg_rdata loads it only after the acknowledge synchronizer"
+reason = "the read data loads when the core accepts a read, before its acknowledge, and holds until the core sees the request fall, across a core reset too; reg_rdata loads it only after the acknowledge synchronizer, while the request is still high"
 # BUMPS
 # Written by signoff/gen_bumps.tcl from build/tsr_top/3_pdn.odb.
 [power.sources]

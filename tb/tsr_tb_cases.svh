@@ -746,6 +746,38 @@ task automatic test_core_reset();
     $display("dictionary writes cut by both resets: %0d kept the old entry, %0d wrote the new one", kept, 12 - kept);
     write_entry(index, {EMPTY_COLUMN, cut_sig[55:0]}, '0);
   end
+
+  // A core reset swept in clk steps across a read of CTRL, from the read's
+  // start to past its acknowledge. The front end samples the read data at
+  // the reg_clk edge before reg_ack is seen, once its synchronizer has
+  // caught the core's acknowledge, which the core raised before the edge
+  // three reg_clk periods before reg_ack is seen. A reset that falls after
+  // that edge therefore comes after the core served the read, which must
+  // return the value of before the reset. An earlier one may also make the
+  // read wait for the end of the reset and return the reset value.
+  begin
+    int served_first = 0;
+    real fell;
+    for (int step = 0; step < 44; step++) begin
+      reg_write(ADDR_CTRL, 32'h0000_2005);
+      number = reg_post(0, ADDR_CTRL, '0);
+      wait_started(number);
+      #(step * clk_period + 0.05);
+      fell = $realtime;
+      core_reset_checked(0.0, RESET_CYCLES * clk_period, "read of CTRL");
+      reg_wait(number);
+      value = reg_results[number];
+      if (value === 32'h0000_2005)
+        served_first++;
+      else if (value !== CTRL_RESET)
+        fail($sformatf("read of CTRL with a core reset %0d clk periods after its start: 0x%08h, neither 0x00002005 nor the reset value", step, value));
+      if (fell > reg_ack_time[number] - 3 * reg_period && value !== 32'h0000_2005)
+        fail($sformatf("read of CTRL with a core reset %0.3f ns before reg_ack: 0x%08h, but the core had served it before the reset (0x00002005)",
+                       reg_ack_time[number] - fell, value));
+    end
+    $display("reads of CTRL across a core reset: %0d returned the value of before it, %0d the reset value", served_first, 44 - served_first);
+    reg_write(ADDR_CTRL, CTRL_RESET);
+  end
 endtask
 
 // REGISTER RESET

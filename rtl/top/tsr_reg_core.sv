@@ -5,6 +5,7 @@ module tsr_reg_core
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
+  input  logic checks_armed,          // assertions only
 
   // CROSSING FROM THE FRONT END
   input  logic request,               // from the reg_clk domain
@@ -64,6 +65,7 @@ module tsr_reg_core
 
   state_t state;
   logic request_seen;
+  logic request_served;
   logic is_command;
   logic accept;
   logic start;
@@ -93,7 +95,10 @@ module tsr_reg_core
 
   // DECODE
   assign is_command = held_we & ((held_addr == ADDR_CTRL) | (held_addr == ADDR_CMD) | (held_addr == ADDR_DICT_INDEX) | (held_addr == ADDR_COL_INDEX));
-  assign accept = (state == IDLE) & request_seen;
+  // An access is accepted once, outside the core reset. One that the core
+  // has served is only acknowledged again after a core reset (see SERVED
+  // ACCESS below).
+  assign accept = (state == IDLE) & request_seen & ~request_served & ~rst;
   assign command_arriving = accept & is_command;
   assign command_busy = (state == PENDING) | (state == CLEAR) | (state == FLUSH);
 
@@ -110,6 +115,8 @@ module tsr_reg_core
         IDLE: begin
           if (accept) begin
             state <= is_command ? PENDING : ACK;
+          end else if (request_seen & request_served) begin
+            state <= ACK;
           end
         end
         PENDING: begin
@@ -147,6 +154,22 @@ module tsr_reg_core
 
   // A request withdrawn by a register reset gets no acknowledge.
   assign finish = request_seen;
+
+  // SERVED ACCESS
+  // Set once a read or a plain write is accepted, or once a command reaches
+  // its acknowledge, and cleared when the core sees the request fall. Like
+  // the request synchronizer it is kept out of the core reset: after a core
+  // reset, a served access is acknowledged again without being performed
+  // again, since its first acknowledge may already be crossing to the front
+  // end, and a read keeps the data that it took at its acceptance. A command
+  // cut by a core reset before its acknowledge is still performed again.
+  always_ff @(posedge clk) begin
+    if (~request_seen) begin
+      request_served <= 1'b0;
+    end else if ((accept & ~is_command) | (state == ACK)) begin
+      request_served <= 1'b1;
+    end
+  end
 
   // The acknowledge level crosses to reg_clk, so it comes straight from a flop.
   always_ff @(posedge clk) begin
@@ -359,13 +382,31 @@ module tsr_reg_core
     endcase
   end
 
-  // The read data is captured as the access is accepted and held through the
-  // acknowledge. It has no reset, so a core reset during the acknowledge
-  // cannot change it under the front end.
+  // The read data is captured as the access is accepted, and it holds until
+  // the core sees the request fall, across a core reset too: an access is
+  // accepted only once, and never while the core reset is asserted. The
+  // front end samples it while the request is still high.
   always_ff @(posedge clk) begin
     if (accept & ~held_we) begin
       core_rdata <= read_value;
     end
   end
+
+  // CHECKS
+  // From the acknowledge until the core sees the request fall, the front end
+  // may sample the read data, so it must not change then, whatever the core
+  // reset does. The checks stay on through a core reset.
+  logic ack_given;                    // assertions only
+
+  always_ff @(posedge clk) begin
+    if (~request_seen) begin
+      ack_given <= 1'b0;
+    end else if (core_ack) begin
+      ack_given <= 1'b1;
+    end
+  end
+
+  read_data_held: assert property (@(posedge clk) disable iff (!checks_armed)
+    (core_ack | ack_given) & request_seen |=> $stable(core_rdata));
 
 endmodule

@@ -18,7 +18,7 @@ module tsr_reg_front (
   output logic [7:0] held_addr,
   output logic [31:0] held_wdata,
   input  logic core_ack,              // level from the core domain
-  input  logic [31:0] core_rdata      // stable while core_ack is high
+  input  logic [31:0] core_rdata      // stable from acceptance until the request falls
 );
 
   logic rst;

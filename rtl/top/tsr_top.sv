@@ -67,6 +67,14 @@ module tsr_top
 
   assign checks_on = rst_n & ~rst;
 
+  // Checks that must also hold through a later core reset start once the
+  // first reset is over, and stay on.
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    checks_armed <= checks_armed | checks_on;
+  end
+
   // REGISTER PORT
   logic request;
   logic held_we;
@@ -117,6 +125,7 @@ module tsr_top
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
+    .checks_armed     (checks_armed),
     .request          (request),
     .held_we          (held_we),
     .held_addr        (held_addr),
