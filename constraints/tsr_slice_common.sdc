@@ -33,11 +33,13 @@ set core_reference [at_mean_arrival clk]
 
 # TOP INTERFACE
 # The top launches and captures every port in its own flops, so the budgets
-# leave room for its flop, wire, buffers and the skew between the levels.
-set input_max 350
-set input_min -25
-set output_max 305
-set output_min -65
+# leave room for its flop, wire, buffers and the skew between the levels:
+# 94.4 ps, since each level holds its port registers within 5% of the period
+# (47.2 ps) of its own mean arrival. Sums in the plan, "Slice port budgets".
+set input_max 384.4
+set input_min -57.4
+set output_max 335.4
+set output_min -95.4
 set top_inputs [get_ports {rst cfg_* wr_* col_valid col_index* col_rows* col_shifts* col_slot col_last col_flush}]
 set top_outputs [get_ports {col_credit match_*}]
 set_input_delay {*}$core_reference -max $input_max $top_inputs

@@ -490,10 +490,11 @@ them.
   driving 100 um of M5 (17 fF) with 18 ps of wire delay. That gives 190 ps
   at SS, so 200 ps derated. The shortest route is taken as zero.
 * Top flop setup and hold: 41 ps setup at SS, and at most 1 ps hold at FF.
-* Skew between the levels: 60 ps. Sign-off holds the registers on port
-  paths within 30 ps of their level's mean arrival, at the top and in the
-  slice. The top's tree must bring the slice's mean arrival onto its own, and
-  the flat timing run checks what remains.
+* Skew between the levels: 94.4 ps. Sign-off holds the registers on port
+  paths within 5% of the period (47.2 ps) of their level's mean arrival, at
+  the top and in the slice, so a top flop and a slice port register may
+  stand twice that apart. The top's tree must bring the slice's mean arrival
+  onto its own, and the flat timing run checks what remains.
 
 .. list-table::
    :header-rows: 1
@@ -502,36 +503,36 @@ them.
      - Sum
      - Value
    * - Input, max
-     - 90 + 200 + 60
-     - 350 ps
+     - 90 + 200 + 94.4
+     - 384.4 ps
    * - Input, min
-     - 37 + 0 - 60
-     - -25 ps
+     - 37 + 0 - 94.4
+     - -57.4 ps
    * - Output, max
-     - 200 + 41 + 60
-     - 305 ps
+     - 200 + 41 + 94.4
+     - 335.4 ps
    * - Output, min
-     - 0 - 1 - 60
-     - -65 ps
+     - 0 - 1 - 94.4
+     - -95.4 ps
    * - Scan in and out, max (shift)
-     - 2,000 + 400 + 60
+     - 2,000 + 400 + 94.4, rounded up
      - 2,500 ps
    * - Scan in and out, min (shift)
-     - 0 + 0 - 60
-     - -60 ps
+     - 0 + 0 - 94.4
+     - -94.4 ps
 
 The scan ports of the slices are wired straight to the top's scan ports on
 the west edge. Their budget adds to the top's 2 ns scan budget a route of up
 to 400 um in four buffered stages to the far slice, about 400 ps at SS.
 
-The slice thus keeps 943.4 - 350 - 28 = 565 ps for its input buffer, wire and
-setup, and 943.4 - 305 - 28 = 610 ps for its clock-to-output and output
+The slice thus keeps 943.4 - 384.4 - 28 = 531 ps for its input buffer, wire
+and setup, and 943.4 - 335.4 - 28 = 580 ps for its clock-to-output and output
 buffer. Both are several times what one boundary register and one buffer
-need. Hold is the tighter side. An input must take at least 25 + 8 = 33 ps
-(plus the flop's hold time) inside the slice at FF, which its input buffer
-nearly gives. An output must arrive at least 65 + 8 = 73 ps after the clock,
-so the slice adds about 10 ps to a clock-to-output of 37 ps and an output
-buffer of 25 ps.
+need. Hold is the tighter side. An input must take at least 57.4 + 8 =
+65.4 ps (plus the flop's hold time) inside the slice at FF, about 45 ps more
+than its input buffer gives. An output must arrive at least 95.4 + 8 =
+103.4 ps after the clock, so the slice adds about 40 ps to a clock-to-output
+of 37 ps and an output buffer of 25 ps. Hold repair adds these delays.
 
 Each input is driven by a BUFx4, the strength of the top's buffers. Each
 output is loaded with 10 fF, the top's wire up to its first buffer (about

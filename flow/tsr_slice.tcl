@@ -60,7 +60,7 @@ set test_clock clk
 set free_test_outputs {scan_out*}
 # Shift mode's minimum scan input delay, and its 10 ns period less the
 # 2.5 ns scan input budget.
-set free_test_min_delay -60
+set free_test_min_delay -94.4
 set free_test_max_delay 7500
 
 # CHECKS

@@ -25,14 +25,14 @@ load_ff = 10
 
 [[timing.port]]
 name = ["rst", "cfg_*", "wr_*", "col_*", "match_*"]
-input_ns = [-0.025, 0.35]
-output_ns = [-0.065, 0.305]
+input_ns = [-0.0574, 0.3844]
+output_ns = [-0.0954, 0.3354]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
-input_ns = [-0.06, 2.5]
-output_ns = [-0.06, 2.5]
+input_ns = [-0.0944, 2.5]
+output_ns = [-0.0944, 2.5]
 
 # MACROS
 # The kit ships no model for some of its fakeram blocks and one that ORs
