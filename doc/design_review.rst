@@ -23,7 +23,7 @@ are named as ``tsr_tb`` takes them (``+test=NAME``).
        clears about 460 cycles after its first beat.
      - high
      - Admission rule: a codeword is taken only when every slice has issued
-       the previous codeword's last probe, the ranker's list is free and
+       the previous codeword's last probe, the ranker holds no list and
        the column prefetch is complete. Two syndrome slots alternate.
      - ``throughput`` (``FIGURE clear_cycles``), ranker assertion that
        every match belongs to the open codeword
@@ -56,8 +56,9 @@ are named as ``tsr_tb`` takes them (``+test=NAME``).
      - With ``mask_ready`` held low, both buffers and the ranker fill and
        the next codeword's matches are lost.
      - high
-     - Admission needs a free ranker list, which needs a free buffer, so
-       backpressure stops intake.
+     - Admission needs the ranker to hold no list (a closed list waits
+       there until a flip-mask buffer is free), so backpressure fills the
+       two flip-mask buffers and the ranker's list, and then stops intake.
      - ``backpressure`` (held low across several codewords)
    * - R6
      - A beat transferred in the cycle in which ``rst_n`` falls is counted

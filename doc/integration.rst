@@ -362,7 +362,9 @@ timed from the views of their tree stage. Inside a slice, ``clk`` arrives
 ``clk`` drives the core and every slice. ``reg_clk`` drives only the
 register front end, and in func it is asynchronous to ``clk``. The
 crossing lies inside the block (a four-phase level handshake through
-two-flop synchronizers), so the chip need not relate the two clocks. In
+two-flop synchronizers), so the chip need not relate the two clocks, except
+that ``clk`` must rise at least eight times in every ``reg_clk`` cycle (the
+specified periods give 8.5), the ratio that the crossing is proven for. In
 shift the tester drives both at 10 ns in phase, and paths between them are
 timed as synchronous, apart from the register crossing's own bounds.
 
@@ -384,7 +386,8 @@ Resets
    * - ``rst_n``
      - 8 ``clk`` cycles, with ``clk`` running
      - A register access is served from the 5th ``clk`` edge after
-       ``rst_n`` rises, and ``synd_ready`` rises 38 cycles after it
+       ``rst_n`` rises, and ``synd_ready`` rises at the 38th ``clk`` edge
+       after it
      - Discards every codeword, empties queues and buffers, and returns
        ``CTRL`` and the status registers to reset values. The register
        domain keeps running, and its pending access waits.

@@ -35,7 +35,8 @@ port is sampled on the rising edge of ``reg_clk``.
      - in
      - 1
      -
-     - Register clock, 8 ns, asynchronous to ``clk``
+     - Register clock, 8 ns, asynchronous to ``clk``; ``clk`` must rise
+       at least eight times in every ``reg_clk`` cycle
    * - ``reg_rst_n``
      - in
      - 1
@@ -179,7 +180,8 @@ command arrives first. A codeword is admitted when its first beat is taken,
 which happens only when all of the following hold:
 
 * every slice has issued the last probe of the previous codeword,
-* the ranker's list is free, which needs a free flip-mask buffer,
+* the ranker holds no list (a closed list waits there until a flip-mask
+  buffer is free),
 * the column prefetch for the new codeword is complete,
 * no register command (dictionary write, dictionary clear, column-table
   write, configuration write) is pending or running.
@@ -199,7 +201,8 @@ they arrived.
 Once ``mask_valid`` is high it stays high, and ``mask_data``,
 ``mask_column`` and ``mask_last`` stay unchanged, until the beat is taken.
 ``mask_ready`` may be held low for any time. Backpressure fills the two
-flip-mask buffers and then stops admission, so no match is lost.
+flip-mask buffers and the ranker's list, and then stops admission, so no
+match is lost.
 
 Function seen at the ports
 --------------------------
@@ -303,8 +306,11 @@ Register map
 ------------
 
 Addresses are word addresses on ``reg_addr``. Unmapped addresses read as
-zero and ignore writes. Reset values apply after ``rst_n``; the register
-domain holds no configuration.
+zero and ignore writes. Bits that a register does not list, and the W
+registers (``CMD``, ``DICT_INDEX``, ``COL_INDEX``), read as zero. Writes to
+R registers and to unlisted bits are ignored and complete without waiting.
+Reset values apply after ``rst_n``; the register domain holds no
+configuration.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +323,7 @@ domain holds no configuration.
    * - 0x00
      - ``ID``
      - R
-     - 0x5453_0002
+     - 0x5453_0000 + R (0x5453_0002 at R = 2)
      - 31:16 0x5453, 7:0 rotators per slice (R)
    * - 0x01
      - ``CTRL``
@@ -462,10 +468,13 @@ Where requests meet
    * - Register reset during an access
      - ``reg_ack`` falls as soon as ``reg_rst_n`` falls. A write that has
        reached the core may still take effect; software repeats it. A read
-       has no effect.
+       has no effect. A command still waiting for the end of a codeword is
+       dropped, and the next access does not wait for it. A command that
+       has started completes without an acknowledge, and the next access is
+       served after it.
    * - Mask backpressure
-     - Masks wait in the buffers, and admission stops when both buffers are
-       in use. The decoder sees ``synd_ready`` low.
+     - Masks wait in the buffers and a closed list in the ranker, and
+       admission stops when both buffers and the ranker's list are in use. The decoder sees ``synd_ready`` low.
    * - Two requests on the register port
      - The port serves one access at a time; the host waits for
        ``reg_ack``.
@@ -489,8 +498,8 @@ low as soon as the reset asserts.
    * - ``rst_n``
      - 8 ``clk`` cycles, with ``clk`` running
      - A register access is served from the 5th ``clk`` edge after
-       ``rst_n`` rises. ``synd_ready`` rises 38 cycles after ``rst_n``
-       rises, once the column prefetch is complete
+       ``rst_n`` rises. ``synd_ready`` rises at the 38th ``clk`` edge
+       after ``rst_n`` rises, once the column prefetch is complete
      - Discards every codeword, empties queues and buffers, returns
        ``CTRL`` and the status registers to reset values. The register
        domain keeps running and its pending access waits.
@@ -538,8 +547,9 @@ drives and samples them from its own flops.
    * - ``wr_addr``
      - in
      - 11
-     - Row: ``{slot, row[3:0]}`` in 4:0. Entry: entry index. Clear: set in
-       6:0
+     - Row: ``{slot, row[3:0]}`` in 4:0. Entry: entry index; an entry
+       whose bits 10:9 differ from ``cfg_slice_id`` is ignored. Clear: set
+       in 6:0
    * - ``wr_data``
      - in
      - 256
@@ -563,7 +573,8 @@ drives and samples them from its own flops.
    * - ``col_credit``
      - out
      - 1
-     - One pulse per column-queue entry freed
+     - One pulse per column-queue entry scanned. Entries emptied by
+       ``col_flush`` return no credit, and the top resets its count.
    * - ``match_valid``
      - out
      - 1

@@ -116,7 +116,7 @@ Codeword flow
 
 Admission
    A codeword is admitted only when every slice has issued the previous
-   codeword's last probe, the ranker's list is free, the column prefetch is
+   codeword's last probe, the ranker holds no list, the column prefetch is
    complete and no register command is pending. Exactly one codeword probes
    at a time, the ranker never holds matches of two codewords, and mask
    backpressure stops intake instead of losing matches.
@@ -152,8 +152,9 @@ Close
    token down the probe pipeline, which leaves the slice as ``match_end``
    with the dropped count. The ranker closes the codeword when it has the
    end of all four slices and the matches before them. The probe pipeline
-   never stalls, so the close follows the last probe issue by a fixed
-   number of cycles, which must be at most 14.
+   never stalls, so a probe's match reaches the ranker 8 cycles after its
+   issue at R = 2 (7 at R = 4); the close follows the rules in "Slice
+   pipeline".
 
 Commands
    Dictionary writes, dictionary clears, column-table writes and ``CTRL``
@@ -412,18 +413,33 @@ cycles count from it.
      - Slice output register (``match_valid``, ``match_end``)
 
 At R = 2 the second pair of rows adds one cycle, so a match leaves 7 cycles
-after issue. The anchor vector of a scan is stored 3 cycles after issue (4
-at R = 2), and the first probe of that column can issue 5 cycles after the
-scan (6 at R = 2). The slice keeps two scanned anchor vectors besides the
-active column, so scans of later columns overlap the probes of earlier ones
-and a column with no anchor costs only its scan. A column's queue entry is
-freed, and ``col_credit`` pulses, in the cycle after its scan issues.
+after issue. A column loads the slice's input register, is written into the
+column queue at the next edge, and its scan issues at the edge after that,
+two cycles after the input register, the edge that also frees its queue
+entry and loads ``col_credit``. The anchor vector of a scan is stored 3
+cycles after issue (4 at R = 2), and the first probe of that column can
+issue 5 cycles after the scan (6 at R = 2). So at R = 4 a column driven
+after edge 0 loads the input register at edge 1, scans at edge 3, probes
+first at edge 8 and gives its first ``match_valid`` at edge 14. The slice
+keeps two scanned anchor vectors besides the active column, so scans of
+later columns overlap the probes of earlier ones and a column with no
+anchor costs only its scan. At most two scans are in the rotators or
+waiting to be stored, so a run of columns with no probe between them
+issues two scans every four cycles at R = 4 (``col_credit`` spaced 1, 3,
+1, 3) and two every five at R = 2.
 
-The top samples the slice outputs one cycle later, and the ranker closes
-the codeword 3 cycles after the last ``match_end`` reaches its input flops.
-The close therefore follows the last probe issue by 6 + 1 + 2 + 3 = 12
-cycles at R = 4 and 13 at R = 2 (end token one rotator slot after the last
-probe), within the 14 cycles that the ranker allows.
+The top samples the slice outputs one cycle later, so a probe's match
+reaches the ranker 7 cycles after its issue at R = 4 and 8 at R = 2. The
+end token issues one rotator slot after the last probe, but no earlier
+than 8 cycles after the slice's last scan at R = 4 (9 at R = 2), since it
+waits until that scan's anchor count is added. The ranker closes the
+codeword 3 cycles after the last ``match_end`` leaves a slice, once it
+holds all four. With K anchors in the walk's last column, the close comes
+13 cycles after the last probe for K = 1 and 12 for K >= 2 at R = 2. At
+R = 4, ``match_end`` leaves 3 cycles after the only match for K = 1, 2
+after the last for K = 2 and 1 for K >= 3, so the close comes 12, 11 or
+10 cycles after the last probe. A walk whose last columns hold no anchor
+closes after its last scan, however early its last probe was.
 
 Clear time
 ----------
@@ -449,13 +465,14 @@ edge that takes the first beat.
    * - SRAM read, issue register and slice input register
      - 135
      - 135
-   * - Scan issued, first probe 5 (6) cycles later
-     - 141
+   * - Column queue write, scan issued, first probe 5 (6) cycles later
      - 142
+     - 143
    * - 64 probes, one per 4/R cycles
-     - 204
-     - 268
-   * - End token, match leaves the slice and reaches the top, close
+     - 205
+     - 269
+   * - End token one rotator slot later, its ``match_end`` leaves the
+       slice 6 (7) cycles after it, close 3 cycles after that
      - 215
      - 281
    * - List taken a cycle later, 96 masks merged and streamed in 99
