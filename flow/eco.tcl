@@ -332,6 +332,145 @@ foreach line $trim_lines {
 }
 repair_step "port skew trim"
 
+# USEFUL SKEW
+# A register that misses setup at SS, while the paths that it launches and
+# the hold checks at its own inputs have room, is clocked later through one
+# buffer or delay cell on its clock pin. On run 44's ECO database 100 of the
+# 108 failing endpoints were such registers: anchor entries that capture the
+# rotators' late copies, with launch slack far above the miss and 32 to
+# 330 ps of hold slack. Port registers are left alone, since the port skew
+# limit holds them. The cells, with the delay that each added on one lone
+# clock pin there (SS, FF, ps), smallest first:
+set skew_cells {
+  BUFx2_ASAP7_75t_L 19.7 9.4
+  BUFx2_ASAP7_75t_R 25.5 11.2
+  HB1xp67_ASAP7_75t_R 28.3 11.9
+  HB2xp67_ASAP7_75t_R 42.5 18.2
+  HB4xp67_ASAP7_75t_R 75.5 33.1
+}
+# Room kept on each side: the cell's delay on a routed leaf net may differ
+# from the figure above, and the repairs below work on what is left.
+set skew_margin 15.0
+
+# Worst slack (ps) of the paths of one kind through a pin at one corner, or
+# "" where none is timed. Each query is read out before the next, since a
+# later query invalidates the paths of an earlier one.
+proc pin_slack { pin kind corner } {
+  set paths [find_timing_paths -through $pin -path_delay $kind -corner $corner -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc skew_choice { need launch hold_slow hold_fast } {
+  global skew_cells skew_margin
+  set chosen ""
+  foreach {cell slow fast} $skew_cells {
+    if { $launch ne "" && $launch < $slow + $skew_margin } {
+      break
+    }
+    if { ($hold_slow ne "" && $hold_slow < $slow + $skew_margin) || ($hold_fast ne "" && $hold_fast < $fast + $skew_margin) } {
+      break
+    }
+    set chosen $cell
+    if { $slow >= $need } {
+      break
+    }
+  }
+  return $chosen
+}
+
+set skew_endpoints {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -slack_max 0] {
+  set pin [get_property $path endpoint]
+  if { ![$pin is_top_level_port] } {
+    lappend skew_endpoints [list [get_full_name [$pin instance]] [get_full_name $pin] [get_property $path slack]]
+  }
+}
+set skew_choices {}
+set skew_declined 0
+foreach endpoint $skew_endpoints {
+  lassign $endpoint instance pin_name slack
+  set inst [[block_of] findInst [string map {[ \\[ ] \\]} $instance]]
+  if { $inst == "NULL" || ![string match {SDF*} [[$inst getMaster] getName]] } {
+    incr skew_declined
+    continue
+  }
+  if { [lsearch -exact -sorted $trim_registers $instance] >= 0 } {
+    incr skew_declined
+    continue
+  }
+  set launch [pin_slack [get_pins $instance/QN] max slow]
+  set hold_slow ""
+  set hold_fast ""
+  foreach data_pin {D SI SE} {
+    set pin [get_pins -quiet $instance/$data_pin]
+    if { $pin == "" } {
+      continue
+    }
+    foreach corner {slow fast} {
+      set value [pin_slack $pin min $corner]
+      set previous [set hold_$corner]
+      if { $value ne "" && ($previous eq "" || $value < $previous) } {
+        set hold_$corner $value
+      }
+    }
+  }
+  set cell [skew_choice [expr { -$slack }] $launch $hold_slow $hold_fast]
+  if { $cell eq "" } {
+    incr skew_declined
+    continue
+  }
+  lappend skew_choices [list $instance $cell $slack $launch $hold_slow $hold_fast]
+}
+
+set skew_count 0
+set skew_nets {}
+foreach choice $skew_choices {
+  lassign $choice instance cell
+  set inst [[block_of] findInst [string map {[ \\[ ] \\]} $instance]]
+  set leaf [[$inst findITerm CLK] getNet]
+  if { $leaf == "NULL" } {
+    continue
+  }
+  set location [$inst getLocation]
+  set held [$leaf isDoNotTouch]
+  $leaf setDoNotTouch 0
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $instance/CLK] \
+    -location [list [expr { [lindex $location 0] / 1000.0 }] [expr { [lindex $location 1] / 1000.0 }]] \
+    -buffer_name skew_buffer_$skew_count -net_name skew_clock_$skew_count
+  $leaf setDoNotTouch $held
+  set new_net [[$inst findITerm CLK] getNet]
+  $new_net setSigType CLOCK
+  $new_net setDoNotTouch 1
+  lappend clock_nets $new_net
+  foreach iterm [$new_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      [$iterm getInst] setDoNotTouch 1
+      lappend clock_drivers [$iterm getInst]
+    }
+  }
+  # The leaf net has lost a pin, so its wires are routed again below.
+  if { [$leaf getWire] != "NULL" } {
+    odb::dbWire_destroy [$leaf getWire]
+  }
+  lappend skew_nets [$leaf getName]
+  incr skew_count
+}
+set skew_line "ECO: useful skew, [llength $skew_endpoints] failing endpoints, $skew_count registers clocked later, $skew_declined declined"
+set cell_counts [dict create]
+foreach choice $skew_choices {
+  dict incr cell_counts [lindex $choice 1]
+}
+dict for {cell count} $cell_counts {
+  append skew_line ", $count $cell"
+}
+puts $skew_line
+lappend trim_lines $skew_line
+repair_step "useful skew"
+
 # ROUTE STAGE'S GUIDES
 # Every net's guides from the route stage are kept, so that the nets the
 # repair leaves alone are routed again on them below. Routed globally again
