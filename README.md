@@ -12,7 +12,7 @@ times.
 
 ![Finished rescue slice](runs/tsr_slice_final.png)
 
-The finished slice (run 44 in `runs/runs.rst`), 136.08 x 131.22 um: two
+The finished slice (run 46 in `runs/runs.rst`), 136.08 x 131.22 um: two
 syndrome SRAMs on the west side, the rotator strip east of them, the four
 way SRAMs and two variable-list SRAMs centred in height, facing each other
 across the compare logic, and every signal pin on the east edge, which
@@ -47,85 +47,104 @@ review or a failing test, named in its commit and in `runs/runs.rst`:
   that compare into the 149-load select of `u_issue.active_vector`).
   Slice bench 15 of 15, gatesim 24 of 24, coverage 100% and 100%,
   mutants 90% and 95%, equivalence 3,627 of 3,627 registers (run 43).
+- e634bb0, the register core: the read data is held from the core's
+  acceptance of a read until it sees the request fall, across a core
+  reset, and an access that the core has served is acknowledged again
+  after a core reset without being performed again (a core reset during
+  a read's acknowledge reloaded `core_rdata` 121 ps before the front end
+  sampled it). The bench's `core_reset` run sweeps a core reset across a
+  read and fails on the earlier RTL, as does the new assertion
+  `read_data_held`. Top bench 16 of 16, coverage 3 of 3, mutants 100% and
+  90% (at 0daccbb, no layout); first laid out in run 46.
 
-The latest layout sign-off is run 44 (`runs/runs.rst`), a `make signoff`
-from an empty build folder in a clean clone of e2969b9, continued at
-ae48256 and b918641, whose slice went on from its route stage with the
-bench's new case, the port skew trim and the ECO of f150086 picked in
-(64c84d4, 3d9514f, c7532ad). Its changes against run 43: the port edge's
-own clock feed from the clock port (9891703), the ECO's second swap round
-applied by its buffer step (44c30c7), the route stage's guides kept for
-every net that the ECO does not touch, and a trim of the tree buffers of
-late port registers in the ECO.
+The slice port budgets carry 94.4 ps of skew between the levels, twice
+the 47.2 ps (5% of the period) that the sign-off's clocks check and the
+flow hold each level's port registers to (b6174ec; the sums are in the
+plan's "Slice port budgets").
 
-The slice's ECO stopped as it read its extraction back (a loop variable of
-the trim had overwritten the list of loaded corners), and since make kept
-the database that it had saved after its detailed route, the final stage,
-the views and the sign-off ran on that database, without the ECO's guard,
-its second round or its buffer step. e82147b fixes the variable, and a
-failed stage now removes its target. `signoff run` on that slice gave
-**SIGNOFF FAIL**, 20 checks passed, drc passing (run 43: 2
-markers; its pending row is gone). Failed: ir, VSS 0.511% against 0.5% at two
-tree buffers and two long-wire buffers stacked at the west end of the rows
-beside the way SRAMs, whose rails meet their first M5 strap pair 1.8 um
-in. Open, all on the pending list:
+The latest layout sign-off is run 46 (`runs/runs.rst`), a `make signoff`
+from an empty build folder in a clean clone of b6174ec, with the top
+built beside the slice on the slice's tree-stage views
+(`SLICE_VIEWS_FROM=5_cts`); the clone went to 0daccbb (the ECO's useful
+skew step; 02ac81c between them changes documents only) during the
+slice's route stage, before its ECO began.
 
-- routing: 10 router violations and 6 shorts (route stage: 57, 50 of them
-  at the south syndrome SRAM's north-east corner); 9 lie against the
-  via stacks of the first strap pair east of the syndrome SRAMs' halo;
-  lvs: the same 6 shorts;
-- slack: setup -95.5 ps at SS (108 endpoints, the rotators' late copies
-  into the anchor queue, launched 100 ps after the capture); the ECO's
-  second round, run by hand on the same database, reads -38.4 ps; func
-  hold met at every corner; shift-mode output hold at `scan_out[5]`
-  -30.1 ps at FF, a check that the flow's SDC had cut (0be8ce4 restores
-  it in the flow);
-- clocks: port skew passes at every corner (run 43: 121.8 ps over);
-  one clock pin at 72.5 ps of slew at TT;
-- electrical: slew over 0.32 ns at 35 pins at SS; record: no row yet.
+The slice's ECO was kept: setup -112.5 ps at the route stage, -24.9 ps
+after its two rounds, and its reroute with the route stage's guides cost
+0.4 ps at the worst path; router violations 43 -> 40; its buffer step
+then took them to 20 and slew pins 20 -> 16. `signoff run` on that slice
+gave **SIGNOFF FAIL**, 21 checks passed. Failed: ir, only because its
+pending row is still listed: the drop passes (VSS 0.330%, VDD 0.312%,
+against 0.5%), and that row is removed. Open, all on the pending list:
 
-Run 44's top was placed (setup +55.3 ps) on those views, its tree built
-and its global route repaired (+48.2 ps, hold -0.3 ps at FF); its
-detailed route read 6,159 violations after six passes and was still
-running when these records were written. It is a trial of the top's
-route, since its slice is not the ECO's result. The top's own opens and shorts have a stand-in for its
-lvs, `checks/top_connectivity.py` (not sign-off): on run 22's top it finds
-the 27 open nets and all 1,318 router short pairs. The top has no
-extracted result since run 22, and its figures below are run 22's where
-a row names no other run. The clock table check (`checks/clock_table.py`)
-was last read on run 32's slice.
+- routing: 20 router violations, 7 shorts among them, all but one at
+  x 35.3 to 40.6 um, y 48.3 to 74.6 um: against the via stacks of the
+  first M5 strap pair east of the syndrome SRAMs and beside the syndrome
+  SRAM's east edge; lvs: 5 of them as shorts;
+- slack: setup -32.2 ps at SS (4 endpoints, -82.9 ps in all), from the
+  rotators' copies through the anchor test and an OR4 reduction into
+  `u_anchor.count[1]`; TT and FF met; hold met at every corner in func
+  and shift, output hold in shift +18.1 ps at FF (run 44: -30.1 ps);
+- clocks: one clock pin at 68.8 ps of slew at TT (limit 60 ps); port
+  skew passes at every corner, worst 37.0 ps at SS;
+- electrical: slew over 0.32 ns at 16 pins at SS; record: no row yet.
+
+Bench 15 of 15, gatesim 24 of 24, coverage 100% and 100%, mutants 93.3%
+and 95% (survivors 11, 18 and 96, as in run 44), equivalence passes, drc
+passes, power 54.7 mW (estimate).
+
+Run 46's top, placed on the slice's tree-stage views: tree +56.5 ps,
+hold +8.2 ps at FF; global route +47.3 ps; its route stage's detailed
+route converged to 7 violations (run 44's trial stopped at 6,159 after
+six passes), and on its extraction setup read -77.3 ps and hold -23.4 ps
+at SS and -11.3 ps at FF. Its ECO (round one: setup +1.6 ps, hold
++10.0 ps at FF, 846 nets touched) was still in its detailed route when
+these records were written, so the top has no final database, sign-off
+or flat timing from this layout; its views are the slice's tree stage's
+in any case, so it is a trial until the top is built on the final
+slice's views. The top's own opens and shorts have a stand-in for its
+lvs, `checks/top_connectivity.py` (not sign-off): on run 22's top it
+finds the 27 open nets and all 1,318 router short pairs. The top has no
+extracted sign-off since run 22, and its figures below are run 22's
+where a row names no other run. The own checks on run 46's final slice,
+run by hand with `make signoff`'s commands: scan shift, reset X, clear
+time and utilization pass; the clock table check
+(`checks/clock_table.py`) fails, since the tree stage's insertion lies
+53.0 ps (SS) under the extracted one against 20 ps of agreement, while
+its worst port register is 37.0 ps from the mean (at most 47.2 ps).
 
 Open, in order of weight:
 
-- The slice's setup. The ECO's reroute costs 60 ps against its round
-  one even with the route stage's guides kept (80 ps with a full new
-  route in run 43); the worst paths start at the rotators' late copies,
-  clocked 100 ps after the anchor entries that capture them, and cross a
-  58-load net whose far end the extraction loads with all of the wire's
-  coupling. A trial that split long wires at 50 um on global routes
-  doubled the miss there (2,606 buffers). The clock skew between those
-  two groups is the larger lever and is not yet worked.
+- The slice's setup: the reduction path into `u_anchor.count`, over
+  two long wires (a BUFx6f at 32.5 fF ahead of the rotator's last levels
+  and the OR4 reduction's output at 33.3 fF), which useful skew cannot
+  serve since the count registers' own launches are as tight; the useful
+  skew step (0daccbb) took 17 of 161 failing registers and declined the
+  others, most of `u_issue.active_vector` for launch slack under their
+  miss, and `write_pointer`, `end_slot`, `end_pending` and
+  `g_entry[1].several` for 17 to 21 ps of hold at FF against the 24.4 ps
+  that its smallest cell and margin need.
 - The slice's router violations at the first strap pair east of the
-  syndrome SRAMs and at the south syndrome SRAM's north-east corner, where
-  the rotator logic split round the SRAM turns every net; its 6 LVS
-  shorts, which are the router's; its slew, which the ECO's buffer step
-  repairs once it runs (on a copy of run 44's ECO database it stopped on
-  scan enable pins without an access point, which 06900b6 routes again);
-  and the drop at the row ends beside the way SRAMs, where no offset of
-  the strap pitch serves every row end.
-- The top: not routed to the end since run 22 (4,571 violations and 27
-  open nets into the mirrored mask SRAM's write data pins then; that
-  SRAM now sits on the mirrored track phase, not yet routed); its
-  sign-off does not fit in the machine as one run, and its lvs not even
-  alone (killed at 49 GB), a `tool:` row with the own stand-in above.
+  syndrome SRAMs, its 5 LVS shorts, which are the router's, its slew and
+  its one clock pin slew.
+- The top: its route on the current RTL reached 7 violations in run 46
+  (on early slice views); run 22's signed-off top had 4,571 violations
+  and 27 open nets into the mirrored mask SRAM. Its sign-off does not fit
+  in the machine as one run, and its lvs not even alone (killed at
+  49 GB), a `tool:` row with the own stand-in above; the row was not
+  tried again this time, since this layout has no top final database
+  yet.
 - Flat timing and the grid note were last run on run 22's databases (the
-  grid note with the corrected solve: 1.17% at 1.25 times peak).
+  grid note with the corrected solve: 1.17% at 1.25 times peak); flat
+  timing has not yet run with the budgets of b6174ec.
 - Mutant survivors: a bench case at the slice's own ports
   (`test_lone_slice`, 551b9ee) now kills slice 6, and proofs in
   `tb/proofs` (SymbiYosys) settle the mutated conditions of slice
   survivors 11, 18 and 96 and of top 108, and a bench case kills slice
   103; the proofs for top 91 and 98 were undecided after 20 minutes, so
-  those stay listed weaknesses. Slice 96 is equivalent only at R = 2: at
+  those stay listed weaknesses. At 0daccbb the top's draw leaves 91 and
+  102 (`u_slice2.u_rotate.stage1_last` inverted, seen through the top's
+  bench), both listed weaknesses; 102 has no proof or test yet. Slice 96 is equivalent only at R = 2: at
   R = 4, which the requirements allow, it would change the anchor count,
   and the bench cannot set R. The proofs are run by hand
   (`sby -f NAME.sby` in `tb/proofs`), not by `make signoff` or CI.
@@ -147,25 +166,25 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.4 ps, top +5.2 ps | 22 |
 | Core clock at SS, after the tree | >= 0 at sign-off | slice +2.8 ps, top +5.2 ps (placement parasitics) | 22 |
 | Core clock at SS, global route | >= 0 at sign-off | slice -163.8 ps, top -24.6 ps; not extracted | 22 |
-| Core clock, sign-off (extracted) | >= 0 | slice -95.5 ps SS (108 of 8,360 endpoints), +152.7 ps TT, +264.3 ps FF (run 44); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -301.7 ps SS (run 22) | 44, 22 |
+| Core clock, sign-off (extracted) | >= 0 | slice -32.2 ps SS (4 of 8,360 endpoints), +178.3 ps TT, +274.9 ps FF (run 46); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -301.7 ps SS (run 22) | 46, 22 |
 | Hold at FF, after the tree | >= 0 | slice +9.0 ps, top +4.2 ps; at global route -51.1 and -19.0 ps | 22 |
-| Hold, sign-off (extracted) | >= 0 | slice +23.3 ps SS, +12.8 ps TT, +6.9 ps FF, the same in shift mode but for output hold at `scan_out[5]` (-8.3 ps TT, -30.1 ps FF) (run 44); top +1.7 ps SS, -12.5 ps FF, the same in shift mode (run 22); flat -91.4 ps FF (run 22) | 44, 22 |
-| Routing violations | 0 | slice 10 and 6 shorts, drc clean, 6 LVS shorts (run 44); top 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows, LVS not judged (run 22) | 44, 22 |
+| Hold, sign-off (extracted) | >= 0 | slice +17.7 ps SS, +13.5 ps TT, +10.1 ps FF, the same in shift mode, output hold in shift +18.1 ps FF (run 46); top +1.7 ps SS, -12.5 ps FF, the same in shift mode (run 22); flat -91.4 ps FF (run 22) | 46, 22 |
+| Routing violations | 0 | slice 20 and 7 shorts, drc clean, 5 LVS shorts (run 46); top 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows, LVS not judged (run 22) | 46, 22 |
 | Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2), at both levels' sign-off bench | 22 |
 | Rotators per slice | 2 to 4 | 2 | 01 |
 | SRAM macros | 43 at R = 4 | 35 at R = 2 | 01 |
-| Cells, all levels | about 113,000 | slice 18,689 logic cells (sign-off's count), the top's count lost with its killed run (run 20: 117,856 at all levels); placed with taps, tree and repair buffers 4 x 26,965 + 54,863 = 162,723 | 22 |
-| Slice utilization | 53% | 47.2% placed, 50.8% after the tree, 52.6% routed, 53.4% finished (stage reports; the own check was not run in run 44) | 44 |
+| Cells, all levels | about 113,000 | slice 18,987 logic cells (sign-off's count, run 46; run 22: 18,689), the top's count lost with its killed run (run 20: 117,856 at all levels); placed with taps, tree and repair buffers 4 x 26,965 + 54,863 = 162,723 | 22 |
+| Slice utilization | 53% | 47.9% placed, 51.4% after the tree, 53.1% routed, 53.4% finished (stage reports; the own check was not run in run 46) | 46 |
 | Top utilization | 52% | 48.4% placed, 51.6% after the tree, 52.4% finished (own check: pass) | 22 |
 | Top aspect ratio, long edge south | about 1.3:1 | 365.904 x 277.83 um (1.32:1) | 22 |
 | Plain channel between slices | <= 12 um | 10.812 um | 16 |
-| SLVT share per level | <= 28% of cells | slice 5.3%, top 1.6% (own check: pass) | 22 |
+| SLVT share per level | <= 28% of cells | slice 9.3% (run 46's final stage report; own check not run), top 1.6% (own check: pass, run 22) | 46, 22 |
 | Scan chains | <= 400 flops, one clock each | slice 12 of 301 to 302 flops; top 72 chains through the slices, 79 to 365 flops; all shift in the own simulation of the final netlists | 22 |
-| Bench | passes | 15 of 15 and gatesim 24 of 24 (slice, run 44, with the lone slice case); 16 of 16 (top, at 551b9ee, no layout) | 44 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 95% (run 44), top 100% and 85% (at c2e0568, no layout) | 44 |
-| Coverage | 90% of lines and branches | slice 100% and 100% (run 44), top passes (run 22); in CI | 44, 22 |
-| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.511% VSS, over its limit (run 44), top 1.060% (run 22) (estimates, typical-only SRAM power); grid note (`doc/grid_note.rst`, run 22's databases, corrected solve): slice 0.167% VDD, 0.338% VSS and top 0.598% VDD, 0.595% VSS alone, worst 1.17% at 1.25 x combined (VSS at `u_slice3`, at most 3.0%) | 44, 22 |
-| Power | | slice 54.6 mW (run 44), top 255.2 mW (run 22) at the sign-off's workload (estimates: SRAMs 47.9 and 240.5 mW from typical-only views) | 44, 22 |
+| Bench | passes | 15 of 15 and gatesim 24 of 24 (slice, run 46); 16 of 16 (top, at e634bb0, no layout) | 46 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 95% (run 46), top 100% and 90% (at 0daccbb, no layout) | 46 |
+| Coverage | 90% of lines and branches | slice 100% and 100% (run 46), top passes (at 0daccbb, no layout); in CI | 46 |
+| Static IR drop | 0.5% slice, 1.9% top, at 1.0 x peak | sign-off: slice 0.330% VSS, 0.312% VDD (run 46), top 1.060% (run 22) (estimates, typical-only SRAM power); grid note (`doc/grid_note.rst`, run 22's databases, corrected solve): slice 0.167% VDD, 0.338% VSS and top 0.598% VDD, 0.595% VSS alone, worst 1.17% at 1.25 x combined (VSS at `u_slice3`, at most 3.0%) | 46, 22 |
+| Power | | slice 54.7 mW (run 46), top 255.2 mW (run 22) at the sign-off's workload (estimates: SRAMs 47.9 and 240.5 mW from typical-only views) | 46, 22 |
 | Register port, stream budgets | 3.6 ns, 375 ps | in the constraints; at the top's sign-off the stream inputs miss at SS (`synd_valid` -80.9 ps into `u_intake.row_slot`, `mask_ready` -21.1 ps, 58 endpoints), TT and FF met | 22 |
 | Modes | func and shift | both timed at both levels: slice shift setup +6.92 ns SS | 22 |
 
