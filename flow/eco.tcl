@@ -363,14 +363,17 @@ proc pin_slack { pin kind corner } {
   return [get_property [lindex $paths 0] slack]
 }
 
-proc skew_choice { need launch hold_slow hold_fast } {
+proc skew_choice { need launch hold_slow hold_fast { hold_margin "" } } {
   global skew_cells skew_margin
+  if { $hold_margin eq "" } {
+    set hold_margin $skew_margin
+  }
   set chosen ""
   foreach {cell slow fast} $skew_cells {
     if { $launch ne "" && $launch < $slow + $skew_margin } {
       break
     }
-    if { ($hold_slow ne "" && $hold_slow < $slow + $skew_margin) || ($hold_fast ne "" && $hold_fast < $fast + $skew_margin) } {
+    if { ($hold_slow ne "" && $hold_slow < $slow + $hold_margin) || ($hold_fast ne "" && $hold_fast < $fast + $hold_margin) } {
       break
     }
     set chosen $cell
@@ -380,6 +383,109 @@ proc skew_choice { need launch hold_slow hold_fast } {
   }
   return $chosen
 }
+
+# One cell between a register's clock pin and its clock net, beside the
+# register. The new net and cell are held like the tree, and the net that
+# lost the pin loses its wires, so that the ECO's global and detailed route
+# route both.
+set clock_pin_count 0
+proc buffer_clock_pin { instance cell prefix } {
+  global clock_nets clock_drivers clock_pin_count
+  set inst [[block_of] findInst [string map {[ \\[ ] \\]} $instance]]
+  set net [[$inst findITerm CLK] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  set location [$inst getLocation]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $instance/CLK] \
+    -location [list [expr { [lindex $location 0] / 1000.0 }] [expr { [lindex $location 1] / 1000.0 }]] \
+    -buffer_name ${prefix}_buffer_$clock_pin_count -net_name ${prefix}_clock_$clock_pin_count
+  incr clock_pin_count
+  $net setDoNotTouch $held
+  set new_net [[$inst findITerm CLK] getNet]
+  $new_net setSigType CLOCK
+  $new_net setDoNotTouch 1
+  lappend clock_nets $new_net
+  foreach iterm [$new_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      [$iterm getInst] setDoNotTouch 1
+      lappend clock_drivers [$iterm getInst]
+    }
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return 1
+}
+
+# Hold slack (ps) at a register's data, scan and enable pins, by corner.
+proc register_hold { instance } {
+  set hold [dict create slow "" fast ""]
+  foreach data_pin {D SI SE} {
+    set pin [get_pins -quiet $instance/$data_pin]
+    if { $pin == "" } {
+      continue
+    }
+    foreach corner {slow fast} {
+      set value [pin_slack $pin min $corner]
+      set previous [dict get $hold $corner]
+      if { $value ne "" && ($previous eq "" || $value < $previous) } {
+        dict set hold $corner $value
+      }
+    }
+  }
+  return $hold
+}
+
+# TRUNK SINKS
+# The tree builder can hang a register on a net that also drives clock
+# buffers. In run 46, u_anchor.g_entry[0].vector[224] sat on the gated
+# entry clock's trunk net, 17.6 fF of wire over 24 x 58 um with 11 leaf
+# buffers, and its clock pin reached 68.8 ps of slew at TT against 60 ps.
+# Such a register gets a cell of its own, where its launches and hold allow
+# it, which also brings its clock nearer to the registers on the leaves.
+# Since the slew limit binds here and the hold repair follows, such a cell
+# keeps only 5 ps of hold slack (run 46's register had 24.4 ps at FF,
+# 0.01 ps under the useful skew's smallest cell and margin).
+set trunk_hold_margin 5.0
+set trunk_registers {}
+foreach net $clock_nets {
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if { [string match BUF* $master] } {
+      incr buffers
+    } elseif { [string match SDF* $master] || [string match DFF* $master] } {
+      lappend registers [string map {\\[ [ \\] ]} [[$iterm getInst] getName]]
+    }
+  }
+  if { $buffers > 0 } {
+    lappend trunk_registers {*}$registers
+  }
+}
+set trunk_buffered {}
+set trunk_declined {}
+foreach instance $trunk_registers {
+  set launch [pin_slack [get_pins $instance/QN] max slow]
+  set hold [register_hold $instance]
+  set cell [skew_choice 0 $launch [dict get $hold slow] [dict get $hold fast] $trunk_hold_margin]
+  if { $cell ne "" && [buffer_clock_pin $instance $cell trunk] } {
+    lappend trunk_buffered $instance
+  } else {
+    lappend trunk_declined [format "%s: launch %s, hold %s SS, %s FF" $instance $launch \
+      [dict get $hold slow] [dict get $hold fast]]
+  }
+}
+set trunk_line "ECO: trunk sinks, [llength $trunk_registers] registers on nets that drive clock buffers, [llength $trunk_buffered] given a cell of their own ([join $trunk_buffered {, }]), [llength $trunk_declined] declined ([join $trunk_declined {, }])"
+puts $trunk_line
+lappend trim_lines $trunk_line
+repair_step "trunk sinks"
 
 set skew_endpoints {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
@@ -403,21 +509,9 @@ foreach endpoint $skew_endpoints {
     continue
   }
   set launch [pin_slack [get_pins $instance/QN] max slow]
-  set hold_slow ""
-  set hold_fast ""
-  foreach data_pin {D SI SE} {
-    set pin [get_pins -quiet $instance/$data_pin]
-    if { $pin == "" } {
-      continue
-    }
-    foreach corner {slow fast} {
-      set value [pin_slack $pin min $corner]
-      set previous [set hold_$corner]
-      if { $value ne "" && ($previous eq "" || $value < $previous) } {
-        set hold_$corner $value
-      }
-    }
-  }
+  set hold [register_hold $instance]
+  set hold_slow [dict get $hold slow]
+  set hold_fast [dict get $hold fast]
   set cell [skew_choice [expr { -$slack }] $launch $hold_slow $hold_fast]
   if { $cell eq "" } {
     incr skew_declined
@@ -427,37 +521,11 @@ foreach endpoint $skew_endpoints {
 }
 
 set skew_count 0
-set skew_nets {}
 foreach choice $skew_choices {
   lassign $choice instance cell
-  set inst [[block_of] findInst [string map {[ \\[ ] \\]} $instance]]
-  set leaf [[$inst findITerm CLK] getNet]
-  if { $leaf == "NULL" } {
-    continue
+  if { [buffer_clock_pin $instance $cell skew] } {
+    incr skew_count
   }
-  set location [$inst getLocation]
-  set held [$leaf isDoNotTouch]
-  $leaf setDoNotTouch 0
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $instance/CLK] \
-    -location [list [expr { [lindex $location 0] / 1000.0 }] [expr { [lindex $location 1] / 1000.0 }]] \
-    -buffer_name skew_buffer_$skew_count -net_name skew_clock_$skew_count
-  $leaf setDoNotTouch $held
-  set new_net [[$inst findITerm CLK] getNet]
-  $new_net setSigType CLOCK
-  $new_net setDoNotTouch 1
-  lappend clock_nets $new_net
-  foreach iterm [$new_net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      [$iterm getInst] setDoNotTouch 1
-      lappend clock_drivers [$iterm getInst]
-    }
-  }
-  # The leaf net has lost a pin, so its wires are routed again below.
-  if { [$leaf getWire] != "NULL" } {
-    odb::dbWire_destroy [$leaf getWire]
-  }
-  lappend skew_nets [$leaf getName]
-  incr skew_count
 }
 set skew_line "ECO: useful skew, [llength $skew_endpoints] failing endpoints, $skew_count registers clocked later, $skew_declined declined"
 set cell_counts [dict create]
