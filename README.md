@@ -125,8 +125,11 @@ Open, in order of weight:
   `g_entry[1].several` for 17 to 21 ps of hold at FF against the 24.4 ps
   that its smallest cell and margin need.
 - The slice's router violations at the first strap pair east of the
-  syndrome SRAMs, its 5 LVS shorts, which are the router's, its slew and
-  its one clock pin slew.
+  syndrome SRAMs, its 5 LVS shorts, which are the router's, and its slew.
+  Its one clock pin over the slew limit belongs to a register that the
+  tree builder left on a trunk net (17.6 fF over 24 x 58 um, 11 leaf
+  buffers); c96e9c5 gives such a register a cell of its own in the ECO,
+  tried up to the insertion only, not yet in a run.
 - The top: its route on the current RTL reached 7 violations in run 46
   (on early slice views); run 22's signed-off top had 4,571 violations
   and 27 open nets into the mirrored mask SRAM. Its sign-off does not fit
