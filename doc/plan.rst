@@ -209,10 +209,10 @@ Scan
 
 Every flop except the reset synchronizers is a scan flop, and chains are
 at most 400 flops long, each in one clock domain. The slice has 12 chains
-on its own ``scan_in`` and ``scan_out`` pins for its 3,623 flops. The top
-has 7,673 scan flops of its own, so it gives them 24 chains: 23 for ``clk``
-(at most 334 flops each) and one for ``reg_clk``. The top passes each slice's 12 chains straight to its ports, so the
-top has 72 chains in all.
+on its own ``scan_in`` and ``scan_out`` pins for its 3,627 flops. The top
+has 8,471 scan flops of its own, so it gives them 24 chains: 23 for ``clk``
+(at most 365 flops each) and one of 79 for ``reg_clk``. The top passes each
+slice's 12 chains straight to its ports, so the top has 72 chains in all.
 
 ASAP7 has no working scan replacement, so the flow swaps each plain flop
 for the ``SDFH`` scan flop by script before placement and stitches the
