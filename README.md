@@ -147,7 +147,8 @@ Open, in order of weight:
   103; the proofs for top 91 and 98 were undecided after 20 minutes, so
   those stay listed weaknesses. At 0daccbb the top's draw leaves 91 and
   102 (`u_slice2.u_rotate.stage1_last` inverted, seen through the top's
-  bench), both listed weaknesses; 102 has no proof or test yet. Slice 96 is equivalent only at R = 2: at
+  bench), both listed weaknesses; 102 has no proof or test yet, and why
+  the top's runs miss it was not worked out. Slice 96 is equivalent only at R = 2: at
   R = 4, which the requirements allow, it would change the anchor count,
   and the bench cannot set R. The proofs are run by hand
   (`sby -f NAME.sby` in `tb/proofs`), not by `make signoff` or CI.
