@@ -97,10 +97,12 @@ Run 46's top, placed on the slice's tree-stage views: tree +56.5 ps,
 hold +8.2 ps at FF; global route +47.3 ps; its route stage's detailed
 route converged to 7 violations (run 44's trial stopped at 6,159 after
 six passes), and on its extraction setup read -77.3 ps and hold -23.4 ps
-at SS and -11.3 ps at FF. Its ECO (round one: setup +1.6 ps, hold
-+10.0 ps at FF, 846 nets touched) was still in its detailed route when
-these records were written, so the top has no final database, sign-off
-or flat timing from this layout; its views are the slice's tree stage's
+at SS and -11.3 ps at FF. Its ECO (useful skew on 63 of 70 failing
+registers) met setup on its own reroute and extraction (+0.4 ps, hold
+-4.6 ps at FF), but its router left 16 violations against the route
+stage's 7, so its guard passed the route stage through; the buffer step
+was running when these records were written, so the top has no final
+database, sign-off or flat timing from this layout; its views are the slice's tree stage's
 in any case, so it is a trial until the top is built on the final
 slice's views. The top's own opens and shorts have a stand-in for its
 lvs, `checks/top_connectivity.py` (not sign-off): on run 22's top it
