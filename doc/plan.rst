@@ -424,9 +424,12 @@ first at edge 8 and gives its first ``match_valid`` at edge 14. The slice
 keeps two scanned anchor vectors besides the active column, so scans of
 later columns overlap the probes of earlier ones and a column with no
 anchor costs only its scan. At most two scans are in the rotators or
-waiting to be stored, so a run of columns with no probe between them
-issues two scans every four cycles at R = 4 (``col_credit`` spaced 1, 3,
-1, 3) and two every five at R = 2.
+waiting to be stored, so a run of columns with no anchor issues two scans
+every four cycles at R = 4 (``col_credit`` spaced 1, 3, 1, 3) and two
+every five at R = 2. A column whose anchors all lie past the limit still
+stores its anchor vector until the limit drops it, so a run of such
+columns issues two scans every five cycles at R = 4 (1, 4) and two every
+six at R = 2 (2, 4).
 
 The top samples the slice outputs one cycle later, so a probe's match
 reaches the ranker 7 cycles after its issue at R = 4 and 8 at R = 2. The
