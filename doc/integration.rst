@@ -390,7 +390,9 @@ Resets
        after it
      - Discards every codeword, empties queues and buffers, and returns
        ``CTRL`` and the status registers to reset values. The register
-       domain keeps running, and its pending access waits.
+       domain keeps running, and its pending access waits. No register
+       records a core reset, so the system that drives ``rst_n`` must
+       tell software.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles, with ``reg_clk`` running
      - A request is accepted 5 ``reg_clk`` cycles after ``reg_rst_n``

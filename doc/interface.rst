@@ -502,7 +502,9 @@ low as soon as the reset asserts.
        after ``rst_n`` rises, once the column prefetch is complete
      - Discards every codeword, empties queues and buffers, returns
        ``CTRL`` and the status registers to reset values. The register
-       domain keeps running and its pending access waits.
+       domain keeps running and its pending access waits. No register
+       records a core reset, so the system that drives ``rst_n`` must
+       tell software.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles, with ``reg_clk`` running
      - A request is accepted 5 ``reg_clk`` cycles after ``reg_rst_n``
