@@ -798,9 +798,16 @@ set after_timing [timing_figures]
 hold_clock_network 0
 
 # GUARD
-# The ECO is kept where its router leaves no more violations than the route
-# stage's (in run 20 its single pass left three to four times as many), and
-# where it brings timing nearer to closure: the worst setup and hold misses
+# The ECO is kept where its router leaves at most ten violations more than
+# twice the route stage's (in run 20 its single pass left three to four
+# times as many, in the hundreds), and where it brings timing nearer to
+# closure. A few more markers than the route stage's are no reason to drop
+# a closure: the buffer step routes again next and keeps its route only
+# where it leaves no more, and in run 46 it took the slice's ECO from 40
+# markers to 20, while run 46's top ECO, which took setup from -77.3 to
+# +0.4 ps and hold from -23.4 to -4.6 ps, was dropped for 16 markers
+# against 7, 12 of them in the same 3 um as the route stage's, at the
+# corner of the sequencer's SRAM. The worst setup and hold misses
 # together are smaller, and neither the setup nor the hold total negative
 # slack grows. On the slice, a long-wire buffer from the repair, placed on
 # wire-load estimates and then routed round the rotator strip, drove 60 fF
@@ -822,8 +829,9 @@ set route_drc_count [regexp -all -line {^\s*violation type:} [read_file $route_d
 puts "ECO: router violations $route_drc_count -> $drc_count"
 # A rejected ECO's database is kept beside the pass-through for reading.
 file copy -force $level_dir/6_route_eco.odb $level_dir/6_route_eco.rejected.odb
-if { $drc_count > $route_drc_count } {
-  set verdict [pass_through "its router left $drc_count violations against $route_drc_count"]
+set drc_allowed [expr { 2 * $route_drc_count + 10 }]
+if { $drc_count > $drc_allowed } {
+  set verdict [pass_through "its router left $drc_count violations against $route_drc_count (at most $drc_allowed kept)"]
 } elseif { [worst_misses $after_timing] < [worst_misses $before_timing] } {
   set verdict [pass_through "it left the worst setup and hold misses larger"]
 } elseif { [dict get $after_timing setup_tns] < [dict get $before_timing setup_tns] \
