@@ -149,8 +149,29 @@ Open, in order of weight:
   103; the proofs for top 91 and 98 were undecided after 20 minutes, so
   those stay listed weaknesses. At 0daccbb the top's draw leaves 91 and
   102 (`u_slice2.u_rotate.stage1_last` inverted, seen through the top's
-  bench), both listed weaknesses; 102 has no proof or test yet, and why
-  the top's runs miss it was not worked out. Slice 96 is equivalent only at R = 2: at
+  bench), both listed weaknesses. 102 sets slice 2's `end_pending` at
+  the first column of each walk instead of the last, but the end token
+  still waits until the slice has nothing queued, active, in the
+  rotators or in the tally, which takes 9 cycles without a scan at
+  R = 2 (8 at R = 4). Inside the engine a walking slice whose column
+  queue is empty still holds credit, no register command runs during a
+  codeword, and the sequencer serves the slice at least every fourth
+  cycle, so the token leaves in its normal cycle and no legal input at
+  the top's ports shows 102. In the top's 12 runs a walking slice with
+  nothing to probe went at most 3 cycles without a scan. With the
+  inversion in all four engine slices (a scratch build) the engine
+  still matched the model in all 12 runs, and only the bench's own
+  slice (`test_lone_slice`, columns 40 cycles apart) failed.
+  `supply_mutants.sby` states the supply rules for slice 2 as one
+  invariant. They held in every cycle of the 12 runs (checked in a
+  scratch copy of the bench), and the script's false neighbour fails in
+  under a minute, but the proof was undecided after 62
+  minutes, as was task slice2 of `walk_mutants.sby` after 11, so 102
+  stays a listed weakness. `walk_mutants.sby` and `read_mutants.sby`
+  stopped elaborating at e634bb0, whose `read_data_held` uses an
+  implication that the front end rejects. The walk and supply scripts
+  read the register core without its checks; `read_mutants.sby` still
+  fails there and was not changed. Slice 96 is equivalent only at R = 2: at
   R = 4, which the requirements allow, it would change the anchor count,
   and the bench cannot set R. The proofs are run by hand
   (`sby -f NAME.sby` in `tb/proofs`), not by `make signoff` or CI.
