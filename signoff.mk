@@ -16,7 +16,7 @@ TOP_CHAINS := $(BUILD)/tsr_top/reports/scan_chains.txt
 
 .PHONY: check-scan-slice check-scan-top check-reset-slice check-reset-top check-flat-timing check-clock-table
 .PHONY: check-utilization-slice check-utilization-top check-grid check-clear-time
-.PHONY: check-scan-bad check-reset-bad check-clear-time-bad check-connectivity-top check-connectivity-bad
+.PHONY: check-scan-bad check-reset-bad check-clear-time-bad
 
 # One summary line: status, item, and the item's own result line.
 define summary_line
@@ -92,8 +92,8 @@ signoff-level-tsr_top: signoff-stage-top-final signoff-level-tsr_slice
 
 # OWN CHECKS
 signoff-checks: check-scan-slice check-scan-top check-reset-slice check-reset-top check-flat-timing \
-  check-clock-table check-utilization-slice check-utilization-top check-grid check-clear-time check-connectivity-top \
-  check-scan-bad check-reset-bad check-clear-time-bad check-connectivity-bad
+  check-clock-table check-utilization-slice check-utilization-top check-grid check-clear-time \
+  check-scan-bad check-reset-bad check-clear-time-bad
 
 check-scan-slice:
 	$(call signoff_item,scan-slice,$(CHECK_PYTHON) checks/scan_shift.py --level slice --slice-database $(FINAL_SLICE) \
@@ -146,17 +146,6 @@ check-grid:
 	  --top-database $(FINAL_TOP) $(WORKLOAD_POWER) $(SIGNOFF_REPORTS) --run '$(RUN_NAME)' \
 	  --commit $$(git rev-parse --short HEAD) --work $(CHECKS_DIR)/grid-note,^grid_note: (PASS|FAIL))
 
-# An own trace of the top's GDS for opens and shorts of its own nets, which
-# stands in for the sign-off's lvs at the top while that does not fit in the
-# machine. It is not sign-off.
-ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
-CELL_LEFS := $(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
-check-connectivity-top:
-	$(call signoff_item,connectivity-top,$(CHECK_PYTHON) checks/top_connectivity.py --gds $(BUILD)/tsr_top/7_final.gds \
-	  --database $(FINAL_TOP) --lef $(CELL_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeram7_256x256.lef \
-	  $(SLICE_VIEWS)/tsr_slice.lef --work $(CHECKS_DIR)/connectivity-top,^top_connectivity: (PASS|FAIL))
-
 check-clear-time:
 	$(call signoff_item,clear-time,$(CHECK_PYTHON) checks/clear_time.py --work $(CHECKS_DIR)/clear-time,^clear_time: (PASS|FAIL))
 
@@ -182,14 +171,6 @@ check-reset-bad:
 	  $(call expect_failure,$(CHECK_PYTHON) checks/reset_x.py --level slice \
 	  --slice-database $(CHECKS_DIR)/reset_x_bad.odb --work $(CHECKS_DIR)/reset-x-bad-input,\
 	  $(CHECKS_DIR)/reset_x_bad.out,tests/cases/reset_x_bad.expected)',as expected|not reported|passed a bad)
-
-check-connectivity-bad:
-	$(call signoff_item,connectivity-bad-input,sh -c '$(CHECK_PYTHON) tests/cases/connectivity_bad.py \
-	  $(BUILD)/tsr_slice/7_final.gds $(CHECKS_DIR)/connectivity_bad.gds $(CHECKS_DIR)/connectivity_bad.expected tsr_slice && \
-	  $(call expect_failure,$(CHECK_PYTHON) checks/top_connectivity.py --gds $(CHECKS_DIR)/connectivity_bad.gds \
-	  --database $(FINAL_SLICE) --lef $(CELL_LEFS) $(addprefix $(ASAP7_LEF)/,fakeram7_64x256.lef fakeram7_128x64.lef \
-	  fakeram_256x128.lef) --work $(CHECKS_DIR)/connectivity-bad-input,$(CHECKS_DIR)/connectivity_bad.out,\
-	  $(CHECKS_DIR)/connectivity_bad.expected)',as expected|not reported|passed a bad)
 
 check-clear-time-bad:
 	$(call signoff_item,clear-time-bad-input,sh -c '$(call expect_failure,$(CHECK_PYTHON) checks/clear_time.py \

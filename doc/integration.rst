@@ -693,8 +693,9 @@ with its figure from run 22.
        mask SRAM, 509 DRC markers
      - The GDS is not clean
    * - Top LVS
-     - Not judged, the check outgrows the machine's memory (49 GB)
-     - No LVS result at the top
+     - Not judged in run 22, when the check outgrew the machine. On run
+       47's route, finished outside the make: 8 shorts, no open net
+     - The GDS is not clean
    * - Top parasitics
      - 27 nets without parasitics (the open nets)
      - Timing of those nets not seen
