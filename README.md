@@ -93,27 +93,38 @@ Bench 15 of 15, gatesim 24 of 24, coverage 100% and 100%, mutants 93.3%
 and 95% (survivors 11, 18 and 96, as in run 44), equivalence passes, drc
 passes, power 54.7 mW (estimate).
 
-Run 46's top, placed on the slice's tree-stage views: tree +56.5 ps,
-hold +8.2 ps at FF; global route +47.3 ps; its route stage's detailed
-route converged to 7 violations (run 44's trial stopped at 6,159 after
-six passes), and on its extraction setup read -77.3 ps and hold -23.4 ps
-at SS and -11.3 ps at FF. Its ECO (useful skew on 63 of 70 failing
-registers) met setup on its own reroute and extraction (+0.4 ps, hold
--4.6 ps at FF), but its router left 16 violations against the route
-stage's 7, so its guard passed the route stage through; the buffer step
-was running when these records were written, so the top has no final
-database, sign-off or flat timing from this layout; its views are the slice's tree stage's
-in any case, so it is a trial until the top is built on the final
-slice's views. The top's own opens and shorts have a stand-in for its
-lvs, `checks/top_connectivity.py` (not sign-off): on run 22's top it
-finds the 27 open nets and all 1,318 router short pairs. The top has no
-extracted sign-off since run 22, and its figures below are run 22's
-where a row names no other run. The own checks on run 46's final slice,
-run by hand with `make signoff`'s commands: scan shift, reset X, clear
-time and utilization pass; the clock table check
-(`checks/clock_table.py`) fails, since the tree stage's insertion lies
-53.0 ps (SS) under the extracted one against 20 ps of agreement, while
-its worst port register is 37.0 ps from the mean (at most 47.2 ps).
+Run 47 built the top again on the views of run 46's finished slice
+(`SLICE_VIEWS_FROM=7_final`, at b149a35, the slice's stages
+kept as run 46 made them at 0daccbb): placement +61.7 ps, tree +60.3 ps
+with hold +7.3 ps at FF and 51 ps more insertion than on the tree-stage
+views, global route +23.9 ps, and a route stage of 47 router violations
+with setup -15.8 ps (TNS -184.9 ps) and hold +1.0 ps at SS, -8.6 ps at
+FF on its extraction (run 46 on the tree-stage views: -77.3, -23.4 and
+-11.3 ps). Its ECO was stopped six minutes in, since it would not have
+ended within the session, so the top has no ECO, final database,
+sign-off or flat timing from the make. The route stage's database was
+finished outside the make (a trial, not a result). On its GDS the
+sign-off's lvs, tried again alone (`--only lvs`), ran in 296 s at about
+5.6 GB and found 8 shorts and no open net, so lvs at the top is no
+longer a `tool:` row; the project's own connectivity trace, which stood
+in for it and found the same 8 shorts (0 open nets), is retired. Seven of
+the shorts and 31 of the 47 violations lie beside the south-east corner
+of the sequencer's table SRAM, where the spine's rail via stacks stand
+1.35 um apart (run 46's route stage left all of its 7 there). The top
+has no extracted sign-off from the make since run 22, and its figures
+below are run 22's where a row names no other run.
+
+The ECO guard (b149a35) keeps an ECO whose router leaves at most twice
+the route stage's violations plus ten, where timing comes nearer to
+closure; run 46's top ECO, which met setup, had been passed through for
+16 violations against 7.
+
+The own checks on run 46's final slice, run by hand with `make
+signoff`'s commands: scan shift, reset X, clear time and utilization
+pass; the clock table check (`checks/clock_table.py`) fails, since the
+tree stage's insertion lies 53.0 ps (SS) under the extracted one against
+20 ps of agreement, while its worst port register is 37.0 ps from the
+mean (at most 47.2 ps).
 
 Open, in order of weight:
 
@@ -132,13 +143,11 @@ Open, in order of weight:
   tree builder left on a trunk net (17.6 fF over 24 x 58 um, 11 leaf
   buffers); c96e9c5 gives such a register a cell of its own in the ECO,
   tried up to the insertion only, not yet in a run.
-- The top: its route on the current RTL reached 7 violations in run 46
-  (on early slice views); run 22's signed-off top had 4,571 violations
-  and 27 open nets into the mirrored mask SRAM. Its sign-off does not fit
-  in the machine as one run, and its lvs not even alone (killed at
-  49 GB), a `tool:` row with the own stand-in above; the row was not
-  tried again this time, since this layout has no top final database
-  yet.
+- The top: the ECO, final stage, sign-off and flat timing of run 47's
+  route stage, on the finished slice's views. Its router violations and
+  shorts at the table SRAM's south-east corner recur (runs 46 and 47).
+  Its whole sign-off has not yet been run in one piece since run 22,
+  when it did not fit in the machine.
 - Flat timing and the grid note were last run on run 22's databases (the
   grid note with the corrected solve: 1.17% at 1.25 times peak); flat
   timing has not yet run with the budgets of b6174ec.
@@ -178,11 +187,11 @@ Open, in order of weight:
 - The bench does not reach `CODEWORDS` wrapping or unsorted variable
   lists, which software must not write.
 
-![Finished top](runs/tsr_top_final.png)
+![Top after its route stage](runs/tsr_top_route.png)
 
-The finished top (run 22), 365.904 x 277.83 um: four slices, their
-10.812 um channel, the spine between them with its mask SRAMs, and the
-pins on the south edge.
+The top after run 47's route stage, 365.472 x 277.83 um: four slices,
+their 10.812 um channel, the spine between them with its mask SRAMs, and
+the pins on the south edge.
 
 ## Targets
 
@@ -192,11 +201,11 @@ Figures name the run in `runs/runs.rst` that gave them.
 |---|---|---|---|
 | Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.4 ps, top +5.2 ps | 22 |
 | Core clock at SS, after the tree | >= 0 at sign-off | slice +2.8 ps, top +5.2 ps (placement parasitics) | 22 |
-| Core clock at SS, global route | >= 0 at sign-off | slice -163.8 ps, top -24.6 ps; not extracted | 22 |
+| Core clock at SS, global route | >= 0 at sign-off | slice -69.2 ps (run 46), top +23.9 ps (run 47); not extracted | 46, 47 |
 | Core clock, sign-off (extracted) | >= 0 | slice -32.2 ps SS (4 of 8,360 endpoints), +178.3 ps TT, +274.9 ps FF (run 46); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -301.7 ps SS (run 22) | 46, 22 |
 | Hold at FF, after the tree | >= 0 | slice +9.0 ps, top +4.2 ps; at global route -51.1 and -19.0 ps | 22 |
 | Hold, sign-off (extracted) | >= 0 | slice +17.7 ps SS, +13.5 ps TT, +10.1 ps FF, the same in shift mode, output hold in shift +18.1 ps FF (run 46); top +1.7 ps SS, -12.5 ps FF, the same in shift mode (run 22); flat -91.4 ps FF (run 22) | 46, 22 |
-| Routing violations | 0 | slice 20 and 7 shorts, drc clean, 5 LVS shorts (run 46); top 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows, LVS not judged (run 22) | 46, 22 |
+| Routing violations | 0 | slice 20 and 7 shorts, drc clean, 5 LVS shorts (run 46); top 47 at the route stage (run 47; its finish outside the make: 0 open nets, 8 shorts in the sign-off's lvs and the own trace); top sign-off: 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows (run 22) | 46, 47, 22 |
 | Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2), at both levels' sign-off bench | 22 |
 | Rotators per slice | 2 to 4 | 2 | 01 |
 | SRAM macros | 43 at R = 4 | 35 at R = 2 | 01 |
@@ -267,7 +276,8 @@ stage took 1 h 56 min at 5 threads, the top's 1 h 51 min at 10 threads
 40 minutes, the slice's sign-off about 28 minutes. The top's sign-off
 outgrew the machine's 47 GB in run 22 (the kernel killed it with drc,
 routing and lvs running at -j 8); its remaining checks ran apart at -j 4
-and -j 1 (`signoff run --only ... --out`); lvs alone was killed at 49 GB.
+and -j 1 (`signoff run --only ... --out`); lvs alone was killed at 49 GB
+then, and ran in 296 s at about 5.6 GB on run 47's top.
 
 ## Test command
 
