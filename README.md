@@ -110,9 +110,17 @@ longer a `tool:` row; the project's own connectivity trace, which stood
 in for it and found the same 8 shorts (0 open nets), is retired. Seven of
 the shorts and 31 of the 47 violations lie beside the south-east corner
 of the sequencer's table SRAM, where the spine's rail via stacks stand
-1.35 um apart (run 46's route stage left all of its 7 there). The top
-has no extracted sign-off from the make since run 22, and its figures
-below are run 22's where a row names no other run.
+1.35 um apart (run 46's route stage left all of its 7 there). Flat
+timing of that finish with run 46's slice (`checks/flat_timing.py` by
+hand, the sign-off's extractions) gives setup -55.5 ps at SS and hold
+-19.2 ps at SS, -6.4 ps at FF and -49.8 ps in shift: every hold check
+across the slice boundaries passes (worst +18.4 ps at FF), but the
+slices' port registers are clocked 135 to 160 ps before the top's mean
+at SS, where the slice budgets carry 94.4 ps between the levels, and
+the worst setup path is the sequencer's `col_flush[3]` into slice 3
+(launched at 795.0 ps, captured at 591.9 ps). The top has no extracted
+sign-off from the make since run 22, and its figures below are run 22's
+where a row names no other run.
 
 The ECO guard (b149a35) keeps an ECO whose router leaves at most twice
 the route stage's violations plus ten, where timing comes nearer to
@@ -143,14 +151,21 @@ Open, in order of weight:
   tree builder left on a trunk net (17.6 fF over 24 x 58 um, 11 leaf
   buffers); c96e9c5 gives such a register a cell of its own in the ECO,
   tried up to the insertion only, not yet in a run.
+- The skew between the levels: the top's tree gives each slice's clock
+  pin 266 ps, so the slices' registers come about 90 ps before the top's
+  mean at SS and their port registers 135 to 160 ps before it (flat
+  timing of run 47's route stage), beyond the 94.4 ps that the slice
+  port budgets carry. The slices' clock pins need balancing against the
+  top's registers after the tree, which is not yet written.
 - The top: the ECO, final stage, sign-off and flat timing of run 47's
   route stage, on the finished slice's views. Its router violations and
   shorts at the table SRAM's south-east corner recur (runs 46 and 47).
   Its whole sign-off has not yet been run in one piece since run 22,
   when it did not fit in the machine.
-- Flat timing and the grid note were last run on run 22's databases (the
-  grid note with the corrected solve: 1.17% at 1.25 times peak); flat
-  timing has not yet run with the budgets of b6174ec.
+- The grid note was last run on run 22's databases (with the corrected
+  solve: 1.17% at 1.25 times peak), and flat timing from the make as
+  well; flat timing with the budgets of b6174ec ran only on run 47's
+  route stage, finished outside the make.
 - Mutant survivors: a bench case at the slice's own ports
   (`test_lone_slice`, 551b9ee) now kills slice 6, and proofs in
   `tb/proofs` (SymbiYosys) settle the mutated conditions of slice
@@ -202,9 +217,9 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.4 ps, top +5.2 ps | 22 |
 | Core clock at SS, after the tree | >= 0 at sign-off | slice +2.8 ps, top +5.2 ps (placement parasitics) | 22 |
 | Core clock at SS, global route | >= 0 at sign-off | slice -69.2 ps (run 46), top +23.9 ps (run 47); not extracted | 46, 47 |
-| Core clock, sign-off (extracted) | >= 0 | slice -32.2 ps SS (4 of 8,360 endpoints), +178.3 ps TT, +274.9 ps FF (run 46); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -301.7 ps SS (run 22) | 46, 22 |
+| Core clock, sign-off (extracted) | >= 0 | slice -32.2 ps SS (4 of 8,360 endpoints), +178.3 ps TT, +274.9 ps FF (run 46); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -55.5 ps SS on run 47's route stage, finished outside the make (run 22: -301.7 ps) | 46, 22, 47 |
 | Hold at FF, after the tree | >= 0 | slice +9.0 ps, top +4.2 ps; at global route -51.1 and -19.0 ps | 22 |
-| Hold, sign-off (extracted) | >= 0 | slice +17.7 ps SS, +13.5 ps TT, +10.1 ps FF, the same in shift mode, output hold in shift +18.1 ps FF (run 46); top +1.7 ps SS, -12.5 ps FF, the same in shift mode (run 22); flat -91.4 ps FF (run 22) | 46, 22 |
+| Hold, sign-off (extracted) | >= 0 | slice +17.7 ps SS, +13.5 ps TT, +10.1 ps FF, the same in shift mode, output hold in shift +18.1 ps FF (run 46); top +1.7 ps SS, -12.5 ps FF, the same in shift mode (run 22); flat -19.2 ps SS, -6.4 ps FF, -49.8 ps in shift, at the top's inputs and registers and inside slice 2 (-5.8 ps FF), slice boundaries +18.4 ps FF or more (run 47's route stage, finished outside the make; run 22: -91.4 ps FF) | 46, 22, 47 |
 | Routing violations | 0 | slice 20 and 7 shorts, drc clean, 5 LVS shorts (run 46); top 47 at the route stage (run 47; its finish outside the make: 0 open nets, 8 shorts in the sign-off's lvs and the own trace); top sign-off: 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows (run 22) | 46, 47, 22 |
 | Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2), at both levels' sign-off bench | 22 |
 | Rotators per slice | 2 to 4 | 2 | 01 |
