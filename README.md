@@ -160,8 +160,12 @@ Open, in order of weight:
 - The top: the ECO, final stage, sign-off and flat timing of run 47's
   route stage, on the finished slice's views. Its router violations and
   shorts at the table SRAM's south-east corner recur (runs 46 and 47).
-  Its whole sign-off has not yet been run in one piece since run 22,
-  when it did not fit in the machine.
+  A whole sign-off, started on run 47's route stage finished outside
+  the make, fit in the machine (at most 18 GB in use at -j 3, beside CI)
+  and read
+  setup -15.8 ps at SS, hold -8.6 ps at FF and 77 slew pins at SS, the
+  route stage's own figures, and every net extracted; its routing, drc,
+  power and ir had not ended when these records were written.
 - The grid note was last run on run 22's databases (with the corrected
   solve: 1.17% at 1.25 times peak), and flat timing from the make as
   well; flat timing with the budgets of b6174ec ran only on run 47's
