@@ -44,6 +44,7 @@ def check(arguments):
                 cwd=ROOT, env=environment, stdout=log, stderr=subprocess.STDOUT), folder / "sta.log")
 
     results = {}
+    clocks = {}
     for (mode, corner), (process, log) in sessions.items():
         try:
             code = process.wait(timeout=TIMEOUT)
@@ -56,6 +57,11 @@ def check(arguments):
         if code != 0 or not row or re.search(r"^Error", text, re.M):
             raise CannotRun(f"sta gave no figures for {mode} at {corner}; see {log}")
         results[mode, corner] = [float(value) for value in row.groups()[2:]]
+        if not arguments.ideal_clocks:
+            offsets = re.search(r"^CLOCKS \w+ \w+ top (\S+)((?: u_slice\d \S+)+)$", text, re.M)
+            if not offsets:
+                raise CannotRun(f"sta gave no clock arrivals by level for {mode} at {corner}; see {log}")
+            clocks[mode, corner] = (float(offsets.group(1)), offsets.group(2).split())
 
     # TABLE
     lines = [f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>10} "
@@ -63,6 +69,14 @@ def check(arguments):
     for (mode, corner), (setup_wns, setup_tns, hold_wns, hold_tns, unannotated) in results.items():
         lines.append(f"{mode:6} {corner:6} {setup_wns:10.1f} {setup_tns:12.1f} {hold_wns:10.1f} {hold_tns:10.1f} "
                      f"{unannotated:12.0f}")
+    # Each slice instance's register mean against the top's, which the slice
+    # port budgets take as one.
+    if clocks:
+        lines.append("")
+        lines.append(f"{'mode':6} {'corner':6} {'top mean':>10}  slice register mean less the top's (ps)")
+        for (mode, corner), (top_mean, fields) in clocks.items():
+            pairs = " ".join(f"{fields[index]} {float(fields[index + 1]):+.1f}" for index in range(0, len(fields), 2))
+            lines.append(f"{mode:6} {corner:6} {top_mean:10.1f}  {pairs}")
     table = "\n".join(lines)
     (work / "summary.txt").write_text(table + "\n")
     print(table)

@@ -103,5 +103,40 @@ foreach name [lrange [split [string trim $annotation] \n] 1 end] {
     incr unannotated
   }
 }
+# CLOCK ARRIVALS BY LEVEL
+# The slice port budgets count both levels from one mean arrival, so the
+# mean of each slice instance's registers is set against the top's own.
+if { $::clock_tree_built } {
+  set latencies [::clock_arrival::latencies $sram_masters]
+  if { ![dict exists $latencies clk] } {
+    error "no register clock latency for clk"
+  }
+  set sums [dict create]
+  dict for {pin corners} [dict get $latencies clk] {
+    set name [get_full_name $pin]
+    set group top
+    foreach slice $slices {
+      if { [string match $slice/* $name] } {
+        set group $slice
+      }
+    }
+    set value [expr { [lindex [dict values $corners] 0] * 1e12 }]
+    dict incr counts $group
+    if { ![dict exists $sums $group] } {
+      dict set sums $group 0.0
+    }
+    dict set sums $group [expr { [dict get $sums $group] + $value }]
+  }
+  set top_mean [expr { [dict get $sums top] / [dict get $counts top] }]
+  set clock_line [format "CLOCKS %s %s top %.1f" $mode $corner $top_mean]
+  foreach slice $slices {
+    if { ![dict exists $sums $slice] } {
+      error "no register of $slice on clk"
+    }
+    set slice_mean [expr { [dict get $sums $slice] / [dict get $counts $slice] }]
+    append clock_line [format " %s %.1f" $slice [expr { $slice_mean - $top_mean }]]
+  }
+  puts $clock_line
+}
 puts [format "TIMING %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f unannotated %d" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $unannotated]

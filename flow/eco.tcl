@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/legalize.tcl
+source $::env(FLOW_DIR)/block_clock.tcl
 set ::clock_tree_built 1
 load_stage 6_route
 
@@ -41,7 +42,19 @@ proc violation_counts { } {
 set before [violation_counts]
 set before_timing [timing_figures]
 puts "before the ECO: $before"
-if { [tcl::mathop::+ {*}[dict values $before]] == 0 } {
+
+# BLOCK CLOCK PINS
+# Each hardened block's clock pin is balanced against the top's registers
+# first (flow/block_clock.tcl), since every repair below reads the skew that
+# it sets. The route stage's database is judged against the guard as it
+# stands, before this step.
+set block_clock_lines {}
+set block_clock_cells {}
+set block_clock_nets {}
+if { [llength $block_modules] > 0 } {
+  lassign [balance_block_clocks] block_clock_lines block_clock_cells block_clock_nets
+}
+if { [tcl::mathop::+ {*}[dict values $before]] == 0 && [llength $block_clock_cells] == 0 } {
   file copy -force $level_dir/6_route.odb $level_dir/6_route_eco.odb
   stage_report 6_route_eco 1 [list "ECO: nothing to repair, 6_route passed through"]
   stage_image 6_route_eco
@@ -149,6 +162,12 @@ foreach inst $clock_drivers {
 set register_masters {DFF* SDF* DHL* DLL* ICG*}
 set_dont_use $register_masters
 puts "ECO: [llength $clock_nets] clock nets and [llength $clock_drivers] clock buffers held, registers and clock gates kept at their size"
+foreach inst $block_clock_cells {
+  if { [lsearch -exact $clock_drivers $inst] < 0 } {
+    $inst setDoNotTouch 1
+    lappend clock_drivers $inst
+  }
+}
 
 set repair_lines {}
 proc repair_step { name } {
@@ -161,6 +180,9 @@ proc repair_step { name } {
   lappend repair_lines $line
 }
 repair_step "reading"
+if { [llength $block_clock_cells] > 0 } {
+  repair_step "block clock pins"
+}
 
 # PORT SKEW TRIM
 # Registers on port paths must stay within 5% of the period of the mean
@@ -732,6 +754,11 @@ proc read_new_parasitics { } {
 }
 read_new_parasitics
 repair_step "routing"
+if { [llength $block_modules] > 0 } {
+  set line [block_clock_line "on the ECO's extraction"]
+  puts "ECO: $line"
+  lappend block_clock_lines $line
+}
 
 # SECOND ROUND
 # The clock network is held as in the first round.
@@ -845,5 +872,5 @@ puts $verdict
 stage_report 6_route_eco 1 [list "ECO: before $before" "ECO: after $after" $timing_line $verdict \
   "ECO: [llength $touched] nets touched ($clock_touched clock nets), every signal net but the clock's rewired ($rewired)" \
   "ECO: global route overflow $eco_overflow" \
-  {*}$trim_lines {*}$repair_lines "router violations $drc_count (of the ECO's own route)" "antenna violations $antennas"]
+  {*}$block_clock_lines {*}$trim_lines {*}$repair_lines "router violations $drc_count (of the ECO's own route)" "antenna violations $antennas"]
 stage_image 6_route_eco

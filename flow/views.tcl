@@ -48,6 +48,21 @@ if { [file exists $level_dir/$stage.$corner.spef] } {
 write_timing_model -library_name ${design_name}_$corner $views_dir/${design_name}_$corner.lib.tmp
 file rename -force $views_dir/${design_name}_$corner.lib.tmp $views_dir/${design_name}_$corner.lib
 
+# The registers' mean clock arrival behind the clock port, in ps, at this
+# corner. The level above balances the arrival at each instance's clock pin
+# against its own registers' mean with it, since the port budgets count both
+# levels from one mean. A level without a built tree writes no such file.
+if { [regexp {^[567]_} $stage] } {
+  set block_mean [mean_clock_arrival $test_clock]
+  if { $block_mean <= 0.0 } {
+    error "no mean clock arrival at the registers of $stage"
+  }
+  set out [open $views_dir/${design_name}_$corner.clock.tmp w]
+  puts $out [format "%.2f" $block_mean]
+  close $out
+  file rename -force $views_dir/${design_name}_$corner.clock.tmp $views_dir/${design_name}_$corner.clock
+}
+
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef.tmp
   # Each obstruction covers the whole outline. The abstract of a database
