@@ -34,7 +34,7 @@ set block_clock_max_cells 10
 set block_clock_driver BUFx12_ASAP7_75t_L
 # Delay cells, with the delay that each added on a lone register clock pin
 # (ps, SS and FF): the useful skew cells of the ECO.
-set block_clock_cells {
+set block_clock_delay_cells {
   BUFx2_ASAP7_75t_L 19.7 9.4
   BUFx2_ASAP7_75t_R 25.5 11.2
   HB1xp67_ASAP7_75t_R 28.3 11.9
@@ -164,7 +164,7 @@ proc block_clock_line { when } {
 # Balances every block's clock pin. Returns the report lines and the
 # new cells and nets: {lines cells nets}.
 proc balance_block_clocks { } {
-  global block_clock_tolerance block_clock_max_cells block_clock_driver block_clock_cells corners
+  global block_clock_tolerance block_clock_max_cells block_clock_driver block_clock_delay_cells corners
   set lines {}
   set cells {}
   set nets {}
@@ -196,7 +196,7 @@ proc balance_block_clocks { } {
       } else {
         set cell ""
         set best $worst
-        foreach {candidate delay_slow delay_fast} $block_clock_cells {
+        foreach {candidate delay_slow delay_fast} $block_clock_delay_cells {
           set predicted [block_clock_worst [expr { $slow + $delay_slow }] [expr { $fast + $delay_fast }]]
           if { $predicted < $best - 1.0 } {
             set cell $candidate

@@ -49,12 +49,12 @@ puts "before the ECO: $before"
 # it sets. The route stage's database is judged against the guard as it
 # stands, before this step.
 set block_clock_lines {}
-set block_clock_cells {}
+set block_clock_added {}
 set block_clock_nets {}
 if { [llength $block_modules] > 0 } {
-  lassign [balance_block_clocks] block_clock_lines block_clock_cells block_clock_nets
+  lassign [balance_block_clocks] block_clock_lines block_clock_added block_clock_nets
 }
-if { [tcl::mathop::+ {*}[dict values $before]] == 0 && [llength $block_clock_cells] == 0 } {
+if { [tcl::mathop::+ {*}[dict values $before]] == 0 && [llength $block_clock_added] == 0 } {
   file copy -force $level_dir/6_route.odb $level_dir/6_route_eco.odb
   stage_report 6_route_eco 1 [list "ECO: nothing to repair, 6_route passed through"]
   stage_image 6_route_eco
@@ -162,7 +162,7 @@ foreach inst $clock_drivers {
 set register_masters {DFF* SDF* DHL* DLL* ICG*}
 set_dont_use $register_masters
 puts "ECO: [llength $clock_nets] clock nets and [llength $clock_drivers] clock buffers held, registers and clock gates kept at their size"
-foreach inst $block_clock_cells {
+foreach inst $block_clock_added {
   if { [lsearch -exact $clock_drivers $inst] < 0 } {
     $inst setDoNotTouch 1
     lappend clock_drivers $inst
@@ -180,7 +180,7 @@ proc repair_step { name } {
   lappend repair_lines $line
 }
 repair_step "reading"
-if { [llength $block_clock_cells] > 0 } {
+if { [llength $block_clock_added] > 0 } {
   repair_step "block clock pins"
 }
 
