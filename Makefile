@@ -34,9 +34,9 @@ SLICE_VIEWS := $(BUILD)/tsr_slice/views
 VIEWS_tsr_slice :=
 VIEWS_tsr_top := $(SLICE_VIEWS)/tsr_slice.lef $(SLICE_VIEWS)/tsr_slice_slow.lib $(SLICE_VIEWS)/tsr_slice_fast.lib
 # The slice registers' mean clock arrival behind its clock pin, by corner,
-# against which the top's ECO balances each slice's clock pin.
+# against which the top's tree and ECO balance each slice's clock pin.
 BLOCK_CLOCKS_tsr_slice :=
-BLOCK_CLOCKS_tsr_top := $(SLICE_VIEWS)/tsr_slice_slow.clock $(SLICE_VIEWS)/tsr_slice_fast.clock
+BLOCK_CLOCKS_tsr_top := flow/block_clock.tcl $(SLICE_VIEWS)/tsr_slice_slow.clock $(SLICE_VIEWS)/tsr_slice_fast.clock
 
 FLOW_COMMON = flow/settings.tcl flow/$*.tcl
 OPENROAD_COMMON = $(FLOW_COMMON) flow/load.tcl flow/report.tcl $(SDC_$*) $(VIEWS_$*)
@@ -47,10 +47,10 @@ FLOORPLAN_INPUTS = $(OPENROAD_COMMON) flow/floorplan.tcl flow/$*_floorplan.tcl f
   $(BUILD)/$*/1_synth.v
 PDN_INPUTS = $(OPENROAD_COMMON) flow/pdn.tcl flow/$*_pdn.tcl $(BUILD)/$*/2_floorplan.odb
 PLACE_INPUTS = $(OPENROAD_COMMON) flow/place.tcl flow/scan.tcl flow/$*_floorplan.tcl $(BUILD)/$*/3_pdn.odb
-CTS_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl $(wildcard flow/$*_cts.tcl) $(BUILD)/$*/4_place.odb
+CTS_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl $(wildcard flow/$*_cts.tcl) $(BLOCK_CLOCKS_$*) $(BUILD)/$*/4_place.odb
 ROUTE_INPUTS = $(OPENROAD_COMMON) flow/legalize.tcl flow/route.tcl $(BUILD)/$*/5_cts.odb
-ECO_INPUTS = $(OPENROAD_COMMON) flow/legalize.tcl flow/eco.tcl flow/eco_buffers.tcl flow/block_clock.tcl \
-  $(BLOCK_CLOCKS_$*) $(BUILD)/$*/6_route.odb
+ECO_INPUTS = $(OPENROAD_COMMON) flow/legalize.tcl flow/eco.tcl flow/eco_buffers.tcl $(BLOCK_CLOCKS_$*) \
+  $(BUILD)/$*/6_route.odb
 FINAL_INPUTS = $(OPENROAD_COMMON) flow/finish.tcl flow/gds.py $(BUILD)/$*/6_route_eco.odb $(BLOCK_GDS_$*)
 VIEWS_INPUTS = $(OPENROAD_COMMON) flow/views.tcl $(BUILD)/$*/$(VIEWS_FROM_$*).odb
 

@@ -507,8 +507,10 @@ Slice boundary
 
 The slice ports are inside the block, and the top drives and samples
 them from its own flops. Their budgets count from the mean clock arrival
-at the slice's registers, and the top's tree must bring that arrival onto
-its own.
+at the slice's registers, and the top must bring that arrival onto its
+own. The slice's views carry the registers' mean arrival behind the clock
+pin for each corner (``tsr_slice_<corner>.clock``), and the top balances
+each slice's clock pin against it.
 
 .. list-table:: Slice budgets (constraints)
    :header-rows: 1

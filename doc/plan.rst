@@ -513,8 +513,14 @@ them.
 * Skew between the levels: 94.4 ps. Sign-off holds the registers on port
   paths within 5% of the period (47.2 ps) of their level's mean arrival, at
   the top and in the slice, so a top flop and a slice port register may
-  stand twice that apart. The top's tree must bring the slice's mean arrival
-  onto its own, and the flat timing run checks what remains.
+  stand twice that apart. This needs the slice's mean arrival on the top's
+  own. The slice's views give its registers' mean arrival behind its clock
+  pin at each corner. After the tree, the top gives each slice's clock pin
+  a driver of its own and delay cells in front of it, chosen to bring the
+  pin's arrival plus that figure as near the top's mean as both corners
+  allow, and the ECO does the same for what the route moves. The two trees
+  scale differently between SS and FF, so a few tens of ps can remain at
+  one corner. The flat timing run checks what remains.
 
 .. list-table::
    :header-rows: 1

@@ -1,32 +1,17 @@
 # BLOCK CLOCK PINS
-# The slice port budgets count the top's and the slice's port registers from
-# one mean clock arrival, so a hardened block's registers must reach their
-# mean when the top's registers reach theirs. The tree builder clocks a
-# block's pin against a latency of its own choosing: in run 47 it gave each
-# slice's clock pin 266.1 ps at SS, which put the slices' registers about
-# 90 ps before the top's mean (752.4 ps), and their port registers 135 to
-# 160 ps before it, beyond the skew that the budgets carry.
+# The slice port budgets count both levels from one mean clock arrival, but
+# the tree builder clocks a block's pin against a latency of its own: in run
+# 47 the slices' registers came 53 to 93 ps before the top's mean at SS. The
+# block's views give its registers' mean arrival behind the pin for each
+# corner (<master>_<corner>.clock), and each pin gets a driver of its own
+# with delay cells in front of it, all placed by the tree's leaf. A delay
+# cell slows SS about twice as much as FF, while the two trees scale apart
+# between the corners, so each cell is the one that leaves the worse of the
+# two offsets smallest. The loop stops within the tolerance, or when no cell
+# brings the worse offset down by a picosecond.
 #
-# The block's views give its registers' mean arrival behind its clock pin at
-# each corner (<master>_<corner>.clock, written beside the timing models from
-# the same session). A block's offset is its pin's arrival plus that figure,
-# less the top registers' mean. A delay cell slows the slow corner about
-# twice as much as the fast one, while the two trees scale apart between the
-# corners (in run 47's flat timing the slices' registers came 53 to 93 ps
-# before the top's mean at SS and 19 ps before to 29 ps after it at FF), so
-# the cells are chosen for the smaller of the two offsets' worst: delay
-# cells go in front of the pin's driver, one at a time, each the one whose
-# delays leave the worst offset of the two corners smallest, while that
-# worst falls by more than a picosecond and is over the tolerance. A block
-# clocked late is left as it is and reported.
-#
-# The new nets have no parasitics until they are routed, so the offsets are
-# estimates here. On run 47's routed top the pin's own driver took the
-# arrival 24 ps (SS) and 41 ps (FF) earlier as estimated: the tree's leaf
-# no longer drives the pin's 37.8 fF at the end of its wire, and the short
-# new nets count no wire. The ECO reports the offsets again on its own
-# extraction, and flat timing on the final databases gives the offsets that
-# count, from sign-off's extraction of both levels.
+# In the ECO the new nets are timed bare until they are routed, so the
+# offsets there are estimates. Flat timing gives the ones that count.
 
 set block_clock_tolerance 10.0
 set block_clock_max_cells 10
@@ -161,9 +146,21 @@ proc block_clock_line { when } {
   return "block clock offsets $when (ps, [join $corners /]): [join $parts {, }]"
 }
 
-# Balances every block's clock pin. Returns the report lines and the
-# new cells and nets: {lines cells nets}.
-proc balance_block_clocks { } {
+# Location of the cell that drives the net at a pin, in um.
+proc block_clock_feed_location { iterm } {
+  foreach other [[$iterm getNet] getITerms] {
+    if { [$other isOutputSignal] } {
+      lassign [[$other getInst] getLocation] x y
+      return [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+    }
+  }
+  return ""
+}
+
+# Balances every block's clock pin. With estimate set, the placement
+# parasitics are estimated again after each cell. Returns the report lines
+# and the new cells and nets: {lines cells nets}.
+proc balance_block_clocks { { estimate 0 } } {
   global block_clock_tolerance block_clock_max_cells block_clock_driver block_clock_delay_cells corners
   set lines {}
   set cells {}
@@ -193,6 +190,7 @@ proc balance_block_clocks { } {
         set cell $block_clock_driver
         set target_inst $name
         set target_pin $pin
+        set cell_location [block_clock_feed_location $iterm]
       } else {
         set cell ""
         set best $worst
@@ -208,13 +206,24 @@ proc balance_block_clocks { } {
         }
         set target_inst [$driver getName]
         set target_pin A
+        set cell_location [block_clock_feed_location [$driver findITerm A]]
+      }
+      # Every cell stands by the tree's leaf, so that the pin's own driver
+      # drives the wire to the pin as the leaf did, and the block's edge,
+      # where its signal pins crowd, gets no cell: in run 48's ECO, with
+      # every cell at the pin, the router left 155 violations on these nets.
+      if { $cell_location == "" } {
+        set cell_location $location
       }
       regsub -all {[^A-Za-z0-9_]} $name _ stem
-      set new [block_clock_insert $target_inst $target_pin $cell $location \
+      set new [block_clock_insert $target_inst $target_pin $cell $cell_location \
         block_clock_${stem}_[llength $added]]
       lappend added [[$new getMaster] getName]
       lappend cells $new
       lappend nets [[$new findITerm Y] getNet]
+      if { $estimate } {
+        estimate_parasitics -placement
+      }
       set slow [block_clock_offset $iterm slow]
       set fast [block_clock_offset $iterm fast]
     }

@@ -44,10 +44,9 @@ set before_timing [timing_figures]
 puts "before the ECO: $before"
 
 # BLOCK CLOCK PINS
-# Each hardened block's clock pin is balanced against the top's registers
-# first (flow/block_clock.tcl), since every repair below reads the skew that
-# it sets. The route stage's database is judged against the guard as it
-# stands, before this step.
+# The tree stage balances each block's clock pin. What the route has moved
+# is balanced again first, since every repair below reads that skew. The
+# guard judges against the route stage's database as it stands.
 set block_clock_lines {}
 set block_clock_added {}
 set block_clock_nets {}

@@ -79,3 +79,13 @@ while { $offset < -$branch_tolerance && $added < $max_delay_buffers } {
 if { $offset < -$branch_tolerance } {
   puts [format "mask output branch still %.1f ps early after %d delay buffers" $offset $added]
 }
+
+# SLICE CLOCK PINS
+# The tree builder clocks each slice's pin against a latency of its own,
+# which left the slices' registers 53 to 93 ps before the top's at SS in
+# run 47. Each pin is balanced here, on placement estimates, so that the
+# repair, the router and the ECO all see the balanced clock.
+source $::env(FLOW_DIR)/block_clock.tcl
+balance_block_clocks 1
+global_connect
+legalize
