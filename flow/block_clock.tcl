@@ -183,6 +183,15 @@ proc balance_block_clocks { { estimate 0 } } {
       if { $worst <= $block_clock_tolerance || ($slow > 0 && $fast > 0) } {
         break
       }
+      set improves 0
+      foreach {candidate delay_slow delay_fast} $block_clock_delay_cells {
+        if { [block_clock_worst [expr { $slow + $delay_slow }] [expr { $fast + $delay_fast }]] < $worst - 1.0 } {
+          set improves 1
+        }
+      }
+      if { !$improves } {
+        break
+      }
       set driver [block_clock_driver_of $iterm]
       if { $driver == "" } {
         # The pin gets a driver of its own first, which the delay cells
