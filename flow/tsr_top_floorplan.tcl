@@ -109,6 +109,33 @@ proc place_level_macros { } {
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL $sites $site_width
   }
+
+  # TABLE CORNER
+  # The table's read and write data leave its east pins and turn south past
+  # its south-east corner, through the ranker's list logic. In runs 46 and 47
+  # the route stage left most of its violations and shorts there, against
+  # the rail via stacks. The rows are cut back from that corner, so that it
+  # holds no cells, rails or via stacks.
+  set corner [[$block findInst $table] getBBox]
+  set keep_x0 [expr { [$corner xMax] - 3000 }]
+  set keep_x1 [expr { [$corner xMax] + 6000 }]
+  set keep_y0 [expr { [$corner yMin] - 8000 }]
+  set keep_y1 [expr { [$corner yMin] + 2000 }]
+  set west_sites [expr { ($keep_x0 - $x0) / $site_width }]
+  set east_x [expr { $x0 + ($keep_x1 - $x0 + $site_width - 1) / $site_width * $site_width }]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMax] <= $keep_y0 || [$box yMin] >= $keep_y1 } {
+      continue
+    }
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set name [$row getName]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site $x0 [$box yMin] $orient HORIZONTAL $west_sites $site_width
+    odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL \
+      [expr { ($x1 - $east_x) / $site_width }] $site_width
+  }
 }
 
 # PINS
