@@ -43,23 +43,6 @@ set before [violation_counts]
 set before_timing [timing_figures]
 puts "before the ECO: $before"
 
-# BLOCK CLOCK PINS
-# The tree stage balances each block's clock pin. What the route has moved
-# is balanced again first, since every repair below reads that skew. The
-# guard judges against the route stage's database as it stands.
-set block_clock_lines {}
-set block_clock_added {}
-set block_clock_nets {}
-if { [llength $block_modules] > 0 } {
-  lassign [balance_block_clocks] block_clock_lines block_clock_added block_clock_nets
-}
-if { [tcl::mathop::+ {*}[dict values $before]] == 0 && [llength $block_clock_added] == 0 } {
-  file copy -force $level_dir/6_route.odb $level_dir/6_route_eco.odb
-  stage_report 6_route_eco 1 [list "ECO: nothing to repair, 6_route passed through"]
-  stage_image 6_route_eco
-  exit
-}
-
 # CELL STATES
 # A threshold voltage swap keeps the cell's layout and pins, so cells are
 # compared by footprint, the master's name without its flavour: in run 40
@@ -107,6 +90,26 @@ proc net_states { } {
 
 set old_states [instance_states]
 set old_net_states [net_states]
+
+# BLOCK CLOCK PINS
+# The tree stage balances each block's clock pin. What the route has moved
+# is balanced again first, since every repair below reads that skew. The
+# cell states are taken before, so that legalization moves the new cells:
+# taken after, as in run 48, they were locked where insert_buffer put them,
+# off the sites, and the ECO stopped at its placement check. The guard
+# judges against the route stage's database as it stands.
+set block_clock_lines {}
+set block_clock_added {}
+set block_clock_nets {}
+if { [llength $block_modules] > 0 } {
+  lassign [balance_block_clocks] block_clock_lines block_clock_added block_clock_nets
+}
+if { [tcl::mathop::+ {*}[dict values $before]] == 0 && [llength $block_clock_added] == 0 } {
+  file copy -force $level_dir/6_route.odb $level_dir/6_route_eco.odb
+  stage_report 6_route_eco 1 [list "ECO: nothing to repair, 6_route passed through"]
+  stage_image 6_route_eco
+  exit
+}
 
 # CLOCK NETWORK
 # The repair leaves the clock network as the tree built it: its nets, the
