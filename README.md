@@ -127,6 +127,27 @@ the route stage's violations plus ten, where timing comes nearer to
 closure; run 46's top ECO, which met setup, had been passed through for
 16 violations against 7.
 
+Run 48 resumed run 47's build at 9e659c1 and gave the top's ECO a first
+balancing of the slices' clock pins: the slice's views now carry its
+registers' mean clock arrival behind the pin for each corner
+(`tsr_slice_<corner>.clock`, 343.1 ps at SS, 226.1 ps at FF), and each
+pin got a driver of its own and delay cells in front of it, which took
+the slices from -87 to -108 ps (SS) and -25 to +16 ps (FF) of the top's
+mean to -12 to +18 ps and +9 to +19 ps (estimates, the new nets bare).
+The repair met setup (+0.3 ps) and hold (+10.0 ps at FF) on its
+estimates, but the reroute ended with 190 router violations (170 of 347
+after its 14th pass at the four clock pins, where every new cell stood on
+the slice's edge, and 159 at the table SRAM's corner), and the stage
+stopped at its placement check, since it had taken its cell states after
+the balancing and so kept the 13 new cells locked off their sites.
+Nothing was saved. The flow now balances the pins after the tree, with
+the cells by the tree's leaf (7bba1d5, d91de94), the ECO takes its cell
+states first (a1a03da), and the top's floorplan leaves the table SRAM's
+south-east corner without rows (b190aa3); none of this has been through
+a route yet. Run 49, a clean clone at a1a03da on a copy of run 48's
+build, started the top again from its floorplan before these records were
+written.
+
 The own checks on run 46's final slice, run by hand with `make
 signoff`'s commands: scan shift, reset X, clear time and utilization
 pass; the clock table check (`checks/clock_table.py`) fails, since the
@@ -152,14 +173,19 @@ Open, in order of weight:
   buffers); c96e9c5 gives such a register a cell of its own in the ECO,
   tried up to the insertion only, not yet in a run.
 - The skew between the levels: the top's tree gives each slice's clock
-  pin 266 ps, so the slices' registers come about 90 ps before the top's
-  mean at SS and their port registers 135 to 160 ps before it (flat
-  timing of run 47's route stage), beyond the 94.4 ps that the slice
-  port budgets carry. The slices' clock pins need balancing against the
-  top's registers after the tree, which is not yet written.
-- The top: the ECO, final stage, sign-off and flat timing of run 47's
-  route stage, on the finished slice's views. Its router violations and
-  shorts at the table SRAM's south-east corner recur (runs 46 and 47).
+  pin 266 ps, so the slices' registers come 53 to 93 ps before the top's
+  mean at SS (flat timing of run 47's route stage), beyond the 94.4 ps
+  that the slice port budgets carry. The balancing of the slices' clock
+  pins after the tree (7bba1d5) has run on run 47's tree-stage database
+  only, where it left slices 0, 1 and 3 at -17 to -10 ps (SS) and +19 to
+  +37 ps (FF) and slice 2 untouched at -51 and +48 ps, on placement
+  estimates: the top's and the slice's trees scale apart between SS and
+  FF by more than delay cells can mend, and the budgets do not carry that
+  remainder. Flat timing of a routed top with balanced pins has not run.
+- The top: a route, ECO, final stage, sign-off and flat timing with the
+  balanced clock pins and the cut rows at the table SRAM's corner (run 49
+  to go on). Its router violations and shorts at that corner recur (runs
+  46, 47 and run 48's ECO).
   A whole sign-off, started on run 47's route stage finished outside
   the make, fit in the machine (at most 18 GB in use at -j 3, beside CI)
   and read
@@ -228,7 +254,7 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Core clock, sign-off (extracted) | >= 0 | slice -32.2 ps SS (4 of 8,360 endpoints), +178.3 ps TT, +274.9 ps FF (run 46); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -55.5 ps SS on run 47's route stage, finished outside the make (run 22: -301.7 ps) | 46, 22, 47 |
 | Hold at FF, after the tree | >= 0 | slice +9.0 ps, top +4.2 ps; at global route -51.1 and -19.0 ps | 22 |
 | Hold, sign-off (extracted) | >= 0 | slice +17.7 ps SS, +13.5 ps TT, +10.1 ps FF, the same in shift mode, output hold in shift +18.1 ps FF (run 46); top +1.7 ps SS, -12.5 ps FF, the same in shift mode (run 22); flat -19.2 ps SS, -6.4 ps FF, -49.8 ps in shift, at the top's inputs and registers and inside slice 2 (-5.8 ps FF), slice boundaries +18.4 ps FF or more (run 47's route stage, finished outside the make; run 22: -91.4 ps FF) | 46, 22, 47 |
-| Routing violations | 0 | slice 20 and 7 shorts, drc clean, 5 LVS shorts (run 46); top 47 at the route stage (run 47; its finish outside the make: 0 open nets, 8 shorts in the sign-off's lvs and the own trace); top sign-off: 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows (run 22) | 46, 47, 22 |
+| Routing violations | 0 | slice 20 and 7 shorts, drc clean, 5 LVS shorts (run 46); top 47 at the route stage (run 47; its finish outside the make: 0 open nets, 8 shorts in the sign-off's lvs and the own trace), 190 after run 48's ECO reroute (not saved); top sign-off: 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows (run 22) | 46, 47, 48, 22 |
 | Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2), at both levels' sign-off bench | 22 |
 | Rotators per slice | 2 to 4 | 2 | 01 |
 | SRAM macros | 43 at R = 4 | 35 at R = 2 | 01 |
