@@ -145,8 +145,11 @@ the cells by the tree's leaf (7bba1d5, d91de94), the ECO takes its cell
 states first (a1a03da), and the top's floorplan leaves the table SRAM's
 south-east corner without rows (b190aa3); none of this has been through
 a route yet. Run 49, a clean clone at a1a03da on a copy of run 48's
-build, started the top again from its floorplan before these records were
-written.
+build, built the top again from its floorplan to its tree (placement
++61.3 ps, tree +55.7 ps with hold +7.6 ps at FF); the balancing there left
+the slices 5 to 33 ps before the top's mean at SS and 22 to 48 ps after
+it at FF, on placement estimates. Its route stage was stopped with the
+session.
 
 The own checks on run 46's final slice, run by hand with `make
 signoff`'s commands: scan shift, reset X, clear time and utilization
@@ -176,15 +179,15 @@ Open, in order of weight:
   pin 266 ps, so the slices' registers come 53 to 93 ps before the top's
   mean at SS (flat timing of run 47's route stage), beyond the 94.4 ps
   that the slice port budgets carry. The balancing of the slices' clock
-  pins after the tree (7bba1d5) has run on run 47's tree-stage database
-  only, where it left slices 0, 1 and 3 at -17 to -10 ps (SS) and +19 to
-  +37 ps (FF) and slice 2 untouched at -51 and +48 ps, on placement
-  estimates: the top's and the slice's trees scale apart between SS and
-  FF by more than delay cells can mend, and the budgets do not carry that
-  remainder. Flat timing of a routed top with balanced pins has not run.
+  pins after the tree (7bba1d5) has run only up to the tree: in run 49 it
+  left the slices 5 to 33 ps before the top's mean at SS and 22 to 48 ps
+  after it at FF, on placement estimates. The top's and the slice's
+  trees scale apart between SS and FF by more than delay cells can mend,
+  and the budgets do not carry that remainder. Flat timing of a routed
+  top with balanced pins has not run.
 - The top: a route, ECO, final stage, sign-off and flat timing with the
-  balanced clock pins and the cut rows at the table SRAM's corner (run 49
-  to go on). Its router violations and shorts at that corner recur (runs
+  balanced clock pins and the cut rows at the table SRAM's corner (run 49,
+  from its tree). Its router violations and shorts at that corner recur (runs
   46, 47 and run 48's ECO).
   A whole sign-off, started on run 47's route stage finished outside
   the make, fit in the machine (at most 18 GB in use at -j 3, beside CI)
