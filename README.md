@@ -252,10 +252,10 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.4 ps, top +5.2 ps | 22 |
-| Core clock at SS, after the tree | >= 0 at sign-off | slice +2.8 ps, top +5.2 ps (placement parasitics) | 22 |
+| Core clock at SS, after the tree | >= 0 at sign-off | slice +2.8 ps, top +5.2 ps (placement parasitics, run 22); top +55.7 ps with the slices' clock pins balanced (run 49) | 22, 49 |
 | Core clock at SS, global route | >= 0 at sign-off | slice -69.2 ps (run 46), top +23.9 ps (run 47); not extracted | 46, 47 |
 | Core clock, sign-off (extracted) | >= 0 | slice -32.2 ps SS (4 of 8,360 endpoints), +178.3 ps TT, +274.9 ps FF (run 46); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -55.5 ps SS on run 47's route stage, finished outside the make (run 22: -301.7 ps) | 46, 22, 47 |
-| Hold at FF, after the tree | >= 0 | slice +9.0 ps, top +4.2 ps; at global route -51.1 and -19.0 ps | 22 |
+| Hold at FF, after the tree | >= 0 | slice +9.0 ps, top +4.2 ps; at global route -51.1 and -19.0 ps (run 22); top +7.6 ps (run 49) | 22, 49 |
 | Hold, sign-off (extracted) | >= 0 | slice +17.7 ps SS, +13.5 ps TT, +10.1 ps FF, the same in shift mode, output hold in shift +18.1 ps FF (run 46); top +1.7 ps SS, -12.5 ps FF, the same in shift mode (run 22); flat -19.2 ps SS, -6.4 ps FF, -49.8 ps in shift, at the top's inputs and registers and inside slice 2 (-5.8 ps FF), slice boundaries +18.4 ps FF or more (run 47's route stage, finished outside the make; run 22: -91.4 ps FF) | 46, 22, 47 |
 | Routing violations | 0 | slice 20 and 7 shorts, drc clean, 5 LVS shorts (run 46); top 47 at the route stage (run 47; its finish outside the make: 0 open nets, 8 shorts in the sign-off's lvs and the own trace), 190 after run 48's ECO reroute (not saved); top sign-off: 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows (run 22) | 46, 47, 48, 22 |
 | Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2), at both levels' sign-off bench | 22 |
