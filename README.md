@@ -202,8 +202,7 @@ Open, in order of weight:
 - Mutant survivors: a bench case at the slice's own ports
   (`test_lone_slice`, 551b9ee) now kills slice 6, and proofs in
   `tb/proofs` (SymbiYosys) settle the mutated conditions of slice
-  survivors 11, 18 and 96, and of top 108 on the register core before
-  e634bb0 (not on the current one, below), and a bench case kills slice
+  survivors 11, 18 and 96, and of top 108, and a bench case kills slice
   103; the proofs for top 91 and 98 were undecided after 20 minutes, so
   those stay listed weaknesses. At 0daccbb the top's draw leaves 91 and
   102 (`u_slice2.u_rotate.stage1_last` inverted, seen through the top's
@@ -230,9 +229,10 @@ Open, in order of weight:
   implication that the front end rejects. The walk and supply scripts
   read the register core without its checks; `read_mutants.sby` waives
   that error (`rtl_waivers.toml`) and elaborates again: its false
-  neighbour fails in 61 s, but the proof for top 108 was undecided after
-  40 minutes of pdr (on the RTL before e634bb0 the same script proves it
-  in 499 s). Slice 96 is equivalent only at R = 2: at
+  neighbour fails in 61 s, and its proof for top 108 on the current
+  register core passes in 36 min 26 s of pdr (run at 8698934 on
+  one core; an earlier try was stopped undecided
+  after 40 minutes). Slice 96 is equivalent only at R = 2: at
   R = 4, which the requirements allow, it would change the anchor count,
   and the bench cannot set R. The proofs are run by hand
   (`sby -f NAME.sby` in `tb/proofs`), not by `make signoff` or CI.
