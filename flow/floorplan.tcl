@@ -88,6 +88,9 @@ proc align_mirrored_sram_pins { } {
 }
 align_mirrored_sram_pins
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+if { [llength [info procs cut_level_rows]] } {
+  cut_level_rows
+}
 place_level_pins
 
 # TAPS

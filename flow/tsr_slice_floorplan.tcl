@@ -162,6 +162,76 @@ proc align_pins_to_tracks { inst } {
   }
 }
 
+# SYNDROME GAP
+# The two members of a syndrome column take the same write data, so the
+# placement repair branches the 256 write data nets at the column's pin edge
+# in the gap between them (226 buffers in 3.5 um of width in run 46), and the
+# rotator strip's nets turn round the south member's corner into the logic
+# west of that edge. In run 46 the route stage left 39 of its 43 violations
+# there, against the via stacks of the first two M5 strap pairs at the pin
+# edge. The rows are cut back across the gap from 0.5 um behind the pin edge
+# to 1 um past the halo, so that the halos of the two members join into one
+# channel without cells, rails or via stacks.
+proc cut_level_rows { } {
+  global macro_halo
+  set block [block_of]
+  set columns [dict create]
+  foreach name [sorted_macros fakeram7_64x256] {
+    set inst [$block findInst $name]
+    dict lappend columns [[$inst getBBox] xMin] $inst
+  }
+  set halo [expr { round($macro_halo * 1000) }]
+  dict for {x members} $columns {
+    set members [lsort -command {apply {{a b} { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } }}} $members]
+    lassign $members south north
+    set box [$south getBBox]
+    foreach iterm [$south getITerms] {
+      if { [$iterm getSigType] == "SIGNAL" } {
+        set pin [$iterm getBBox]
+        break
+      }
+    }
+    if { [$pin xMax] == [$box xMax] } {
+      set keep_x0 [expr { [$box xMax] - 500 }]
+      set keep_x1 [expr { [$box xMax] + $halo + 1000 }]
+    } else {
+      set keep_x0 [expr { [$box xMin] - $halo - 1000 }]
+      set keep_x1 [expr { [$box xMin] + 500 }]
+    }
+    set keep_y0 [$box yMax]
+    set keep_y1 [[$north getBBox] yMin]
+    set cut 0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if { [$row_box yMin] < $keep_y0 || [$row_box yMax] > $keep_y1 } {
+        continue
+      }
+      if { [$row_box xMax] <= $keep_x0 || [$row_box xMin] >= $keep_x1 } {
+        continue
+      }
+      set x0 [$row_box xMin]
+      set x1 [$row_box xMax]
+      set site [$row getSite]
+      set site_width [$site getWidth]
+      set orient [$row getOrient]
+      set name [$row getName]
+      odb::dbRow_destroy $row
+      set west_sites [expr { ($keep_x0 - $x0) / $site_width }]
+      if { $west_sites > 0 } {
+        odb::dbRow_create $block ${name}_west $site $x0 [$row_box yMin] $orient HORIZONTAL $west_sites $site_width
+      }
+      set east_x [expr { $x0 + ($keep_x1 - $x0 + $site_width - 1) / $site_width * $site_width }]
+      if { $east_x < $x1 } {
+        odb::dbRow_create $block ${name}_east $site $east_x [$row_box yMin] $orient HORIZONTAL \
+          [expr { ($x1 - $east_x) / $site_width }] $site_width
+      }
+      incr cut
+    }
+    puts [format "syndrome gap: %d rows cut from %.3f to %.3f um between %.3f and %.3f um" \
+      $cut [expr { $keep_x0 / 1e3 }] [expr { $keep_x1 / 1e3 }] [expr { $keep_y0 / 1e3 }] [expr { $keep_y1 / 1e3 }]]
+  }
+}
+
 # Every signal pin lies on the port edge, which faces the spine at the top.
 # The list data ports stand level with the matching pins of variable list 1,
 # which faces the port edge: write data at its write data pins, the match
