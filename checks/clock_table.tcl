@@ -15,8 +15,8 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 switch $stage {
   5_cts {
-    # The tree stage estimates the clock with M5's resistance, as the tree was built.
-    set_wire_rc -clock -layer M5
+    # The tree stage's clock estimate, as the tree was built.
+    set_wire_rc -clock {*}$clock_wire_rc
     estimate_parasitics -placement
   }
   6_route.grt {

@@ -5,10 +5,7 @@ load_stage 4_place
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
-# The platform's clock wire of 51 ohm/um is far above that of M5 (19), where
-# the trunks run.
-set clock_wire_layer M5
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -clock {*}$clock_wire_rc
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS
@@ -140,7 +137,7 @@ legalize
 # The port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -clock {*}$clock_wire_rc
 set_propagated_clock [all_clocks]
 
 reference_free_test_ports

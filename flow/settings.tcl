@@ -57,6 +57,10 @@ set scan_flop_map {
 }
 set max_chain_length 400
 
+# WIRE ESTIMATES
+# The tree stage estimates the clock with M5's RC, unless a level sets its own.
+set clock_wire_rc {-layer M5}
+
 # PLACEMENT AND REPAIR
 set setup_margin 0
 # Setup slack that repair keeps on estimated wires, at placement, after the

@@ -45,6 +45,16 @@ set min_rotator_strip 16.0
 set pin_edge right
 set pin_layer M4
 
+# WIRE ESTIMATES
+# On run 46's finished slice the clock's wires had 1.16 times M5's
+# capacitance, and the via stacks to every pin, the M2 and M3 stubs and the
+# detours round the SRAMs raise their effective resistance to about
+# 37 ohm/um, against M5's 19: with M5's RC the tree stage read 53.0 ps (SS)
+# and 43.2 ps (FF) less insertion than the extraction. The same database
+# estimated with these values reads the insertion 3.5 ps under (SS) and
+# 2.1 ps over (FF) the extraction.
+set clock_wire_rc {-resistance 0.037 -capacitance 0.199}
+
 # ROUTING
 set max_route_layer M5
 set max_supply_layer M6
