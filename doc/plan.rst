@@ -621,6 +621,18 @@ With both columns flush with the north edge, every such net ran down the
 port strip to the south band, and global routing ended with 15,347
 overflows. Centred, it ends with 2.
 
+The two syndrome SRAMs of a column take the same write data, so each of
+the 256 write data nets branches in the gap between them, at the column's
+pin edge, and the rotator strip's nets turn round the south SRAM's corner
+there into the logic west of that edge. In run 46 that band held 226 of
+the placement's repair buffers in 3.5 um of width, its global route read
+84 to 99% on M2 to M5 against 57 to 88% beside it, and the route stage
+left 39 of its 43 violations there, against the via stacks of the first
+two M5 strap pairs. The rows are therefore cut across the gap from 0.5 um
+behind the pin edge to 1 um past the halo (x 34.948 to 38.448 um), which
+joins the two SRAMs' halos into one channel without cells, rails or via
+stacks and takes 106 um2 from the rows.
+
 The slice is sized for its finished cells. The core is sized for the
 synthesized area times a repair allowance and a tree allowance, at 53%.
 Sized for 53% at placement, an early slice reached 57% after the tree, and
