@@ -50,7 +50,6 @@ proc read_libraries { } {
 # timed by the shift SDC.
 proc read_constraints { } {
   global platform_dir free_test_ports free_test_outputs test_clock free_test_min_delay free_test_max_delay
-  global signal_wire_rc
 
   tee -variable sdc_messages -quiet [list read_sdc $::env(SDC_FILE)]
   if { [regexp -line {^.*(Warning|Error|WARNING|ERROR).*$} $sdc_messages line] } {
@@ -81,9 +80,6 @@ proc read_constraints { } {
   }
 
   source $platform_dir/setRC.tcl
-  if { [llength $signal_wire_rc] } {
-    set_wire_rc -signal {*}$signal_wire_rc
-  }
 }
 
 # Once the tree is built, the free test pins count from the flops' mean

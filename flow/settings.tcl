@@ -58,9 +58,7 @@ set scan_flop_map {
 set max_chain_length 400
 
 # WIRE ESTIMATES
-# Placement-stage estimates take the platform's signal RC and M5's RC for the
-# clock, unless a level sets its own.
-set signal_wire_rc {}
+# The tree stage estimates the clock with M5's RC, unless a level sets its own.
 set clock_wire_rc {-layer M5}
 
 # PLACEMENT AND REPAIR

@@ -46,18 +46,13 @@ set pin_edge right
 set pin_layer M4
 
 # WIRE ESTIMATES
-# On run 46's finished slice the extraction gave the signal wires 1.34 times
-# the capacitance that placement estimates for them (1.4 times on nets of 5
-# to 20 fF), so placement met paths that lost 70 ps at global route and left
-# long nets whose slew the extraction put over the limit. The clock's wires
-# had 1.16 times M5's capacitance, and the via stacks to every pin, the M2
-# and M3 stubs and the detours round the SRAMs raise their effective
-# resistance to about 37 ohm/um, against M5's 19: with M5's RC the tree
-# stage read 53.0 ps (SS) and 43.2 ps (FF) less insertion than the
-# extraction. The same database estimated with these values reads the
-# insertion 3.5 ps under (SS) and 2.1 ps over (FF) the extraction, and setup
-# -26.1 ps against the extraction's -32.2 ps (+40.8 ps before).
-set signal_wire_rc {-resistance 0.0323 -capacitance 0.232}
+# On run 46's finished slice the clock's wires had 1.16 times M5's
+# capacitance, and the via stacks to every pin, the M2 and M3 stubs and the
+# detours round the SRAMs raise their effective resistance to about
+# 37 ohm/um, against M5's 19: with M5's RC the tree stage read 53.0 ps (SS)
+# and 43.2 ps (FF) less insertion than the extraction. The same database
+# estimated with these values reads the insertion 3.5 ps under (SS) and
+# 2.1 ps over (FF) the extraction.
 set clock_wire_rc {-resistance 0.037 -capacitance 0.199}
 
 # ROUTING
