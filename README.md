@@ -158,6 +158,24 @@ tree stage's insertion lies 53.0 ps (SS) under the extracted one against
 20 ps of agreement, while its worst port register is 37.0 ps from the
 mean (at most 47.2 ps).
 
+Run 50 took the slice from its floorplan to its global route on a copy
+of run 46's build (no detailed route, extraction or sign-off):
+
+- The router violations lie where the 256 write data nets branch to
+  both syndrome SRAMs, at their pin edge in the gap between them, among
+  the via stacks of two strap pairs. The rows there are cut (0257d9e),
+  and the global route's usage of that band fell from 86.0% to 74.3%.
+  The gap's two corners are still the slice's hottest spots (88 to 93%).
+- The tree now estimates the clock with 37 ohm/um and 0.199 fF/um
+  (0d88a0d). On run 46's final slice that reads the insertion 3.5 ps
+  under (SS) and 2.1 ps over (FF) the extraction, where M5's RC read
+  50.4 and 41.8 ps under. A signal estimate from the same extraction
+  placed the slice at 51.2% and was taken back (29a12a4).
+- The route stage lost about 40 ps of its setup repair to the full
+  global route after it. It now repairs setup again on those wires
+  (ab36f5a), which on run 46's database took the global route from
+  -83.4 to -25.5 ps, with `u_anchor.count[1]` at +4.0 ps.
+
 Open, in order of weight:
 
 - The slice's setup: the reduction path into `u_anchor.count`, over
