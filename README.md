@@ -171,10 +171,11 @@ of run 46's build (no detailed route, extraction or sign-off):
   under (SS) and 2.1 ps over (FF) the extraction, where M5's RC read
   50.4 and 41.8 ps under. A signal estimate from the same extraction
   placed the slice at 51.2% and was taken back (29a12a4).
-- The route stage lost about 40 ps of its setup repair to the full
+- The route stage loses about 40 ps of its setup repair to the full
   global route after it. It now repairs setup again on those wires
-  (ab36f5a), which on run 46's database took the global route from
-  -83.4 to -25.5 ps, with `u_anchor.count[1]` at +4.0 ps.
+  (ab36f5a). On run 46's database that took the global route from
+  -83.4 to -25.5 ps, with `u_anchor.count[1]` at +4.0 ps, but in the
+  flow on run 50's tree only from -66.9 to -58.8 ps.
 
 Open, in order of weight:
 
