@@ -114,6 +114,7 @@ route_for_overflow
 # the slice's repair ended at -31.3 ps and its full route read -69.2 ps. On
 # run 46's global route database a second setup repair on the full route's
 # wires took -83.4 ps to -0.9 ps, and a full route after it read -25.5 ps.
+# In run 50 it took the slice's full route from -66.9 ps to -58.8 ps only.
 estimate_parasitics -global_routing
 global_route -start_incremental
 with_wide_legalization { repair_timing -setup -setup_margin $estimate_setup_margin -repair_tns 100 }
