@@ -97,30 +97,13 @@ global_route -end_incremental -allow_congestion
 
 # The incremental route prints no congestion table, so the repaired
 # placement is routed again in full for its overflow figure.
-proc route_for_overflow { } {
-  global report_dir level_dir
-  tee -variable route_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $report_dir/6_route.congestion.rpt]
-  set overflow [global_overflow $route_log]
-  if { $overflow > 0 } {
-    write_db $level_dir/6_route.congested.odb
-    error "global route after repair left an overflow of $overflow"
-  }
+tee -variable route_log [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $report_dir/6_route.congestion.rpt]
+set overflow [global_overflow $route_log]
+if { $overflow > 0 } {
+  write_db $level_dir/6_route.congested.odb
+  error "global route after repair left an overflow of $overflow"
 }
-route_for_overflow
-
-# SECOND SETUP REPAIR
-# The full route moves the wires that the repair was timed on. In run 46
-# the slice's repair ended at -31.3 ps and its full route read -69.2 ps. On
-# run 46's global route database a second setup repair on the full route's
-# wires took -83.4 ps to -0.9 ps, and a full route after it read -25.5 ps.
-# In run 50 it took the slice's full route from -66.9 ps to -58.8 ps only.
-estimate_parasitics -global_routing
-global_route -start_incremental
-with_wide_legalization { repair_timing -setup -setup_margin $estimate_setup_margin -repair_tns 100 }
-detailed_placement -max_displacement $wide_displacement
-global_route -end_incremental -allow_congestion
-route_for_overflow
 estimate_parasitics -global_routing
 set global_timing [timing_figures]
 
