@@ -163,19 +163,19 @@ of run 46's build (no detailed route, extraction or sign-off):
 
 - The router violations lie where the 256 write data nets branch to
   both syndrome SRAMs, at their pin edge in the gap between them, among
-  the via stacks of two strap pairs. The rows there are cut (0257d9e),
+  the via stacks of two strap pairs. The rows there are cut (ad7de15),
   and the global route's usage of that band fell from 86.0% to 74.3%.
   The gap's two corners are still the slice's hottest spots (88 to 93%).
 - The tree now estimates the clock with 37 ohm/um and 0.199 fF/um
-  (0d88a0d). On run 46's final slice that reads the insertion 3.5 ps
+  (ebb68a1). On run 46's final slice that reads the insertion 3.5 ps
   under (SS) and 2.1 ps over (FF) the extraction, where M5's RC read
   50.4 and 41.8 ps under. A signal estimate from the same extraction
-  placed the slice at 51.2% and was taken back (29a12a4).
+  placed the slice at 51.2% and was taken back (34e675b).
 - The route stage loses about 40 ps of its setup repair to the full
-  global route after it. It now repairs setup again on those wires
-  (ab36f5a). On run 46's database that took the global route from
-  -83.4 to -25.5 ps, with `u_anchor.count[1]` at +4.0 ps, but in the
-  flow on run 50's tree only from -66.9 to -58.8 ps.
+  global route after it. A second setup repair on those wires took run
+  46's global route from -83.4 to -25.5 ps, with `u_anchor.count[1]` at
+  +4.0 ps, but in the flow on run 50's tree only from -66.9 to -58.8 ps,
+  while hold moved by 15 to 20 ps; it is not kept.
 
 Open, in order of weight:
 
