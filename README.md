@@ -93,63 +93,42 @@ Bench 15 of 15, gatesim 24 of 24, coverage 100% and 100%, mutants 93.3%
 and 95% (survivors 11, 18 and 96, as in run 44), equivalence passes, drc
 passes, power 54.7 mW (estimate).
 
-Run 47 built the top again on the views of run 46's finished slice
-(`SLICE_VIEWS_FROM=7_final`, at b149a35, the slice's stages
-kept as run 46 made them at 0daccbb): placement +61.7 ps, tree +60.3 ps
-with hold +7.3 ps at FF and 51 ps more insertion than on the tree-stage
-views, global route +23.9 ps, and a route stage of 47 router violations
-with setup -15.8 ps (TNS -184.9 ps) and hold +1.0 ps at SS, -8.6 ps at
-FF on its extraction (run 46 on the tree-stage views: -77.3, -23.4 and
--11.3 ps). Its ECO was stopped six minutes in, since it would not have
-ended within the session, so the top has no ECO, final database,
-sign-off or flat timing from the make. The route stage's database was
-finished outside the make (a trial, not a result). On its GDS the
-sign-off's lvs, tried again alone (`--only lvs`), ran in 296 s at about
-5.6 GB and found 8 shorts and no open net, so lvs at the top is no
-longer a `tool:` row; the project's own connectivity trace, which stood
-in for it and found the same 8 shorts (0 open nets), is retired. Seven of
-the shorts and 31 of the 47 violations lie beside the south-east corner
-of the sequencer's table SRAM, where the spine's rail via stacks stand
-1.35 um apart (run 46's route stage left all of its 7 there). Flat
-timing of that finish with run 46's slice (`checks/flat_timing.py` by
-hand, the sign-off's extractions) gives setup -55.5 ps at SS and hold
--19.2 ps at SS, -6.4 ps at FF and -49.8 ps in shift: every hold check
-across the slice boundaries passes (worst +18.4 ps at FF), but the
-slices' port registers are clocked 135 to 160 ps before the top's mean
-at SS, where the slice budgets carry 94.4 ps between the levels, and
-the worst setup path is the sequencer's `col_flush[3]` into slice 3
-(launched at 795.0 ps, captured at 591.9 ps). The top has no extracted
-sign-off from the make since run 22, and its figures below are run 22's
-where a row names no other run.
+The top's latest layout is run 49 (`runs/runs.rst`): a clean clone at
+a1a03da (8698934 for its route stage, which changes documents only) on
+the views of run 46's finished slice (`SLICE_VIEWS_FROM=7_final`), built
+from its floorplan with the rows cut back at the table SRAM's corner
+(b190aa3) and each slice's clock pin balanced against the top's register
+mean after the tree (7bba1d5, d91de94). Placement +61.3 ps, tree +55.7 ps
+with hold +7.6 ps at FF, global route -38.2 ps, and a route stage of 8
+router violations (run 47: 47), all where the channel between the mask
+SRAMs opens north into the spine, none at the table SRAM's corner; on its
+extraction setup -125.6 ps (TNS -853.6 ps) at the stream input
+`synd_valid`, behind a 313 ps hold buffer, and hold -35.3 ps at SS,
+-21.8 ps at FF. Its ECO was routing when these records were written, so
+the top has no ECO, final database or sign-off from this layout; its
+extracted sign-off figures below are run 22's where a row names no other
+run.
+
+Flat timing of run 49's route stage, finished outside the make (a trial,
+not a result), with run 46's slice (`checks/flat_timing.py` by hand):
+setup -115.8 ps at SS (the `synd_valid` path above), hold -6.7 ps at FF
+and -50.3 ps in shift (the flat session's port reference, as in run 47).
+The slices' registers now lie within 52 ps of the top's mean at SS and
+38 ps at FF (run 47: 53 to 93 ps before it at SS), and every hold check
+across a slice boundary has at least 57.5 ps. The one boundary miss is
+the sequencer's `col_flush[3]` into slice 3 (-46.3 ps at SS), its two
+registers 125 ps apart where the slice budgets carry 94.4 ps: the top's
+launching register stands 56.4 ps after the top's mean, and neither the
+top's trim nor its sign-off holds the registers that drive the slices'
+pins; the slice's port-edge clock branch reads 43 ps earlier against the
+slice's mean in the flat session than in the slice alone; and the top's
+177 ps slew at the slice's pin slows its first hold buffer from 118 to
+333 ps.
 
 The ECO guard (b149a35) keeps an ECO whose router leaves at most twice
 the route stage's violations plus ten, where timing comes nearer to
-closure; run 46's top ECO, which met setup, had been passed through for
-16 violations against 7.
-
-Run 48 resumed run 47's build at 9e659c1 and gave the top's ECO a first
-balancing of the slices' clock pins: the slice's views now carry its
-registers' mean clock arrival behind the pin for each corner
-(`tsr_slice_<corner>.clock`, 343.1 ps at SS, 226.1 ps at FF), and each
-pin got a driver of its own and delay cells in front of it, which took
-the slices from -87 to -108 ps (SS) and -25 to +16 ps (FF) of the top's
-mean to -12 to +18 ps and +9 to +19 ps (estimates, the new nets bare).
-The repair met setup (+0.3 ps) and hold (+10.0 ps at FF) on its
-estimates, but the reroute ended with 190 router violations (170 of 347
-after its 14th pass at the four clock pins, where every new cell stood on
-the slice's edge, and 159 at the table SRAM's corner), and the stage
-stopped at its placement check, since it had taken its cell states after
-the balancing and so kept the 13 new cells locked off their sites.
-Nothing was saved. The flow now balances the pins after the tree, with
-the cells by the tree's leaf (7bba1d5, d91de94), the ECO takes its cell
-states first (a1a03da), and the top's floorplan leaves the table SRAM's
-south-east corner without rows (b190aa3); none of this has been through
-a route yet. Run 49, a clean clone at a1a03da on a copy of run 48's
-build, built the top again from its floorplan to its tree (placement
-+61.3 ps, tree +55.7 ps with hold +7.6 ps at FF); the balancing there left
-the slices 5 to 33 ps before the top's mean at SS and 22 to 48 ps after
-it at FF, on placement estimates. Its route stage was stopped with the
-session.
+closure. The top's lvs in the sign-off runs alone (296 s, about 5.6 GB
+on run 47's finish, 8 shorts), so it is no longer a `tool:` row.
 
 The own checks on run 46's final slice, run by hand with `make
 signoff`'s commands: scan shift, reset X, clear time and utilization
@@ -194,30 +173,31 @@ Open, in order of weight:
   tree builder left on a trunk net (17.6 fF over 24 x 58 um, 11 leaf
   buffers); c96e9c5 gives such a register a cell of its own in the ECO,
   tried up to the insertion only, not yet in a run.
-- The skew between the levels: the top's tree gives each slice's clock
-  pin 266 ps, so the slices' registers come 53 to 93 ps before the top's
-  mean at SS (flat timing of run 47's route stage), beyond the 94.4 ps
-  that the slice port budgets carry. The balancing of the slices' clock
-  pins after the tree (7bba1d5) has run only up to the tree: in run 49 it
-  left the slices 5 to 33 ps before the top's mean at SS and 22 to 48 ps
-  after it at FF, on placement estimates. The top's and the slice's
-  trees scale apart between SS and FF by more than delay cells can mend,
-  and the budgets do not carry that remainder. Flat timing of a routed
-  top with balanced pins has not run.
-- The top: a route, ECO, final stage, sign-off and flat timing with the
-  balanced clock pins and the cut rows at the table SRAM's corner (run 49,
-  from its tree). Its router violations and shorts at that corner recur (runs
-  46, 47 and run 48's ECO).
-  A whole sign-off, started on run 47's route stage finished outside
-  the make, fit in the machine (at most 18 GB in use at -j 3, beside CI)
-  and read
-  setup -15.8 ps at SS, hold -8.6 ps at FF and 77 slew pins at SS, the
-  route stage's own figures, and every net extracted; its routing, drc,
-  power and ir had not ended when these records were written.
+- The skew between the levels: with the slices' clock pins balanced
+  after the tree, run 49's route stage puts the slices' registers within
+  52 ps of the top's mean at SS and 38 ps at FF in flat timing, but the
+  top's and the slice's trees scale apart between SS and FF by more than
+  delay cells can mend, and the budgets do not carry that remainder. The
+  registers that drive the slices' pins are held to the top's mean by no
+  step of the flow and no check but flat timing (`col_flush[3]`, 56.4 ps
+  after it). The tree stage's clock estimate (M5's RC) reads less
+  insertion than the extraction at the top as in the slice, so the
+  balancing's figures at the tree moved by up to 43 ps on extraction.
+- The top: run 49's ECO, buffer step, final stage, sign-off and flat
+  timing on the final databases. Its route stage left 8 router
+  violations at the north mouth of the mask SRAMs' channel, and the
+  stream input `synd_valid` misses setup through the hold buffer that
+  the global route's repair put on it. A whole sign-off on run 47's
+  route stage finished outside the make fit in the machine (at most
+  18 GB in use at -j 3, beside CI).
+- The slice's new floorplan and clock estimate (run 50) have not been
+  through a detailed route, so the slice's router violations, LVS shorts
+  and clock table check are still run 46's; the slice and then the top
+  must be built again on them.
 - The grid note was last run on run 22's databases (with the corrected
   solve: 1.17% at 1.25 times peak), and flat timing from the make as
-  well; flat timing with the budgets of b6174ec ran only on run 47's
-  route stage, finished outside the make.
+  well; flat timing with the budgets of b6174ec ran only on the route
+  stages of runs 47 and 49, finished outside the make.
 - Mutant survivors: a bench case at the slice's own ports
   (`test_lone_slice`, 551b9ee) now kills slice 6, and proofs in
   `tb/proofs` (SymbiYosys) settle the mutated conditions of slice
@@ -260,7 +240,7 @@ Open, in order of weight:
 
 ![Top after its route stage](runs/tsr_top_route.png)
 
-The top after run 47's route stage, 365.472 x 277.83 um: four slices,
+The top after run 49's route stage, 365.472 x 277.83 um: four slices,
 their 10.812 um channel, the spine between them with its mask SRAMs, and
 the pins on the south edge.
 
@@ -272,11 +252,11 @@ Figures name the run in `runs/runs.rst` that gave them.
 |---|---|---|---|
 | Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.4 ps, top +5.2 ps | 22 |
 | Core clock at SS, after the tree | >= 0 at sign-off | slice +2.8 ps, top +5.2 ps (placement parasitics, run 22); top +55.7 ps with the slices' clock pins balanced (run 49) | 22, 49 |
-| Core clock at SS, global route | >= 0 at sign-off | slice -69.2 ps (run 46), top +23.9 ps (run 47); not extracted | 46, 47 |
-| Core clock, sign-off (extracted) | >= 0 | slice -32.2 ps SS (4 of 8,360 endpoints), +178.3 ps TT, +274.9 ps FF (run 46); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); flat -55.5 ps SS on run 47's route stage, finished outside the make (run 22: -301.7 ps) | 46, 22, 47 |
+| Core clock at SS, global route | >= 0 at sign-off | slice -69.2 ps (run 46), top -38.2 ps (run 49); not extracted | 46, 49 |
+| Core clock, sign-off (extracted) | >= 0 | slice -32.2 ps SS (4 of 8,360 endpoints), +178.3 ps TT, +274.9 ps FF (run 46); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); top route stage -125.6 ps SS (run 49, not signed off); flat -115.8 ps SS on run 49's route stage, finished outside the make (run 22: -301.7 ps) | 46, 22, 49 |
 | Hold at FF, after the tree | >= 0 | slice +9.0 ps, top +4.2 ps; at global route -51.1 and -19.0 ps (run 22); top +7.6 ps (run 49) | 22, 49 |
-| Hold, sign-off (extracted) | >= 0 | slice +17.7 ps SS, +13.5 ps TT, +10.1 ps FF, the same in shift mode, output hold in shift +18.1 ps FF (run 46); top +1.7 ps SS, -12.5 ps FF, the same in shift mode (run 22); flat -19.2 ps SS, -6.4 ps FF, -49.8 ps in shift, at the top's inputs and registers and inside slice 2 (-5.8 ps FF), slice boundaries +18.4 ps FF or more (run 47's route stage, finished outside the make; run 22: -91.4 ps FF) | 46, 22, 47 |
-| Routing violations | 0 | slice 20 and 7 shorts, drc clean, 5 LVS shorts (run 46); top 47 at the route stage (run 47; its finish outside the make: 0 open nets, 8 shorts in the sign-off's lvs and the own trace), 190 after run 48's ECO reroute (not saved); top sign-off: 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows (run 22) | 46, 47, 48, 22 |
+| Hold, sign-off (extracted) | >= 0 | slice +17.7 ps SS, +13.5 ps TT, +10.1 ps FF, the same in shift mode, output hold in shift +18.1 ps FF (run 46); top +1.7 ps SS, -12.5 ps FF, the same in shift mode (run 22); top route stage -35.3 ps SS, -21.8 ps FF (run 49, not signed off); flat +4.7 ps SS, -6.7 ps FF, -50.3 ps in shift (the flat session's port reference), at the top's registers, slice boundaries +57.5 ps FF or more (run 49's route stage, finished outside the make; run 22: -91.4 ps FF) | 46, 22, 49 |
+| Routing violations | 0 | slice 20 and 7 shorts, drc clean, 5 LVS shorts (run 46); top 8 at the route stage (run 49; run 47: 47, its finish outside the make 0 open nets and 8 shorts in the sign-off's lvs); top sign-off: 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows (run 22) | 46, 49, 47, 22 |
 | Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2), at both levels' sign-off bench | 22 |
 | Rotators per slice | 2 to 4 | 2 | 01 |
 | SRAM macros | 43 at R = 4 | 35 at R = 2 | 01 |
