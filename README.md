@@ -116,14 +116,14 @@ and -50.3 ps in shift (the flat session's port reference, as in run 47).
 The slices' registers now lie within 52 ps of the top's mean at SS and
 38 ps at FF (run 47: 53 to 93 ps before it at SS), and every hold check
 across a slice boundary has at least 57.5 ps. The one boundary miss is
-the sequencer's `col_flush[3]` into slice 3 (-46.3 ps at SS), its two
-registers 125 ps apart where the slice budgets carry 94.4 ps: the top's
-launching register stands 56.4 ps after the top's mean, and neither the
-top's trim nor its sign-off holds the registers that drive the slices'
-pins; the slice's port-edge clock branch reads 43 ps earlier against the
-slice's mean in the flat session than in the slice alone; and the top's
-177 ps slew at the slice's pin slows its first hold buffer from 118 to
-333 ps.
+the sequencer's `col_flush[3]` into slice 3 (-46.3 ps at SS), which the
+top's own timing on the slice's views reads as +95.8 ps. The slice's views
+give each input a scalar setup and hold, taken at an ideal input
+transition, while the top drives that pin with 337 ps of transition, so
+that the slice's first cell, a hold buffer, takes 333 ps instead of 118
+ps; and the derates on the two levels' clock paths, which part at the
+clock port, move launch and capture 69 ps apart, which the slice budgets
+do not count. Without the derates the path has +61.2 ps.
 
 The ECO guard (b149a35) keeps an ECO whose router leaves at most twice
 the route stage's violations plus ten, where timing comes nearer to
@@ -180,9 +180,17 @@ Open, in order of weight:
   delay cells can mend, and the budgets do not carry that remainder. The
   registers that drive the slices' pins are held to the top's mean by no
   step of the flow and no check but flat timing (`col_flush[3]`, 56.4 ps
-  after it). The tree stage's clock estimate (M5's RC) reads less
+  after it on derated arrivals). The tree stage's clock estimate (M5's RC) reads less
   insertion than the extraction at the top as in the slice, so the
   balancing's figures at the tree moved by up to 43 ps on extraction.
+- The slice's views: their input constraints are scalars taken at an
+  ideal transition, so the top's timing and sign-off do not see what a
+  slow transition at a slice pin does to the slice's input path (run
+  49's `col_flush` into slice 3: +95.8 ps on the views, -46.3 ps flat).
+  The top does not bound the transition at the slices' pins, and the
+  slice budgets leave out the derates on the two levels' unshared clock
+  paths (about 69 ps at SS). Flat timing is the only check that sees
+  either.
 - The top: run 49's ECO, buffer step, final stage, sign-off and flat
   timing on the final databases. Its route stage left 8 router
   violations at the north mouth of the mask SRAMs' channel, and the
