@@ -547,6 +547,16 @@ them.
      - 0 + 0 - 94.4
      - -94.4 ps
 
+Two effects are not in these sums. The derates also act on the two
+levels' clock paths, which part at the clock port and take about 700 ps
+each at SS, so a launch and a capture across the boundary stand about
+70 ps further apart than the port register skew alone gives. And the
+slice's views give each input a scalar setup and hold taken at an ideal
+transition, so the top's own timing does not see the delay that a slow
+transition at a slice pin adds in the slice's first cell (a hold buffer
+at the pin took 333 ps instead of 118 ps behind 337 ps of transition in
+run 49). Flat timing is the only check that sees either.
+
 The scan ports of the slices are wired straight to the top's scan ports on
 the west edge. Their budget adds to the top's 2 ns scan budget a route of up
 to 400 um in four buffered stages to the far slice, about 400 ps at SS.
