@@ -20,9 +20,18 @@ foreach macro {fakeram7_64x256 fakeram7_128x64 fakeram_256x128} {
 if {![info exists ::port_driver]} {
   set ::port_driver 1
 }
+set top_inputs [get_ports {rst cfg_* wr_* col_valid col_index* col_rows* col_shifts* col_slot col_last col_flush}]
+set test_inputs [get_ports {clk scan_en scan_in*}]
 if {$::port_driver} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $test_inputs
 }
+
+# The top holds the transition at its inputs to 100 ps, which the views
+# carry as each pin's limit. Setup is timed at that edge and hold at a sharp
+# one, since the first cell behind a pin is slower on a slow edge.
+set top_input_transition 100
+set_input_transition -max $top_input_transition $top_inputs
+set_input_transition -min 0 $top_inputs
 
 # Each output drives the top's wire up to its first buffer.
 set_load 10 [all_outputs]
@@ -40,7 +49,6 @@ set input_max 384.4
 set input_min -57.4
 set output_max 335.4
 set output_min -95.4
-set top_inputs [get_ports {rst cfg_* wr_* col_valid col_index* col_rows* col_shifts* col_slot col_last col_flush}]
 set top_outputs [get_ports {col_credit match_*}]
 set_input_delay {*}$core_reference -max $input_max $top_inputs
 set_input_delay {*}$core_reference -min $input_min $top_inputs

@@ -46,6 +46,41 @@ if { [file exists $level_dir/$stage.$corner.spef] } {
 }
 
 write_timing_model -library_name ${design_name}_$corner $views_dir/${design_name}_$corner.lib.tmp
+
+# INPUT TRANSITION LIMITS
+# The model's input constraints hold only up to the transition that the
+# constraints give the pin, so that transition becomes the pin's limit,
+# which the level above repairs to and signs off against.
+if { [info exists ::top_input_transition] } {
+  set limited {}
+  foreach port $::top_inputs {
+    regsub {\[\d+\]$} [get_full_name $port] {} name
+    dict set limited $name 1
+  }
+  set lines {}
+  set pending ""
+  foreach line [split [read_file $views_dir/${design_name}_$corner.lib.tmp] \n] {
+    lappend lines $line
+    if { [regexp {^\s*(?:pin|bus)\("([^"]+)"\)\s*\{} $line -> name] } {
+      set pending $name
+    } elseif { $pending != "" && [regexp {^(\s*)direction : input;} $line -> indent] } {
+      if { [dict exists $limited $pending] } {
+        lappend lines "${indent}max_transition : $::top_input_transition;"
+        dict set limited $pending 2
+      }
+      set pending ""
+    }
+  }
+  dict for {name state} $limited {
+    if { $state != 2 } {
+      error "the timing model has no input $name to limit"
+    }
+  }
+  set out [open $views_dir/${design_name}_$corner.lib.tmp w]
+  puts -nonewline $out [join $lines \n]
+  close $out
+  puts "views: transition limit of $::top_input_transition ps on [dict size $limited] inputs"
+}
 file rename -force $views_dir/${design_name}_$corner.lib.tmp $views_dir/${design_name}_$corner.lib
 
 # The registers' mean clock arrival behind the clock port, in ps, at this
