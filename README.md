@@ -183,14 +183,16 @@ Open, in order of weight:
   after it on derated arrivals). The tree stage's clock estimate (M5's RC) reads less
   insertion than the extraction at the top as in the slice, so the
   balancing's figures at the tree moved by up to 43 ps on extraction.
-- The slice's views: their input constraints are scalars taken at an
-  ideal transition, so the top's timing and sign-off do not see what a
-  slow transition at a slice pin does to the slice's input path (run
-  49's `col_flush` into slice 3: +95.8 ps on the views, -46.3 ps flat).
-  The top does not bound the transition at the slices' pins, and the
-  slice budgets leave out the derates on the two levels' unshared clock
-  paths (about 69 ps at SS). Flat timing is the only check that sees
-  either.
+- The slice's views: run 46's views give each input a scalar setup and
+  hold taken at an ideal transition, so the top's timing and sign-off do
+  not see what a slow transition at a slice pin does to the slice's input
+  path (run 49's `col_flush` into slice 3: +95.8 ps on the views,
+  -46.3 ps flat). Since 8beb1a0 the slice times its inputs from the top
+  with a 100 ps edge for setup, and its views carry that limit on each
+  such pin, which the top must then meet (561 pins over it on run 49's
+  route stage); no layout has been built with it yet. The slice budgets
+  leave out the derates on the two levels' unshared clock paths (about
+  69 ps at SS), which only flat timing sees.
 - The top: run 49's ECO, buffer step, final stage, sign-off and flat
   timing on the final databases. Its route stage left 8 router
   violations at the north mouth of the mask SRAMs' channel, and the
