@@ -53,6 +53,14 @@ set west_pins [concat reg_clk reg_rst_n reg_req reg_we [bus reg_addr 8] [bus reg
 # extracted.
 set estimate_setup_margin 60
 
+# WIRE ESTIMATES
+# The slice's clock estimate fits the top too. On run 49's route stage,
+# estimated with M5's RC, the registers' mean insertion read 670.8 ps (SS)
+# and 396.0 ps (FF) against 708.3 and 416.4 ps extracted; with these values
+# it reads 709.9 and 427.8 ps. The slices' clock pins still read 4 to 40 ps
+# later against that mean than extracted.
+set clock_wire_rc {-resistance 0.037 -capacitance 0.199}
+
 # ROUTING
 set max_route_layer M7
 set max_supply_layer M9

@@ -211,11 +211,14 @@ Open, in order of weight:
 - Mutant survivors: a bench case at the slice's own ports
   (`test_lone_slice`, 551b9ee) now kills slice 6, and proofs in
   `tb/proofs` (SymbiYosys) settle the mutated conditions of slice
-  survivors 11, 18 and 96, and of top 108, and a bench case kills slice
-  103; the proofs for top 91 and 98 were undecided after 20 minutes, so
-  those stay listed weaknesses. At 0daccbb the top's draw leaves 91 and
-  102 (`u_slice2.u_rotate.stage1_last` inverted, seen through the top's
-  bench), both listed weaknesses. 102 sets slice 2's `end_pending` at
+  survivors 11, 18 and 96, and of top 91 and 108, and a bench case kills
+  slice 103. `ranker_mutants.sby` proves top 91's condition by
+  k-induction in 72 min 10 s (run at 8698934 on one core; earlier tries
+  were stopped undecided after 20 minutes); the proof for top 98 was
+  undecided after 20 minutes, so 98 stays a listed weakness. At 0daccbb
+  the top's draw leaves 91 and 102 (`u_slice2.u_rotate.stage1_last`
+  inverted, seen through the top's bench); 91 is settled by the proof
+  above, 102 is a listed weakness. 102 sets slice 2's `end_pending` at
   the first column of each walk instead of the last, but the end token
   still waits until the slice has nothing queued, active, in the
   rotators or in the tally, which takes 9 cycles without a scan at
