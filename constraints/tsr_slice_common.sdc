@@ -21,17 +21,16 @@ if {![info exists ::port_driver]} {
   set ::port_driver 1
 }
 set top_inputs [get_ports {rst cfg_* wr_* col_valid col_index* col_rows* col_shifts* col_slot col_last col_flush}]
-set test_inputs [get_ports {clk scan_en scan_in*}]
 if {$::port_driver} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $test_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+} else {
+  # The top holds the transition at its inputs to 100 ps, and the views
+  # carry that as each pin's limit. They take setup at that edge and hold at
+  # a sharp one, since the first cell behind a pin is slower on a slow edge.
+  set top_input_transition 100
+  set_input_transition -max $top_input_transition $top_inputs
+  set_input_transition -min 0 $top_inputs
 }
-
-# The top holds the transition at its inputs to 100 ps, which the views
-# carry as each pin's limit. Setup is timed at that edge and hold at a sharp
-# one, since the first cell behind a pin is slower on a slow edge.
-set top_input_transition 100
-set_input_transition -max $top_input_transition $top_inputs
-set_input_transition -min 0 $top_inputs
 
 # Each output drives the top's wire up to its first buffer.
 set_load 10 [all_outputs]

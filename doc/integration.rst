@@ -524,11 +524,10 @@ each slice's clock pin against it.
    * - ``scan_en``, ``scan_in`` in, ``scan_out`` out, shift
      - 2.5 ns, -94.4 ps
 
-The inputs from the top are timed with a transition of at most 100 ps
-for setup and a sharp edge for hold, and the slice's views give each of
-them 100 ps as its transition limit, which the top must meet at the pin.
-The clock and scan inputs are timed as driven by a ``BUFx4_ASAP7_75t_R``,
-and outputs as loaded with 10 fF. Each level holds its port registers within 5% of the
+Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs as
+loaded with 10 fF. The slice's views take each input from the top at a
+100 ps transition for setup and a sharp edge for hold, and give it 100 ps
+as its transition limit, which the top must meet at the pin. Each level holds its port registers within 5% of the
 period (47.2 ps) of its own mean arrival, so the budgets allow 94.4 ps
 between a top flop and a slice port register. The flat timing of both
 final netlists checks these paths.

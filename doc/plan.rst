@@ -554,14 +554,15 @@ skew alone gives. These sums do not count that, and flat timing is the
 check for it.
 
 The top holds the transition at every slice input pin to 100 ps. A BUFx4
-driving 100 um of M5 (17 fF) and the pin gives 80 ps at SS. The slice
-times setup with a 100 ps edge at those inputs and hold with a sharp one,
-since the first cell behind a pin, often a hold buffer, is slower on a slow
-edge (an HB4xp67 takes 118 ps at SS behind a sharp edge, 148 ps behind
-100 ps and 333 ps behind 337 ps). The slice's views are scalar models, so
-each input's setup is taken at 100 ps, its hold at the sharp edge, and
-100 ps is written into the view as the pin's transition limit, which the
-top repairs to and signs off against.
+driving 100 um of M5 (17 fF) and the pin gives 80 ps at SS. The first cell
+behind a pin, often a hold buffer, is slower on a slow edge (an HB4xp67
+takes 118 ps at SS behind a sharp edge, 148 ps behind 100 ps and 333 ps
+behind 337 ps). The slice's own timing drives every input with a BUFx4,
+since the sign-off asks for a driving cell on each, so that cost is judged
+at the top: the slice's views are scalar models, and they take each input
+from the top at 100 ps for setup and at a sharp edge for hold, and carry
+100 ps as the pin's transition limit, which the top repairs to and signs
+off against.
 
 The scan ports of the slices are wired straight to the top's scan ports on
 the west edge. Their budget adds to the top's 2 ns scan budget a route of up
@@ -576,8 +577,8 @@ than its input buffer gives. An output must arrive at least 95.4 + 8 =
 103.4 ps after the clock, so the slice adds about 40 ps to a clock-to-output
 of 37 ps and an output buffer of 25 ps. Hold repair adds these delays.
 
-The clock and scan inputs are driven by a BUFx4, the strength of the
-top's buffers. Each output is loaded with 10 fF, the top's wire up to its first buffer (about
+Each input is driven by a BUFx4, the strength of the top's buffers. Each
+output is loaded with 10 fF, the top's wire up to its first buffer (about
 50 um at 0.17 fF/um) and that buffer's input. In func the scan ports are
 static, so the slice bounds them like asynchronous pins and keeps no hold
 check on them.

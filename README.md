@@ -187,10 +187,10 @@ Open, in order of weight:
   hold taken at an ideal transition, so the top's timing and sign-off do
   not see what a slow transition at a slice pin does to the slice's input
   path (run 49's `col_flush` into slice 3: +95.8 ps on the views,
-  -46.3 ps flat). Since 8beb1a0 the slice times its inputs from the top
-  with a 100 ps edge for setup, and its views carry that limit on each
-  such pin, which the top must then meet (561 pins over it on run 49's
-  route stage); no layout has been built with it yet. The slice budgets
+  -46.3 ps flat). The views now take each input from the top at a
+  100 ps transition for setup and a sharp edge for hold, and carry 100 ps
+  as that pin's limit, which the top must then meet (561 pins over it on
+  run 49's route stage); no layout has been built with them yet. The slice budgets
   leave out the derates on the two levels' unshared clock paths (about
   69 ps at SS), which only flat timing sees.
 - The top: run 49's ECO, buffer step, final stage, sign-off and flat
