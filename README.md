@@ -156,6 +156,11 @@ of run 46's build (no detailed route, extraction or sign-off):
   +4.0 ps, but in the flow on run 50's tree only from -66.9 to -58.8 ps,
   while hold moved by 15 to 20 ps; it is not kept.
 
+Run 51, a clean clone at 8d60bc1 with an empty build folder, has taken
+the slice with these changes and the views' new input transition to its
+tree (setup -12.3 ps, hold +5.2 ps at FF, 52.8%); its route stage, ECO,
+views and the top follow.
+
 Open, in order of weight:
 
 - The slice's setup: the reduction path into `u_anchor.count`, over
