@@ -104,10 +104,13 @@ router violations (run 47: 47), all where the channel between the mask
 SRAMs opens north into the spine, none at the table SRAM's corner; on its
 extraction setup -125.6 ps (TNS -853.6 ps) at the stream input
 `synd_valid`, behind a 313 ps hold buffer, and hold -35.3 ps at SS,
--21.8 ps at FF. Its ECO was routing when these records were written, so
-the top has no ECO, final database or sign-off from this layout; its
-extracted sign-off figures below are run 22's where a row names no other
-run.
+-21.8 ps at FF. Its ECO met setup (+6.5 ps) but left hold at -33.2 ps at FF
+(the mask builder into slice 2's write bus) and 29 router violations, 23
+of them again at the channel's mouth, so the guard (at most 26) passed the
+route stage through to the buffer step, which was running when these
+records were written. The top has no final database or sign-off from this
+layout; its extracted sign-off figures below are run 22's where a row
+names no other run.
 
 Flat timing of run 49's route stage, finished outside the make (a trial,
 not a result), with run 46's slice (`checks/flat_timing.py` by hand):
