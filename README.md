@@ -201,13 +201,15 @@ Open, in order of weight:
   run 49's route stage); no layout has been built with them yet. The slice budgets
   leave out the derates on the two levels' unshared clock paths (about
   69 ps at SS), which only flat timing sees.
-- The top: run 49's ECO, buffer step, final stage, sign-off and flat
-  timing on the final databases. Its route stage left 8 router
-  violations at the north mouth of the mask SRAMs' channel, and the
-  stream input `synd_valid` misses setup through the hold buffer that
-  the global route's repair put on it. A whole sign-off on run 47's
-  route stage finished outside the make fit in the machine (at most
-  18 GB in use at -j 3, beside CI).
+- The top: a final database, sign-off and flat timing on final
+  databases. Run 49's route stage left 8 router violations and its ECO
+  29 at and in the mask SRAMs' channel, most at its north mouth; cutting
+  the rows there failed detailed placement in a trial. The stream input
+  `synd_valid` misses setup through the hold buffer that the global
+  route's repair put on it (the ECO mends it), and the ECO's hold repair
+  on estimates left -33.2 ps at FF on its extraction. A whole sign-off on
+  run 47's route stage finished outside the make fit in the machine (at
+  most 18 GB in use at -j 3, beside CI).
 - The slice's new floorplan and clock estimate (run 50) have not been
   through a detailed route, so the slice's router violations, LVS shorts
   and clock table check are still run 46's; the slice and then the top
