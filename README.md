@@ -93,7 +93,33 @@ Bench 15 of 15, gatesim 24 of 24, coverage 100% and 100%, mutants 93.3%
 and 95% (survivors 11, 18 and 96, as in run 44), equivalence passes, drc
 passes, power 54.7 mW (estimate).
 
-The top's latest layout is run 49 (`runs/runs.rst`): a clean clone at
+The latest layout is run 52 (`runs/runs.rst`), a `make signoff` from an
+empty build folder in a clean clone of cb094b4 (8d60bc1 with records
+since), with the top built beside the slice on the slice's tree-stage
+views (`SLICE_VIEWS_FROM=5_cts`), so that it carries every change above:
+the slice's cut rows at the syndrome gap and calibrated clock estimate,
+the views' 100 ps input transition and limit, and the top's calibrated
+clock estimate. It has no final database yet:
+
+- The slice's route stage left 28 router violations (run 46: 43), all
+  shorts, 9 of them at the gap's two corners against the first strap
+  pair's via stacks, and setup -85.3 ps at SS (rotator copies into
+  `u_anchor.g_entry[0].several`), hold -17.0 ps at FF, on its
+  extraction. Its ECO was killed twice by the kernel for memory, beside
+  the top's route stage and then beside the top's ECO, so the slice has
+  no ECO, final stage, GDS or sign-off from this run yet.
+- The top's route stage (1 h 40 min at 11 threads) left 3 router
+  violations (run 49: 8), none at the mask SRAMs' channel, with setup
+  -43.0 ps at SS inside the mask builder and hold -3.6 ps SS, -4.0 ps FF
+  on its extraction; the top's repair kept every slice input pin within
+  the views' 100 ps limit, and no hold buffer stands on `synd_valid`.
+  Its ECO was kept: setup +0.1 ps (TNS 0), hold -0.5 ps at FF (TNS
+  -0.5 ps), 0 router violations, 4 slew pins, on its own extraction.
+  The ECO's buffer step was running when these records were written.
+- The top's final stage waits for the slice's GDS, and both sign-offs
+  and flat timing for the final stages.
+
+The top's previous layout is run 49 (`runs/runs.rst`): a clean clone at
 a1a03da (8698934 for its route stage, which changes documents only) on
 the views of run 46's finished slice (`SLICE_VIEWS_FROM=7_final`), built
 from its floorplan with the rows cut back at the table SRAM's corner
@@ -159,10 +185,9 @@ of run 46's build (no detailed route, extraction or sign-off):
   +4.0 ps, but in the flow on run 50's tree only from -66.9 to -58.8 ps,
   while hold moved by 15 to 20 ps; it is not kept.
 
-Run 51, a clean clone at 8d60bc1 with an empty build folder, has taken
-the slice with these changes and the views' new input transition to its
-tree (setup -12.3 ps, hold +5.2 ps at FF, 52.8%); its route stage, ECO,
-views and the top follow.
+Run 52 took the slice with these changes through its route stage (28
+router violations, setup -85.3 ps at SS); its ECO, final stage and
+sign-off are still to run.
 
 Open, in order of weight:
 
@@ -201,19 +226,18 @@ Open, in order of weight:
   run 49's route stage); no layout has been built with them yet. The slice budgets
   leave out the derates on the two levels' unshared clock paths (about
   69 ps at SS), which only flat timing sees.
-- The top: a final database, sign-off and flat timing on final
-  databases. Run 49's route stage left 8 router violations and its ECO
-  29 at and in the mask SRAMs' channel, most at its north mouth; cutting
-  the rows there failed detailed placement in a trial. The stream input
-  `synd_valid` misses setup through the hold buffer that the global
-  route's repair put on it (the ECO mends it), and the ECO's hold repair
-  on estimates left -33.2 ps at FF on its extraction. A whole sign-off on
-  run 47's route stage finished outside the make fit in the machine (at
-  most 18 GB in use at -j 3, beside CI).
-- The slice's new floorplan and clock estimate (run 50) have not been
-  through a detailed route, so the slice's router violations, LVS shorts
-  and clock table check are still run 46's; the slice and then the top
-  must be built again on them.
+- The top and the slice: a final database, sign-off and flat timing on
+  final databases from run 52. The slice's ECO needs the machine's memory
+  to itself or beside less than the top's router (35 GB in the top's
+  ECO, 13 GB in the slice's). Run 52's top sits on the slice's
+  tree-stage views, so its sign-off and flat timing must show whether
+  the slice's routed clock and boundary timing stand where those views
+  put them. A whole sign-off on run 47's route stage finished outside the
+  make fit in the machine (at most 18 GB in use at -j 3, beside CI).
+- The slice's router violations at the first strap pair east of the
+  syndrome SRAMs: run 52's route stage still left 9 there (run 46: 36),
+  and its LVS shorts and clock table check on the new floorplan are not
+  known until its final stage.
 - The grid note was last run on run 22's databases (with the corrected
   solve: 1.17% at 1.25 times peak), and flat timing from the make as
   well; flat timing with the budgets of b6174ec ran only on the route
