@@ -113,9 +113,10 @@ clock estimate. It has no final database yet:
   -43.0 ps at SS inside the mask builder and hold -3.6 ps SS, -4.0 ps FF
   on its extraction; the top's repair kept every slice input pin within
   the views' 100 ps limit, and no hold buffer stands on `synd_valid`.
-  Its ECO was kept: setup +0.1 ps (TNS 0), hold -0.5 ps at FF (TNS
-  -0.5 ps), 0 router violations, 4 slew pins, on its own extraction.
-  The ECO's buffer step was running when these records were written.
+  Its ECO was kept: setup +0.1 ps (TNS 0), hold -0.5 ps at FF, 0 router
+  violations, 4 slew pins, on its own extraction, and its buffer step
+  was kept too: setup +0.1 ps, hold +26.7 ps SS, +10.0 ps FF, 3 slew
+  pins, 0 router violations, on the slice's tree-stage views.
 - The top's final stage waits for the slice's GDS, and both sign-offs
   and flat timing for the final stages.
 
@@ -300,10 +301,10 @@ Figures name the run in `runs/runs.rst` that gave them.
 | Core clock at SS, placed | WNS >= -47 ps at placement | slice +1.4 ps, top +5.2 ps | 22 |
 | Core clock at SS, after the tree | >= 0 at sign-off | slice +2.8 ps, top +5.2 ps (placement parasitics, run 22); top +55.7 ps with the slices' clock pins balanced (run 49) | 22, 49 |
 | Core clock at SS, global route | >= 0 at sign-off | slice -69.2 ps (run 46), top -38.2 ps (run 49); not extracted | 46, 49 |
-| Core clock, sign-off (extracted) | >= 0 | slice -32.2 ps SS (4 of 8,360 endpoints), +178.3 ps TT, +274.9 ps FF (run 46); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); top route stage -125.6 ps SS (run 49, not signed off); flat -115.8 ps SS on run 49's route stage, finished outside the make (run 22: -301.7 ps) | 46, 22, 49 |
+| Core clock, sign-off (extracted) | >= 0 | slice -32.2 ps SS (4 of 8,360 endpoints), +178.3 ps TT, +274.9 ps FF (run 46); top -84.7 ps SS (427 of 18,962), TT and FF met (run 22); top route stage -125.6 ps SS (run 49, not signed off); flat -115.8 ps SS on run 49's route stage, finished outside the make (run 22: -301.7 ps); run 52: slice route stage -85.3 ps SS, top route stage -43.0 ps SS, top after its ECO and buffer step +0.1 ps SS (no final stage or sign-off yet) | 46, 22, 49, 52 |
 | Hold at FF, after the tree | >= 0 | slice +9.0 ps, top +4.2 ps; at global route -51.1 and -19.0 ps (run 22); top +7.6 ps (run 49) | 22, 49 |
-| Hold, sign-off (extracted) | >= 0 | slice +17.7 ps SS, +13.5 ps TT, +10.1 ps FF, the same in shift mode, output hold in shift +18.1 ps FF (run 46); top +1.7 ps SS, -12.5 ps FF, the same in shift mode (run 22); top route stage -35.3 ps SS, -21.8 ps FF (run 49, not signed off); flat +4.7 ps SS, -6.7 ps FF, -50.3 ps in shift (the flat session's port reference), at the top's registers, slice boundaries +57.5 ps FF or more (run 49's route stage, finished outside the make; run 22: -91.4 ps FF) | 46, 22, 49 |
-| Routing violations | 0 | slice 20 and 7 shorts, drc clean, 5 LVS shorts (run 46); top 8 at the route stage (run 49; run 47: 47, its finish outside the make 0 open nets and 8 shorts in the sign-off's lvs); top sign-off: 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows (run 22) | 46, 49, 47, 22 |
+| Hold, sign-off (extracted) | >= 0 | slice +17.7 ps SS, +13.5 ps TT, +10.1 ps FF, the same in shift mode, output hold in shift +18.1 ps FF (run 46); top +1.7 ps SS, -12.5 ps FF, the same in shift mode (run 22); top route stage -35.3 ps SS, -21.8 ps FF (run 49, not signed off); top after run 52's ECO and buffer step +26.7 ps SS, +10.0 ps FF (not signed off); flat +4.7 ps SS, -6.7 ps FF, -50.3 ps in shift (the flat session's port reference), at the top's registers, slice boundaries +57.5 ps FF or more (run 49's route stage, finished outside the make; run 22: -91.4 ps FF) | 46, 22, 49, 52 |
+| Routing violations | 0 | slice 20 and 7 shorts, drc clean, 5 LVS shorts (run 46); run 52: slice 28 at the route stage, top 3 at the route stage and 0 after its ECO and buffer step; top 8 at the route stage (run 49; run 47: 47, its finish outside the make 0 open nets and 8 shorts in the sign-off's lvs); top sign-off: 4,571 and 1,318 shorts, 27 open nets, 509 DRC markers in 208 of 1,036 windows (run 22) | 46, 52, 49, 47, 22 |
 | Clear time, first beat to last mask, 64 anchors | <= 400 cycles | 381 cycles (R = 2), at both levels' sign-off bench | 22 |
 | Rotators per slice | 2 to 4 | 2 | 01 |
 | SRAM macros | 43 at R = 4 | 35 at R = 2 | 01 |
